@@ -6,7 +6,7 @@ rows and N = 2·COLS columns of INT8 multiply-accumulate cells. This page
 gives everything that can be seen at its ports and registers, so that you can
 verify the engine and integrate it from this page alone. COLS and the other
 build constants live in the package ``conv_pkg``; the figures below are given
-for COLS = 8 (N = 16) where a number is needed.
+for COLS = 10 (N = 20) where a number is needed.
 
 .. list-table:: Build constants (``conv_pkg``)
    :header-rows: 1
@@ -15,7 +15,7 @@ for COLS = 8 (N = 16) where a number is needed.
      - value
      - meaning
    * - COLS
-     - 8
+     - 10
      - columns in one tile; the array has N = 2·COLS columns
    * - CREDITS
      - 64
@@ -194,11 +194,11 @@ Weight stream
 The weight stream is the concatenation, for every pass of every layer in the
 order in which they run, of:
 
-1. B = ceil(24·N / 128) bias beats (3 at N = 16). Concatenated with beat 0 in
+1. B = ceil(24·N / 128) bias beats (4 at N = 20). Concatenated with beat 0 in
    the low bits, bias c lies in bits [24c+23:24c]. Unused high bits are
    ignored.
 2. For each row r from 15 down to 0 whose row mask bit is 1, R = ceil(8·N /
-   128) beats (1 at N = 16). Concatenated with the first beat in the low bits,
+   128) beats (2 at N = 20). Concatenated with the first beat in the low bits,
    W[r][c] lies in bits [8c+7:8c]. Rows whose mask bit is 0 take no beat and
    are loaded with zeros.
 
@@ -226,7 +226,7 @@ when the weight stream and the activations keep up and credits are free, with
 
    L_{min} = N + B + 16 R + 22
 
-which is 57 slots at N = 16. After a shorter pass, at most L_min − S bubbles
+which is 78 slots at N = 20. After a shorter pass, at most L_min − S bubbles
 come between the last slot of a pass of S slots and the first slot of the next
 pass.
 
@@ -238,7 +238,7 @@ both high) with weights loaded, the layer running and a credit free, is
 registered by row 0 of the array at edge E + 3, which counts as four cycles
 (the ingress register, two crossbar registers and the row-0 cell). Its
 partial sums leave with ``psum_valid`` high in the cycle after edge
-E + 3 + N + 17, that is 36 cycles after E at N = 16. The latency from input
+E + 3 + N + 17, that is 40 cycles after E at N = 20. The latency from input
 to row 0 (act_latency_cycles) is therefore the measured latency to
 ``psum_valid`` less N + 16 cycles.
 
@@ -251,7 +251,7 @@ high. No slot is issued while the count is zero, so at most CREDITS
 partial-sum slots are unanswered at any time. A credit returned while the
 count already equals CREDITS is dropped and sets the CREDIT_OVERFLOW error.
 The round trip from issue to the credit's return must be covered by CREDITS
-for full rate (about 36 cycles plus the accumulator's own delay at N = 16).
+for full rate (about 40 cycles plus the accumulator's own delay at N = 20).
 
 Lane map
 --------

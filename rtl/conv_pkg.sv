@@ -3,7 +3,7 @@
 package conv_pkg;
 
   // Array size
-  localparam int COLS = 8;
+  localparam int COLS = 10;
   localparam int ROWS = 16;
   localparam int TILE_ROWS = 4;
   localparam int TILE_GRID_ROWS = ROWS / TILE_ROWS;
