@@ -277,12 +277,13 @@ tap schedule:
 
 Slot t of a pass (counted from 0 within the pass) adds column c into output
 channel o(c), line y0 + dy(c), pixel t + dx(c), where y0 is the pass's base
-output line. The activation stream is arranged to match: lane l of slot t
-carries input channel i(l), input line y0 + iy(l), pixel t. A column that
-holds kernel column kx of an output channel gets dx = −kx, and a row that
-carries input line offset iy meets a column whose kernel row ky gives
-dy = iy − ky. The bias of an output location must be given in exactly one
-column of exactly one pass.
+output line. The buffer partition arranges the activation stream to match:
+lane l of slot t carries input channel i(l), input line y0 + iy(l) and pixel
+t + ix(l). A cell whose row carries offsets (iy, ix) and whose weight is
+kernel tap (ky, kx) adds into output line y0 + iy − ky and pixel
+t + ix − kx, so every cell of column c that holds a nonzero weight must give
+dy(c) = iy − ky and dx(c) = ix − kx. The bias of an output location must be
+given in exactly one column of exactly one pass.
 
 Register map
 ------------
@@ -444,8 +445,9 @@ and once more inside each tile:
      - ``act_ready`` and ``wgt_ready`` may rise again; ``psum_credit`` is
        counted again from this edge
 
-RESETTING reads 1 at every AXI edge from the first that follows E0 until
-E(k+3). A start written while RESETTING is 1 returns SLVERR. The shadow and
+RESETTING is a core register that is 1 in the core cycles that follow edges
+E0 to E(k+3). An AXI edge samples it like any core register, so an AXI edge
+that coincides with E(k+4) still reads 1. A start written while RESETTING is 1 returns SLVERR. The shadow and
 active weights, the biases, the data registers and the tap schedule table keep
 their contents but no longer matter, since every layer loads its own. The
 accumulator partition is reset with the same ``rst_n``, so credits stay

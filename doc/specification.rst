@@ -1,0 +1,1087 @@
+Engine specification
+====================
+
+The engine (``conv_engine``) is a weight-stationary systolic array of INT8
+multiply-accumulate cells for grouped convolutions, hardened in ASAP7 at
+1.1 GHz. It has 16 rows and N = 2·COLS columns. Eight copies of one hardened
+tile (``conv_tile``, 4 rows by COLS columns) hold the cells. The engine top
+around them holds the input and output stages, the channel-rotation crossbar,
+the skew and deskew registers, the weight loader, the bias bank, the sequencer
+and the AXI4-Lite register block. The design has no macros and no memories.
+
+What you can see at the engine's ports and registers is specified in the
+Engine interface page. This page describes how the engine is built to behave
+that way, how it is laid out and clocked, and which budgets each level has to
+meet. A figure that no run has given yet is marked as an estimate, and a figure
+that a run will give is marked as to be measured.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (plan's estimate)
+   * - tile
+     - ``conv_tile``
+     - ``u_tile_R_C``, R = 0 to 3 from the north, C = 0 and 1 from the west
+     - 24,000
+   * - engine
+     - ``conv_engine``
+     - one
+     - 16,000 in the top, 208,000 in all
+
+Array row r runs from 0 (north) to 15 and array column c from 0 (west) to
+N − 1. Tile ``u_tile_R_C`` holds rows 4R to 4R + 3 and columns C·COLS to
+C·COLS + COLS − 1, and inside it the local row is i = r − 4R and the local
+column j = c − C·COLS. The engine instantiates the tile with no parameter
+override, so every size comes from the package ``conv_pkg``.
+
+Column count
+------------
+
+COLS is the one sizing parameter. It is set once, after the first synthesis, to
+the value between 6 and 10 that brings the tile nearest 24,000 placed cells.
+The first tile synthesis (run record "First tile synthesis") found a MAC cell
+of about half the planned size, so no allowed value reaches 24,000 cells, and
+COLS is 10, the nearest. The array therefore has N = 20 columns.
+
+COLS is set in ``conv_pkg`` only, and every width follows from it. Every figure
+that depends on COLS is in the table below, and where this page gives a single
+number it is for COLS = 10.
+
+.. list-table:: Figures that depend on COLS
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - COLS
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - columns N = 2·COLS
+     - 12
+     - 14
+     - 16
+     - 18
+     - 20
+   * - ``psum_data`` bits, 24·N
+     - 288
+     - 336
+     - 384
+     - 432
+     - 480
+   * - bias beats B = ⌈24·N / 128⌉
+     - 3
+     - 3
+     - 3
+     - 4
+     - 4
+   * - beats per weight row R = ⌈8·N / 128⌉
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - bubble-free pass length L_min = N + B + 16R + 22
+     - 53
+     - 55
+     - 57
+     - 76
+     - 78
+   * - cycles from acceptance to ``psum_valid``, N + 20
+     - 32
+     - 34
+     - 36
+     - 38
+     - 40
+   * - peak MACs per cycle, 32·COLS
+     - 192
+     - 224
+     - 256
+     - 288
+     - 320
+   * - deskew data registers, 24·N(N − 1)/2
+     - 1,584
+     - 2,184
+     - 2,880
+     - 3,672
+     - 4,560
+
+At COLS = 6 and 7 the peak lies below the 256 MACs per cycle that dense layers
+require, so only 8 to 10 can meet the dense target. From COLS = 9 on, a weight
+row needs two beats of the 128-bit stream, which lengthens L_min by 19 cycles
+or more.
+
+Data flow
+---------
+
+Activations enter on the west. Each slot passes the ingress register, the two
+registers of the crossbar and the skew registers, and then moves east one cell
+per cycle along the 16 rows, crossing from the west tile to the east tile in
+one cycle. Partial sums start at the top of each column with the column's bias,
+move south one cell per cycle, cross each tile boundary in one cycle, pass the
+output deskew and leave on the south. Weights enter on the west, are gathered
+into rows by the loader in the north band and shift south through the cells'
+shadow registers.
+
+The array never stalls. When the sequencer has no slot to issue, it issues a
+bubble, which moves through the array with its valid bit low and keeps the
+clocks of the registers it passes gated.
+
+The table follows one slot accepted at edge E, and you can derive every
+alignment on this page from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - takes slot t at edge
+   * - ingress register (``act_ingress``)
+     - E
+   * - lane register (crossbar stage 1)
+     - E + 1
+   * - row register (crossbar stage 2)
+     - E + 2
+   * - ``act_q`` of cell (r, c)
+     - E + 3 + r + c
+   * - ``prod_q`` of cell (r, c)
+     - E + 4 + r + c
+   * - ``psum_q`` of cell (r, c)
+     - E + 5 + r + c
+   * - deskew output, every column aligned
+     - E + N + 19
+   * - ``psum_data`` and ``psum_valid`` registers
+     - E + N + 20
+
+The sum from cell (r − 1, c) is therefore in ``psum_q`` at the edge before cell
+(r, c) adds its own product to it. Row 0 takes the slot at E + 3, which counts
+as four cycles against the limit of five.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - job
+   * - ``mac_cell``
+     - tile
+     - one weight, one product and one partial sum, in three register stages
+   * - ``act_ingress``
+     - engine
+     - 128-bit register with a two-entry skid buffer, so that ``act_ready`` is
+       a register output
+   * - ``lane_crossbar``
+     - engine
+     - row r takes lane ``row_lane[r]``, any lane to any row, in two registers
+   * - ``row_skew``
+     - engine
+     - delays row r by r cycles, with its valid and swap bits
+   * - ``weight_loader``
+     - engine
+     - turns the weight stream into bias beats and array rows, and shifts the
+       rows into the columns
+   * - ``bias_bank``
+     - engine
+     - active and shadow 24-bit bias of each column, swapped at the column's
+       wavefront
+   * - ``column_deskew``
+     - engine
+     - delays column c by N − 1 − c cycles so that one slot of every column
+       leaves together
+   * - ``psum_egress``
+     - engine
+     - output register, ``psum_valid`` and the credit count
+   * - ``layer_sequencer``
+     - engine
+     - layer copies, passes, tap schedule, issue, loads, swap marks and status
+   * - ``tap_table``
+     - engine
+     - the tap schedule table, in the core domain
+   * - ``axi_regs``
+     - engine
+     - AXI4-Lite slave and the AXI-domain registers
+   * - ``clock_gate``
+     - both
+     - wrapper of ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``
+
+MAC cell
+~~~~~~~~
+
+The cell has three registers in line. The activation register passes the
+activation east, stage 1 registers the signed 8 x 8 product and stage 2 adds it
+to the partial sum from the north and registers 24 bits. Only the valid
+and swap bits are reset. The data registers have no reset, because every value
+they hold is either qualified by a valid bit or replaced by a load before use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - takes
+     - clock enabled by
+     - reset
+   * - ``act_q``
+     - 8
+     - ``act_in``
+     - ``act_in_valid``
+     - none
+   * - ``act_valid_q``
+     - 1
+     - ``act_in_valid``
+     - every edge
+     - 0
+   * - ``act_swap_q``
+     - 1
+     - ``act_in_valid & act_in_swap``
+     - every edge
+     - 0
+   * - ``weight_q``
+     - 8
+     - ``shadow_q``
+     - ``act_in_valid & act_in_swap``
+     - none
+   * - ``prod_q``
+     - 16
+     - signed ``act_q`` times signed ``weight_q``
+     - ``act_valid_q``
+     - none
+   * - ``prod_valid_q``
+     - 1
+     - ``act_valid_q``
+     - every edge
+     - 0
+   * - ``psum_q``
+     - 24
+     - ``psum_in`` plus sign-extended ``prod_q``, wrapping at 24 bits
+     - ``prod_valid_q``
+     - none
+   * - ``shadow_q``
+     - 8
+     - the shadow register of the row above (row 0 of a tile takes
+       ``wgt_in_data``)
+     - ``wgt_in_shift``, one gate for each tile column
+     - none
+
+``act_out``, ``psum_out`` and the tile's ``wgt_out_data`` are register outputs,
+so every tile output is driven by a flop. The active weight changes at the
+edge at which the swap slot enters ``act_q``. The product of the last slot of
+the old pass is registered at that edge with the old weight, and the first slot
+of the new pass meets the new one.
+
+Activation path
+~~~~~~~~~~~~~~~
+
+``act_ingress`` takes a slot whenever ``act_valid`` and ``act_ready`` are both
+high and offers its head entry to the sequencer. The sequencer issues one slot
+a cycle while all of these hold:
+
+* a layer is running,
+* the pass's weights are loaded (checked for the pass's first slot, which
+  carries the swap mark),
+* the ingress holds a slot,
+* the credit count is above zero.
+
+Otherwise it issues a bubble. The lane register, placed at mid-height of the
+west band, takes the 128-bit slot, its valid and swap bits and the 64-bit
+``row_lane`` select of the slot's pass. The row register beside each tile row
+then selects lane ``row_lane[r]`` for row r. ``row_skew`` delays row r by r
+further registers (row 0 by none), and its last register drives the tile's
+west pins.
+
+Weight path and double buffering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loader takes the weight stream through a two-entry buffer of its own, so
+``wgt_ready`` is a register output. One load writes B bias beats into the bias
+bank's shadow registers and then makes 16 row steps, from row 15 down to row 0.
+A row whose mask bit is 1 gathers R beats into an N·8-bit row register. A
+masked row is all zeros and takes no beat. Each row step ends with a shift
+pulse. One register stage beside each tile row carries the pulse to
+``wgt_in_shift`` of both tiles of that row, so that all eight tiles shift at
+the same edge, and the same stage carries the row into ``wgt_in_data`` of
+``u_tile_0_0`` and ``u_tile_0_1``. ``wgt_out_data`` of ``u_tile_R_C`` drives
+``wgt_in_data`` of ``u_tile_(R+1)_C``, and the row shifted in first ends in
+row 15.
+
+The next pass's weights load into the shadow registers while the current pass
+runs. A load may start only after the previous pass's swap mark has left the
+last cell (15, N − 1), because a cell that has not yet swapped still needs its
+shadow weight. The engine registers ``act_out_valid[3] & act_out_swap[3]`` of
+``u_tile_3_1`` for this, and the loader waits for that register. After reset no
+swap is outstanding.
+
+The bubble-free pass length L_min (Engine interface, section Loading and double
+buffering) follows from this wait. A slot accepted at E reaches the last cell
+at E + N + 17, and the engine registers its passage one edge later. The load
+then takes B + 16R beats, and four register stages remain to carry the last row
+into the tiles and report the finished load to the sequencer. The sum is
+N + B + 16R + 22 cycles, and the design must not need more. A pass of S slots
+therefore takes max(S, L_min) cycles. If you map a layer into passes shorter
+than L_min, it loses the fraction 1 − S/L_min of its rate.
+
+Loads run ahead of issue by one pass at most. The first pass of a queued layer
+loads under the last pass of the running one in the same way.
+
+Bias bank
+~~~~~~~~~
+
+Each column has a shadow bias, written from the bias beats, and an active bias,
+which drives ``psum_in_data`` of its column in ``u_tile_0_0`` or ``u_tile_0_1``.
+The swap mark of row 0 leaves the crossbar's row register at E + 2. The bank
+registers it into an N-bit shift register (``sw[0]`` at E + 3, ``sw[c]`` at
+E + 3 + c) and copies the shadow bias of column c into the active one at
+E + 4 + c. That edge lies exactly between the stage-2 additions of cell (0, c)
+for the last slot of the old pass (E + 4 + c) and for the first slot of the new
+pass (E + 5 + c).
+
+Partial-sum path
+~~~~~~~~~~~~~~~~
+
+``psum_out_data`` of ``u_tile_R_C`` drives ``psum_in_data`` of
+``u_tile_(R+1)_C``. The deskew delays column c of the bottom tiles by N − 1 − c
+registers, so every column of slot t is aligned at E + N + 19. The slot's valid
+bit is ``act_out_valid[3]`` of ``u_tile_3_1`` (cell (15, N − 1), at E + N + 17),
+delayed by two registers in the engine. ``psum_egress`` registers the N·24 bits
+and ``psum_valid`` at E + N + 20. Under a port hold ``psum_valid`` is 0.
+
+Credits
+~~~~~~~
+
+The credit counter starts at CREDITS. It drops by one for each issued slot and
+rises by one for each counted ``psum_credit`` pulse, which is registered at its
+pin. A counted credit that meets a full count is dropped and sets
+CREDIT_OVERFLOW. The counter may live in the sequencer or in the egress, and its
+"credit free" flag may be registered. How many credits full rate needs is given
+in the Integration notes, section Partial sums and credits.
+
+Sequencer and layer copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer holds two copies of the layer descriptor (PASSES, SLOTS, BASE,
+LENGTH, GROUP), the current one and the next one. Both live in the core domain
+and are reset by ``rst_n`` only, so an AXI reset leaves them and their weight
+loads running. A start makes its copy current when no layer is current, and
+next otherwise. When the current layer has issued its last slot and a next copy
+is held, the next copy becomes current at once, since its pass 0 has loaded
+under the last pass.
+
+The tap schedule table (``tap_table``) also lives in the core domain. It has
+TABLE_DEPTH entries, each with 16 four-bit row lanes and a 16-bit row mask, and
+no reset. Pass i of a layer uses entry (BASE + (i mod LENGTH)) mod 16. The
+loader reads the entry's mask when it starts the pass's load, and the crossbar
+select is taken when the pass's first slot issues.
+
+The completion count follows each layer's last slot. Its issue enters a delay
+line of N + 19 stages, whose end is reached at the edge at which that slot's
+``psum_valid`` rises, and that edge increments DONE_COUNT (8 bits, wrapping).
+BUSY is the OR of the current copy, the next copy and every mark in the delay
+line. QUEUED is the next copy's valid bit. CREDIT_OVERFLOW is set by its event
+and cleared by a clear request from the AXI domain, and an event in the same
+core cycle as the clear wins.
+
+Register block
+~~~~~~~~~~~~~~
+
+``axi_regs`` runs on ``axi_aclk``. It holds PASSES, SLOTS and SCHEDULE, reset by
+the AXI reset, and separate write-address and write-data buffers. Every
+handshake output is a register. The clocks are synchronous, so the paths between
+the domains are timed and there is no synchronizer. The crossings work as
+follows:
+
+* An accepted start raises a request for exactly one AXI cycle, which is two
+  core cycles. The core detects its rising edge, so it sees exactly one start,
+  and copies PASSES, SLOTS and SCHEDULE at that edge. Two requests are never
+  adjacent, because every write waits for its response.
+* A STATUS clear uses the same one-cycle request and rising-edge detection.
+* A table write holds its entry, word and data for one AXI cycle, and the core
+  writes the table at both core edges that see it, which is harmless.
+* Reads of core-domain registers (status, credit count, table entries) go
+  straight over the timed path into the AXI read data register.
+
+Mapping of grouped convolutions
+-------------------------------
+
+A column's partial sum adds all 16 rows, so a product belongs in a column only
+if its row carries an input channel of the column's group. Each group therefore
+takes its own rows and columns, laid out block-diagonally, and the blocks
+outside them hold zero weights. Further kernel taps of the same group fill the
+space inside a group's block in two ways:
+
+* Vertical taps. The buffer partition sends one channel from several input
+  lines on separate lanes, and the crossbar puts them on separate rows. A
+  column of output line dy then takes kernel row ky = iy − dy from the row of
+  input line iy.
+* Horizontal taps. Columns of one output channel that hold kernel columns 0, 1
+  and 2 each add their own tap to a different output pixel of the same slot.
+
+The engine never combines columns. The accumulator partition adds each column
+into the output location that the pass's lane map gives (Engine interface,
+section Lane map), and the bench's reference accumulator does the same. The
+reference model's schedule search chooses the rows, columns and lane map of
+each pass for a given group size, and the bench runs the schedules it finds.
+
+Throughput bound
+~~~~~~~~~~~~~~~~
+
+A cell is useful when its product is a term of the layer that no other cell
+computes for the same output location. By the lane map, row r carries input
+channel i on input line iy at pixel t, and column c collects output channel o on
+output line dy for kernel column kx. The product of cell (r, c) is then the
+term of kernel row ky = iy − dy and kernel column kx, so the cell is useful only
+if i and o lie in one group and 0 ≤ iy − dy ≤ 2 (for a 3 x 3 kernel).
+
+Take one channel pair (i, o), one input line and one output line. The two
+lines fix the kernel row, so the only terms they share are those of the three
+kernel columns, and each term may be computed by one cell only. The pair of
+lines therefore gives at most three useful cells, one for each horizontal tap.
+Every bound below is a sum of this rule.
+
+Summed over one column, the useful rows are the g input channels of the
+column's group on the column's three input lines, so at most 3g of its 16
+cells are useful. For one pass this gives
+
+.. math::
+
+   U_\mathrm{pass}(g) \le N \cdot \min(16,\ 3g)
+
+useful MACs per slot. Over a layer the bound is tighter. Each output location
+needs, for each kernel column, 3g terms (g channels times 3 kernel rows). In one
+pass a column serves one output channel, output line and kernel column with 16
+cells, so that combination needs ⌈3g/16⌉ column-passes, and at best 3g of their
+16·⌈3g/16⌉ cells are useful:
+
+.. math::
+
+   U_\mathrm{layer}(g) \le \frac{3g \cdot N}{\lceil 3g/16 \rceil}
+
+For a 1 x 1 kernel, g takes the place of 3g. Passes shorter than L_min lower
+both figures by S/L_min, and fill and drain do not count (a rate is measured
+from a layer's first to its last partial-sum slot).
+
+.. list-table:: MACs per cycle at N = 20
+   :header-rows: 1
+
+   * - layer
+     - required
+     - plan's estimate
+     - bound per pass
+     - bound per layer
+     - schedule search
+     - bench
+   * - dense 1 x 1, g = 16
+     - 256
+     - 256
+     - 320
+     - 320
+     - to be measured
+     - to be measured (``dense_macs_per_cycle``)
+   * - grouped 3 x 3, g = 8
+     - 256
+     - about 165 (2 lines by 2 taps)
+     - 320
+     - 240
+     - to be measured
+     - to be measured (``grouped_g8_macs_per_cycle``)
+   * - grouped 3 x 3, g = 4
+     - 256
+     - at most about 208
+     - 240
+     - 240
+     - to be measured
+     - to be measured (``grouped_macs_per_cycle``)
+   * - depthwise 3 x 3, g = 1
+     - 144
+     - at most about 54
+     - 60
+     - 60
+     - to be measured
+     - to be measured (``depthwise_macs_per_cycle``)
+
+The plan's estimates were made for N = 16. Dense 3 x 3 layers reach the same
+bound as dense 1 x 1 ones, since 3g = 48 fills three passes of a column
+exactly. The grouped and depthwise targets cannot be met by an array with one
+weight per cell, one activation per row and one partial sum per column. The
+locked goals keep the required figures, and each miss stands in signoff/pending
+with its measured figure and this derivation as the reason.
+
+At N = 16 the bounds for g = 4 and for depthwise layers are 192 and 48, below
+the plan's estimates of 208 and 54. Those estimates counted rows that carry one
+line at two pixel offsets (a lane with pixel t + 1), which lets one column
+collect more than one kernel column. The Lane map of the Engine interface gives
+every lane pixel t, and the bounds above hold for that map. A per-lane pixel
+offset would change the interface and the buffer partition's stream, and it is
+not part of this design.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - SDC clock in func and capture
+     - period
+     - in shift
+   * - ``clk``
+     - ``core_clk``
+     - 0.90909 ns (1.1 GHz)
+     - ``shift_clk``, 10 ns
+   * - ``axi_aclk``
+     - ``axi_clk``
+     - 1.81818 ns, divided from ``clk`` outside the engine
+     - ``shift_clk``, 10 ns
+
+Every rising edge of ``axi_clk`` falls on a rising edge of ``core_clk``, every
+second one. The paths between the two clocks are timed as synchronous paths,
+with a window of one core period in each direction. The tile has ``clk`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``axi_clk``
+   * - shift
+     - 1
+     - 1
+     - ``shift_clk`` on ``clk`` and ``axi_aclk``
+   * - capture
+     - 0
+     - 1
+     - ``core_clk``, ``axi_clk`` at speed
+
+``test_mode`` holds ``act_ready``, ``wgt_ready``, ``psum_valid`` and the AXI
+handshake outputs low, so that the neighbouring partitions see no transfer
+while the engine is under test. It does nothing else, and the tile has no
+``test_mode`` pin.
+
+Resets
+------
+
+Both resets are synchronous and active low, because the ASAP7 scan flops have
+no asynchronous reset. ``rst_n`` resets the core domain through a pipeline of
+registers, so that the reset reaches the far tiles without a long path and each
+stage enters and leaves reset a fixed number of edges after the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - placed
+     - takes
+     - resets or drives
+   * - ``rst_q1``
+     - at the ``rst_n`` pin
+     - ``rst_n``
+     - the engine's own logic, while it is 0
+   * - ``rst_q2[R]``
+     - beside tile row R
+     - ``rst_q1``
+     - ``rst_n`` of ``u_tile_R_0`` and ``u_tile_R_1``
+   * - ``rst_q`` (tile)
+     - inside each tile
+     - tile ``rst_n``
+     - the cells' valid and swap bits, while it is 0
+   * - ``rst_q3``
+     - engine
+     - ``rst_q2``
+     - the end of the port hold and of RESETTING
+   * - ``axi_rst_q1``
+     - at the ``axi_aresetn`` pin
+     - ``axi_aresetn``
+     - the AXI logic, while it is 0
+
+``rst_q1`` may be duplicated per unit where its fan-out asks for it. The core
+port hold is ``~rst_n | ~rst_q1 | ~rst_q2 | ~rst_q3 | test_mode``. While it is
+1, the ``act_ready``, ``wgt_ready`` and ``psum_valid`` registers take 0 and
+``psum_credit`` is not counted. STATUS.RESETTING is a core register that takes
+the OR of the same four reset terms. The AXI hold is
+``~axi_aresetn | ~axi_rst_q1 | test_mode`` and forces every AXI handshake output
+register to 0.
+
+Each stage adds one edge. The ports close at the first edge that samples
+``rst_n`` low, the engine's own logic resets one edge later, the tiles three
+edges later, and the ports reopen one edge after the tiles have left reset. The
+Engine interface page, section Resets, gives the edges. The bench tests them
+in its runs ``core_reset`` and ``axi_reset``, with an access in the first cycle
+after each reset ends.
+
+A core reset alone clears the valid, swap and control bits of the array, the
+skew and deskew valid bits, the loader, the bias bank's control, the egress,
+both layer copies, the credit count, BUSY, QUEUED, DONE_COUNT and
+CREDIT_OVERFLOW. It leaves the weights, the biases, the data registers and the
+tap table as they are, since every layer loads its own. An AXI reset alone
+returns PASSES, SLOTS and SCHEDULE to 0 and drops a transaction in flight. It
+does not touch the core domain, so a running layer and a queued one go on with
+their loads.
+
+Scan and clock gating
+---------------------
+
+Every flop becomes a scan flop. Synthesis maps the registers to ``DFFHQN``
+flops and never picks a scan flop or a clock gate itself (the clock gates come
+from the wrapper in the RTL). The layout swaps each flop for its ``SDFH`` twin
+after the floorplan and stitches the chains by location after the first global
+placement. The ``SDFH`` flop has a
+QN output, so the data inverts at every flop of a chain. No chain mixes the
+``clk`` and ``axi_aclk`` trees.
+
+Chains k·TILE_SCAN_CHAINS + j (k = 2R + C) connect straight to ``scan_in[j]``
+and ``scan_out[j]`` of ``u_tile_R_C``. The top's core-domain chains follow, and
+then its AXI-domain chains. In the RTL the top's ``scan_out`` bits are tied to 0
+and its ``scan_in`` bits are unread until the layout stitches them.
+
+``scan_en`` reaches the tiles through buffers only, with no register. A
+registered copy would still be 1 at the capture edge, so the tiles would shift
+once more while the top captures, and the 10 ns shift period leaves ample time
+for a buffer tree.
+
+Every clock gate is the ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``,
+whose SE pin takes ``scan_en``. In shift every gate is open, so every flop
+shifts. In capture the gates follow their functional enables. The gates hold
+the activation, product and partial-sum registers of a bubble, the shadow
+weights outside a load and the active weights outside a swap.
+
+Chain length
+~~~~~~~~~~~~
+
+One chain length L serves every chain of both levels and both clock domains.
+A domain with F flops gets k = F/L chains rounded to the nearest integer, each
+holding ⌊F/k⌋ or ⌈F/k⌉ flops, and the longest chain of the engine may be at most
+10% longer than the shortest. The tile's chains are fixed once the tile is
+hardened, so L is chosen from the first synthesis of the tile and of the top
+before the tile's layout is frozen. You then set TILE_SCAN_CHAINS,
+CORE_SCAN_CHAINS and AXI_SCAN_CHAINS in ``conv_pkg`` from it. The values there
+now (4, 12 and 3) are placeholders, and every figure of the table below is to
+be filled from the first synthesis record in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops
+     - chains
+     - flops per chain
+   * - one tile
+     - to be filled
+     - to be filled
+     - to be filled
+   * - top, core domain
+     - to be filled
+     - to be filled
+     - to be filled
+   * - top, AXI domain
+     - to be filled
+     - to be filled
+     - to be filled
+
+Floorplan
+---------
+
+Coordinates are in micrometres from the south-west corner of the level, with x
+to the east and y to the north.
+
+Tile
+~~~~
+
+The tile is a rectangle about twice as wide as it is tall at 58% utilization.
+Its core area is the synthesized cell area, with every flop counted as its scan
+twin, divided by 0.58. The plan's 100 x 50 um holds 24,000 cells of 0.12 um² on
+average and is an estimate. The first synthesis gives a much smaller tile, and
+the floorplan script takes the outline from the synthesized netlist. The height
+is then adjusted for the bumps (see Engine below), and the width is fitted to
+the area.
+
+The cells lie in their 4 x COLS grid, each MAC cell in a region of W/COLS by
+H/4 of the core. Each column then runs straight from its north pins to its
+south pins, and each row from its west pins to its east pins.
+
+The keep-out for the thermal and process monitor is 10 x 10 um. It is a hard
+placement blockage with routing blockages on M1 to M4. It is centred on the
+corner shared by local cells (2, COLS − 2), (2, COLS − 1), (3, COLS − 2) and
+(3, COLS − 1), which is at x = W·(COLS − 1)/COLS and y = H/4 of the core, and
+snapped outwards to sites and rows. The rows that touch it are cut at its
+edges, so that rails and taps stop there. The position is chosen for three
+reasons:
+
+* With every cell equally busy, the array's hottest spot is its centre, which
+  lies in the channels between the tiles. The corner of ``u_tile_1_0`` nearest
+  that centre is its south-east one, and the keep-out lies one cell in from
+  it, less than 25 um from the array's centre at the plan's size. The same
+  position in any other tile lies farther from the centre.
+* One cell in from the east and south edges, it leaves those edges' pins and
+  the channel crossings clear.
+* Centred on a corner of four cells, it takes a quarter of each instead of a
+  whole cell, so every cell keeps its place in the grid. The position is
+  defined from COLS and holds for every allowed value.
+
+The project's thermal estimate, from the workload's power map with the bands
+included, confirms the position or moves it before the outline is frozen.
+
+.. list-table:: Tile pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - position
+   * - ``act_in_data``, ``act_in_valid``, ``act_in_swap``
+     - west
+     - M4
+     - within the band of their row
+   * - ``act_out_data``, ``act_out_valid``, ``act_out_swap``
+     - east
+     - M4
+     - at the same y as the west twin
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - west
+     - M4
+     - mid-height, where the tile's clock tree starts
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - west
+     - M4
+     - in the band of rows of chain k, which runs out and back
+   * - ``psum_in_data``, ``wgt_in_data``
+     - north
+     - M5
+     - over their column
+   * - ``wgt_in_shift``
+     - north
+     - M5
+     - west end, from where it reaches every column's clock gate
+   * - ``psum_out_data``, ``wgt_out_data``
+     - south
+     - M5
+     - at the same x as the north twin
+   * - ``VDD``, ``VSS``
+     - over the tile
+     - M6
+     - along the straps
+
+Neighbouring signal pins keep one free track between them.
+
+Engine
+~~~~~~
+
+The tiles stand in 4 rows by 2 columns. Three bands around them hold the top's
+logic near the pins and the array edges it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - holds
+   * - west band
+     - about 20 um wide
+     - ``act_ingress``, the lane register at mid-height, and beside each tile
+       row its row registers, its ``row_skew`` chain and the reset and shift
+       registers of that row
+   * - north band
+     - about 20 um tall
+     - ``weight_loader``, ``bias_bank`` with each column's bias above its
+       column, ``layer_sequencer``, ``tap_table`` and ``axi_regs``
+   * - south band
+     - about 20 um tall
+     - ``column_deskew`` and ``psum_egress``, each column's registers under the
+       column
+   * - vertical channel
+     - 10 um
+     - the activation crossing from ``u_tile_R_0`` to ``u_tile_R_1``
+   * - horizontal channels
+     - 10 um
+     - the partial-sum and weight crossings, and the control nets of each tile
+       row
+   * - east strip
+     - 5 um
+     - the last column's valid and swap bits from ``u_tile_3_1`` to the south
+       band
+
+The outline is (2W + 35) by (4H + 70) um, which is about 235 x 270 um at the
+plan's tile size. The first synthesis makes it smaller, and the figure is an
+estimate until the tile is sized.
+
+The engine's pins follow the data flow. ``act_*`` and ``wgt_*`` are on the west
+edge on M4, the activations at mid-height beside the lane register and the
+weights near the north band. ``psum_*`` are on the south edge on M5, each
+column's bits under its column. AXI4-Lite, ``clk``, ``rst_n`` and the test pins
+are on the north edge on M5. Tile signals use M1 to M6, engine signals go up
+to M7, and M8 and M9 carry power only.
+
+The tile's size sets the instances' offsets to the bumps. VDD and VSS bumps
+alternate on a 60 um pitch, so two instances whose positions differ by a
+multiple of 60 um in both directions see the same bumps, with the rails
+possibly exchanged. Offsets are therefore compared modulo 60 um. The four rows
+of a column lie H + 10 um apart and the two columns W + 10 um apart. The
+floorplan requires the four row offsets and the two column offsets to lie at
+least 6 um apart modulo 60 um, so that rounding to the placement grid cannot
+bring two instances onto one offset. A 50 um tile fails, since its rows lie
+exactly 60 um apart.
+
+The floorplan script therefore starts from the height of a 2:1 rectangle of the
+right area and moves it in steps of 2.16 um (eight rows and 45 M4 tracks) until
+the rule holds. It then fits the width to the area in steps of 0.432 um (eight
+sites and nine M5 tracks), widens it further if the column offsets need it, and
+reports the offsets of every row and column.
+
+Power grid
+----------
+
+The tile has followpins on M1 and M2 along the rows. Its straps follow the
+cell grid, with a vertical M5 pair on every column edge and mid-column and a
+horizontal M6 pair on every row edge and mid-row, at the kit's stock widths.
+The tile's supply pins are its M6 straps. The engine has vertical M7 straps over the tiles and the bands,
+joined to the tiles' M6 straps, and wide horizontal M8 and vertical M9 straps
+that carry nothing but power, so they can cover nearly all of those layers.
+
+VDD and VSS bumps alternate on a 60 um grid over the engine. The first bump
+centre lies 30 um from the engine's south-west corner in each direction, a
+bump is VDD where the sum of its column and row indices is even, and each bump
+feeds the M9 straps under a 20 um footprint. These are assumptions of this
+plan, which the chip team confirms (Integration notes, section Power). The
+bumps of one rail lie 85 um apart on the diagonal of the checkerboard.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail in every tile instance at 1.25 times the workload's
+power. Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% at
+the workload's power, which is what the sign-off's ir check analyses. Tile and
+engine drops add, and the 2.4% is split between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share at the workload's power
+     - at 1.25 times
+     - why
+   * - tile
+     - 0.5%
+     - 0.625%
+     - from its M6 pins to the cells, about twice what a stock grid of this
+       density drops (an estimate)
+   * - engine
+     - 1.9%
+     - 2.375%
+     - from the bumps to the tile pins, with a rail's bumps 85 um apart and the
+       bands denser in power than the tiles
+   * - sum
+     - 2.4%
+     - 3.0%
+     -
+
+The sign-off checks each level against its own share. The tile's run gives its
+own worst drop per rail, fed at its pins. The engine's run feeds the grid at the
+bumps and draws each tile's current at its pins. For instance k and each rail,
+the project's script then computes
+
+.. math::
+
+   D_k = 1.25 \cdot (e_k + t)
+
+where e_k is the engine's worst drop at the M6 pins of instance k and t is the
+tile's own worst drop, and requires D_k ≤ 3% for all eight instances. The
+hand-off takes these 16 figures (Integration notes, section Power).
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and hold at both,
+with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. A budget counts
+from the mean clock arrival at the port registers, and every budget has a
+minimum of 0 ps in each direction. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+
+Engine ports
+~~~~~~~~~~~~
+
+The locked limits give every engine port a budget in every mode. The time left
+inside the engine is the period less the setup uncertainty and the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - input
+     - output
+     - left inside
+   * - ``act_*``, ``wgt_*``
+     - func, capture
+     - 409 ps
+     - 409 ps
+     - 473 ps to the ingress and loader registers, and from the ready
+       registers
+   * - ``psum_*``
+     - func, capture
+     - 455 ps
+     - 455 ps
+     - 427 ps from the egress registers, and to the credit register
+   * - ``axi_*``
+     - func, capture
+     - 727 ps
+     - 727 ps
+     - 1,064 ps of the 1,818 ps AXI period
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - func, capture
+     - 409 ps
+     - 455 ps
+     - 473 ps in, 427 ps out
+   * - every port
+     - shift
+     - 40% (4.0 ns)
+     - 40% (4.0 ns)
+     - 5.97 ns
+
+``scan_en`` and ``test_mode`` take their mode's values by case analysis in the
+sign-off modes. The flow's own constraints leave both free, so that the shift
+paths get hold repair and the clock gates are timed whatever their enables.
+Every other input goes to a register near its pin and every output comes from
+one. The paths that cross the engine within a port budget are the scan ends,
+which run by wire between the north pins and the tiles, up to about 250 ps.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's budgets belong to the project. They count from the tile's mean
+clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins
+     - func, capture
+     - shift
+   * - ``act_in_*``, ``psum_in_data``, ``wgt_in_data``
+     - input 210 ps
+     - input 4.5 ns
+   * - ``act_out_*``, ``psum_out_data``, ``wgt_out_data``
+     - output 715 ps
+     - output 4.5 ns
+   * - ``wgt_in_shift``, ``rst_n``
+     - input 450 ps
+     - input 4.5 ns
+   * - ``scan_en``, ``scan_in``
+     - input 660 ps
+     - input 4.5 ns
+   * - ``scan_out``
+     - output 700 ps
+     - output 4.5 ns
+
+The data budgets are derived from a crossing between neighbouring tiles. A
+scan flop's clock-to-output at SS is about 110 ps and the port buffer about
+45 ps (both estimates), so an output budget of 715 ps leaves the sending tile
+909 − 27 − 715 = 167 ps for those two. An input budget of 210 ps covers the same
+155 ps, the channel wire and up to 40 ps of skew between the two tiles. The two
+budgets together must cover the period less the uncertainty plus whatever the
+crossing adds outside both tiles. They give 210 + 715 = 925 ps against 882 ps,
+which leaves 43 ps for the skew and the channel wire. The engine's clock tree
+must therefore keep the mean arrivals of neighbouring tiles within 40 ps.
+
+The receiving side has 909 − 27 − 210 = 672 ps from the ``psum_in_data`` pin to
+the ``psum_q`` data input. After the input buffer, about 630 ps remain for the
+24-bit adder of stage 2 and the flop's setup. Inside the tile the same
+addition has the whole period less a clock-to-output. The activation crossing
+is register to register with only wire between, so its risk is hold at FF
+under the inter-tile skew, where delay cells may be needed at ``act_in_*``.
+
+``wgt_in_shift`` and ``rst_n`` come from a register beside the tile row and
+reach the east tile across the west one. Outside the tile that takes about
+300 ps (a 110 ps clock-to-output, about 120 um of buffered wire and 40 ps of
+skew, all estimates), and inside each feeds only clock gates or one register.
+Their 450 ps budget leaves the tile 432 ps. ``scan_en`` and the chain ends run
+by wire between the engine's north pins and the farthest tile, about 250 ps
+away, so the inputs get 660 ps and ``scan_out`` 700 ps. That leaves the tile
+about 220 ps for its ``scan_en`` tree and 180 ps for the last flop's
+clock-to-output. The scan inputs' only loads are scan flops, whose checks on SI
+the library makes only while SE is 1. In shift, 45% of the period each way
+covers the engine's 40% plus up to 500 ps of wire to a tile.
+
+Paths inside the engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar's lane register sits at mid-height of the west band and drives the
+128-bit lane bus up and down to the row registers in one cycle. The plan
+estimates about 370 ps at SS for that reach, well inside the period. The reset
+pipeline keeps every reset path to one register stage across the engine. SLVT
+cells make up at most 32% of the cells at each level.
+
+Flat timing of the engine with all eight tiles checks every crossing and every
+instance's budgets, which the per-level sign-off cannot do.
+
+Checks
+------
+
+The ``signoff`` command checks each level (function, logic, layout, timing,
+the decks and the goals). The project's own scripts cover what it does not
+judge, flat timing across the levels among them. The table lists every check
+and where it runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - covers
+     - runs
+   * - ``signoff run --only lock,design,bench``
+     - locked limits, the design description and every bench run on the RTL
+     - CI
+   * - ``signoff run --early``, each level
+     - constraints against the limits, unconstrained endpoints, exceptions and
+       taps
+     - CI
+   * - flow of the tile to global placement, then an equivalence proof of its
+       netlist against the RTL
+     - unconstrained endpoints, constraints that match nothing, unconnected
+       supplies
+     - CI
+   * - floorplan and scan check
+     - utilization, keep-outs, pin sides and layers, routing layers, row
+       offsets to the bumps, chain count and balance within 10%
+     - CI
+   * - whole ``signoff`` run of each level
+     - every sign-off check, goals included
+     - ``make signoff``
+   * - flat timing
+     - every tile crossing and each instance's tile budgets
+     - ``make signoff``
+   * - per-instance IR drop
+     - D_k ≤ 3% per rail for all eight instances
+     - ``make signoff``
+   * - scan shift simulation
+     - data through every chain of the final netlist
+     - ``make signoff``
+   * - shift-capture-shift simulation
+     - the top and the tiles capture at the same edge and shift in step
+     - ``make signoff``, built with the first full pass
+   * - four-state reset simulation
+     - no control output is unknown after reset
+     - ``make signoff``
+   * - SLVT share
+     - at most 32% of the cells at each level
+     - ``make signoff``
+   * - thermal estimate
+     - the keep-out at the hottest spot
+     - before the outline is frozen
+   * - schedule search
+     - the best pass layout for each group size, for the mapping table
+     - with the reference model, outside CI
+
+The bench prints the rates of the mapping table and ``act_latency_cycles``, and
+the sign-off's goals check holds them to the locked goals. You find in runs/
+which of these checks have run and what they gave.
