@@ -1,0 +1,4 @@
+# Port drivers
+
+# Drive every input, clocks included, from a neighbouring partition's port buffer
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,43 @@
+# Engine sign-off
+include = ["signoff/engine.limits.toml", "signoff/engine.bumps.toml"]
+design = "designs/engine.json"
+
+# The register block's clock is divided from the core clock outside, so the
+# two keep a fixed phase and their paths are timed.
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/engine/synth.v"
+def = "build/flow/engine/final.def"
+gds = "build/flow/engine/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/engine_capture.sdc"]
+
+# Hardened tile, eight copies
+[[macro]]
+name = "conv_tile"
+lef = "build/flow/tile/conv_tile.lef"
+gds = "build/flow/tile/final.gds"
+lib = { slow = "build/flow/tile/conv_tile_SS.lib", typical = "build/flow/tile/conv_tile_TT.lib", fast = "build/flow/tile/conv_tile_FF.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# Power, fed at the bumps (power.sources in signoff/engine.bumps.toml)
+[power]
+workload = "test=workload"
