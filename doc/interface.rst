@@ -446,8 +446,9 @@ and once more inside each tile:
        counted again from this edge
 
 RESETTING is a core register that is 1 in the core cycles that follow edges
-E0 to E(k+3). An AXI edge samples it like any core register, so an AXI edge
-that coincides with E(k+4) still reads 1. A start written while RESETTING is 1 returns SLVERR. The shadow and
+E0 to E(k+2). An AXI edge samples it like any core register, so AXI edges from
+the first after E0 up to one that coincides with E(k+3) read 1. A start
+written while RESETTING is 1 returns SLVERR. The shadow and
 active weights, the biases, the data registers and the tap schedule table keep
 their contents but no longer matter, since every layer loads its own. The
 accumulator partition is reset with the same ``rst_n``, so credits stay

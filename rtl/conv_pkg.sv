@@ -31,10 +31,11 @@ package conv_pkg;
   localparam int TABLE_DEPTH = 16;
   localparam int TABLE_INDEX_BITS = 4;
 
-  // Scan chains: each tile, the core domain of the top and its AXI domain
-  localparam int TILE_SCAN_CHAINS = 4;
-  localparam int CORE_SCAN_CHAINS = 12;
-  localparam int AXI_SCAN_CHAINS = 3;
+  // Scan chains of about 140 flops: each tile (2,681 flops), the core domain of
+  // the top (9,697) and its AXI domain (134), from the first synthesis
+  localparam int TILE_SCAN_CHAINS = 19;
+  localparam int CORE_SCAN_CHAINS = 69;
+  localparam int AXI_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = TILE_GRID_ROWS * TILE_GRID_COLS * TILE_SCAN_CHAINS + CORE_SCAN_CHAINS + AXI_SCAN_CHAINS;
 
 endpackage
