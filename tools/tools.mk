@@ -1,0 +1,18 @@
+# Tool commands
+
+# Synthesis runs tools/synth.tcl, which reads its settings from the environment
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Place and route takes OpenROAD's Tcl, one stage script a run
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
+PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
+
+# Stamp of the tool versions, hashed into every stage
+TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION)
+
+# Synthesis settings by level. The tile aims at 85% of the period: scan flops,
+# which synthesis does not see, and placement took 70 to 120 ps from the
+# multiplier and partial-sum paths that synthesis had met.
+SYNTH_FIGURES_tile := aim 0.85
+SYNTH_EFFORT_tile := medium
