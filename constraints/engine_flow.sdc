@@ -7,8 +7,20 @@ create_clock -name core_clk -period 909.09 -waveform {0 454.545} [get_ports clk]
 # second core edge. The two are timed together.
 create_clock -name axi_clk -period 1818.18 -waveform {0 909.09} [get_ports axi_aclk]
 
+# Shift clock on both clock pins. It never runs with the other two.
+create_clock -name shift_clk -period 10000 -waveform {0 5000} -add [get_ports {clk axi_aclk}]
+set_clock_groups -physically_exclusive -group {core_clk axi_clk} -group shift_clk
+
 # scan_en and test_mode stay free, so that the shift paths get hold repair
 # and the clock gates pass the clock whatever their enables
 
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] engine_ports.sdc]
+
+# Time scan_en against the shift clock. It changes only between shift and
+# capture, with the tester's shift cycle around it, so an at-speed budget would
+# only make timing repair size its tree for a path that never runs at speed.
+# Sign-off holds it constant in every mode.
+set shift [at_mean_arrival shift_clk]
+set_input_delay {*}$shift -max 4000 [get_ports scan_en]
+set_input_delay {*}$shift -min 0 [get_ports scan_en]

@@ -1,0 +1,132 @@
+# Grouped-convolution engine build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := place-tile
+.DELETE_ON_ERROR:
+
+THREADS := 8
+PLACE_SEED := 1
+BUILD := build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+# Kit views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS := RVT LVT SLVT
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call corner_libs,SS)
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, and the
+# scan and clock-gate cells are placed by the flow and the RTL only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+
+# Environment of every synthesis and layout run
+export THREADS PLACE_SEED PLATFORM_DIR LEF_FILES DONT_USE
+export LIB_FILES := $(SLOW_LIBS)
+
+# Levels. The RTL of each comes from its design description.
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+TILE_TOP := conv_tile
+TILE_RTL := $(call design_files,designs/tile.json)
+TILE_SDC := constraints/tile_flow.sdc
+TILE_TIMING_SDC := constraints/tile_func.sdc
+CONSTRAINTS_tile := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/tile_*.sdc)
+
+FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) seed=$(PLACE_SEED) libs=$(LIB_FILES) lefs=$(LEF_FILES) dont_use=$(DONT_USE)
+
+# Content stamps. A stamp is rewritten only when the hash of its inputs
+# changes, so a fresh checkout with new file dates rebuilds nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis of one level: LEVEL, TOP, RTL, SDC, BLACKBOXES
+define synth_level
+$(BUILD)/$(1)/synth.sha: FORCE
+	$$(call stamp,$(3) $(CONSTRAINTS_$(1)) tools/synth.tcl,$$(SETTINGS) top=$(2) sdc=$(4) boxes=$(5) $$(SYNTH_DONT_USE_$(1)) $$(SYNTH_FIGURES_$(1)) $$(SYNTH_EFFORT_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== synthesis of $(2), log in $(BUILD)/$(1)/logs/synth.log"
+	@SYNTH_TOP=$(2) SYNTH_DIR=$(BUILD)/$(1) SYNTH_RTL="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_BLACKBOXES="$(5)" SYNTH_LIBS="$$(LIB_FILES)" SYNTH_LEFS="$$(LEF_FILES)" \
+	SYNTH_DONT_USE="$$(DONT_USE) $$(SYNTH_DONT_USE_$(1))" SYNTH_FIGURES="$$(SYNTH_FIGURES_$(1))" SYNTH_EFFORT=$$(SYNTH_EFFORT_$(1)) \
+	$$(SYNTH_RUN) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth_counts.txt
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+
+# One layout stage: LEVEL, STAGE, PREVIOUS CHECKPOINT, SDC, RESULT (odb for a
+# checkpoint with its DEF, ok for a stage that only reports). The stage runs
+# flow/LEVEL/STAGE.tcl, which finds its input and output in FLOW_* variables.
+# A later level adds its stages with the same call.
+define pnr_stage
+$(BUILD)/$(1)/$(2).sha: FORCE
+	$$(call stamp,flow/$(1)/$(2).tcl $(FLOW_COMMON) $(CONSTRAINTS_$(1)),$$(SETTINGS) sdc=$(4))
+
+$(BUILD)/$(1)/$(2).$(5): $(BUILD)/$(1)/$(2).sha $(3)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "== $(1) $(2), log in $(BUILD)/$(1)/logs/$(2).log"
+	@FLOW_LEVEL=$(1) FLOW_STAGE=$(2) FLOW_DIR=$(BUILD)/$(1) FLOW_INPUT=$(3) FLOW_SDC=$(4) \
+	$$(PNR_RUN) -log $(BUILD)/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null \
+	|| { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+# Tile
+$(eval $(call synth_level,tile,$(TILE_TOP),$(TILE_RTL),$(TILE_SDC),))
+
+$(eval $(call pnr_stage,tile,floorplan,$(BUILD)/tile/synth.v,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,pdn,$(BUILD)/tile/floorplan.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,scan_swap,$(BUILD)/tile/pdn.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,global_place,$(BUILD)/tile/scan_swap.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,scan_stitch,$(BUILD)/tile/global_place.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,detail_place,$(BUILD)/tile/scan_stitch.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,timing,$(BUILD)/tile/detail_place.odb,$(TILE_TIMING_SDC),ok))
+$(eval $(call pnr_stage,tile,checks,$(BUILD)/tile/scan_stitch.odb,$(TILE_SDC),ok))
+
+.PHONY: floorplan-tile place-tile timing-tile
+floorplan-tile: $(BUILD)/tile/scan_swap.odb
+place-tile: $(BUILD)/tile/detail_place.odb $(BUILD)/tile/timing.ok
+timing-tile: $(BUILD)/tile/timing.ok
+
+# Engine, with the tile as a black box
+ENGINE_TOP := conv_engine
+ENGINE_RTL := $(call design_files,designs/engine.json)
+ENGINE_SDC := constraints/engine_flow.sdc
+CONSTRAINTS_engine := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/engine_*.sdc)
+
+$(eval $(call synth_level,engine,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_SDC),$(TILE_TOP)))
+
+# Pictures of a stage, drawn by OpenROAD from its DEF
+# (make build/flow/tile/detail_place.png)
+VIEW_RUN = openroad -threads $(THREADS) -no_splash -exit
+$(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
+	@echo "== picture of $*"
+	@FLOW_DEF=$(BUILD)/$*.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
+
+# Checks
+.PHONY: test ci-flow
+test:
+	bash tb/run_bench.sh
+
+ci-flow: $(BUILD)/tile/checks.ok
