@@ -10,6 +10,7 @@ BUILD := build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/checks.mk
 
 # Kit views
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
