@@ -47,7 +47,13 @@ set effort medium
 if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
   set effort $::env(SYNTH_EFFORT)
 }
-synthesize -effort $effort
+# Write the inner stages for the equivalence check, when the flow asks
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES)] && [string is true -strict $::env(SYNTH_STAGES)]} {
+  file delete -force $out/stages
+  set stage_options [list -stages $out/stages]
+}
+synthesize -effort $effort {*}$stage_options
 report_results > $out/synth_results.rpt
 report_estimate -path_count 4 > $out/synth_estimate.rpt
 report_cell_usage > $out/synth_cells.rpt
