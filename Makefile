@@ -11,6 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/equiv.mk
 
 # Kit views
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -102,12 +103,41 @@ $(eval $(call pnr_stage,tile,global_place,$(BUILD)/tile/scan_swap.odb,$(TILE_SDC
 $(eval $(call pnr_stage,tile,scan_stitch,$(BUILD)/tile/global_place.odb,$(TILE_SDC),odb))
 $(eval $(call pnr_stage,tile,detail_place,$(BUILD)/tile/scan_stitch.odb,$(TILE_SDC),odb))
 $(eval $(call pnr_stage,tile,timing,$(BUILD)/tile/detail_place.odb,$(TILE_TIMING_SDC),ok))
-$(eval $(call pnr_stage,tile,checks,$(BUILD)/tile/scan_stitch.odb,$(TILE_SDC),ok))
+# The checks judge the func SDC, which sign-off reads; the flow SDC puts two
+# exclusive clocks on every register, which check_setup reports.
+$(eval $(call pnr_stage,tile,checks,$(BUILD)/tile/scan_stitch.odb,$(TILE_TIMING_SDC),ok))
 
-.PHONY: floorplan-tile place-tile timing-tile
+# Clock tree, routing and the final views. These stages time the slow and the
+# fast corner together; the finish stage writes final.odb, final.def and
+# final.v. The tree builder's own options come from the tool include.
+TILE_FAST_LIBS := $(call corner_libs,FF)
+TILE_LATE_STAGES := cts route finish
+$(foreach stage,$(TILE_LATE_STAGES),$(BUILD)/tile/$(stage).sha): SETTINGS += fast_libs=$(TILE_FAST_LIBS) cts=$(CTS_OPTIONS_tile)
+$(BUILD)/tile/cts.odb $(BUILD)/tile/route.odb $(BUILD)/tile/finish.ok: export FLOW_FAST_LIBS = $(TILE_FAST_LIBS)
+$(BUILD)/tile/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_tile)
+
+$(eval $(call pnr_stage,tile,cts,$(BUILD)/tile/detail_place.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,route,$(BUILD)/tile/cts.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,finish,$(BUILD)/tile/route.odb,$(TILE_SDC),ok))
+
+# Stream the final DEF with the kit's cell layouts
+TILE_GDS_LIBS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/tile/gds.sha: FORCE
+	$(call stamp,flow/common/stream_gds.py,$(TILE_GDS_LIBS) $(LEF_FILES))
+
+$(BUILD)/tile/final.gds: $(BUILD)/tile/gds.sha $(BUILD)/tile/finish.ok
+	@echo "== tile GDS, log in $(BUILD)/tile/logs/gds.log"
+	@$(PYTHON_EXE) flow/common/stream_gds.py --def $(BUILD)/tile/final.def --top $(TILE_TOP) \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --gds $(TILE_GDS_LIBS) \
+	  --out $@ > $(BUILD)/tile/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/tile/logs/gds.log; exit 1; }
+
+.PHONY: floorplan-tile place-tile timing-tile route-tile gds-tile
 floorplan-tile: $(BUILD)/tile/scan_swap.odb
 place-tile: $(BUILD)/tile/detail_place.odb $(BUILD)/tile/timing.ok
 timing-tile: $(BUILD)/tile/timing.ok
+route-tile: $(BUILD)/tile/route.odb
+gds-tile: $(BUILD)/tile/final.gds
 
 # Engine, with the tile as a black box
 ENGINE_TOP := conv_engine

@@ -24,8 +24,17 @@ set_input_delay {*}$core -max 455 [get_ports psum_credit]
 set_input_delay {*}$core -min 0 [get_ports psum_credit]
 
 # Core reset and test controls
-set_input_delay {*}$core -max 409 [get_ports {rst_n scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$core -max 409 [get_ports {rst_n test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n test_mode}]
+
+# The flow's SDC times scan_en against the shift clock instead (scan_en_budget)
+if {[info exists ::scan_en_budget]} {
+  set_input_delay {*}[at_mean_arrival shift_clk] -max $::scan_en_budget [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival shift_clk] -min 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$core -max 409 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 
 # Register block
 set axi_inputs [get_ports {axi_aresetn axi_awaddr axi_awvalid axi_wdata axi_wstrb

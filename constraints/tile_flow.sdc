@@ -10,13 +10,11 @@ set_clock_groups -physically_exclusive -group core_clk -group shift_clk
 # scan_en stays free, so that the shift paths get hold repair and the
 # clock gates pass the clock whatever their enables
 
+# Time scan_en against the shift clock, 40% of its period. It changes only
+# between shift and capture, with the tester's shift cycle around it, so an
+# at-speed budget would only make timing repair size a 2,900-sink tree for a
+# path that never runs at speed. Sign-off holds it constant in every mode.
+set scan_en_budget 4000
+
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] tile_ports.sdc]
-
-# Time scan_en against the shift clock. It changes only between shift and
-# capture, with the tester's shift cycle around it, so an at-speed budget would
-# only make timing repair size its 2,900-sink tree for a path that never runs
-# at speed. Sign-off holds it constant in every mode.
-set shift [at_mean_arrival shift_clk]
-set_input_delay {*}$shift -max 4000 [get_ports scan_en]
-set_input_delay {*}$shift -min 0 [get_ports scan_en]

@@ -36,7 +36,16 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # (409 ps in, 455 ps out) and the farthest tile, about 250 ps away. The inputs
 # therefore get 660 ps and scan_out 700 ps, which leaves about 220 ps for the
 # scan_en tree and 180 ps for the last flop's clock to output.
-set_input_delay {*}$core -max 660 [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -max 660 [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+
+# The flow's SDC times scan_en against the shift clock instead (scan_en_budget)
+if {[info exists ::scan_en_budget]} {
+  set_input_delay {*}[at_mean_arrival shift_clk] -max $::scan_en_budget [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival shift_clk] -min 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$core -max 660 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 set_output_delay {*}$core -max 700 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
