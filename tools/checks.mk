@@ -37,7 +37,7 @@ endef
 define check_netlist
 	@mkdir -p $(dir $(2))
 	@echo "netlist $(2) from $(1)"
-	@NETLIST_INPUT=$(1) NETLIST_OUTPUT=$(2) $(CHECK_NETLIST_RUN) -log $(2).log tests/scan/write_netlist.tcl > /dev/null \
+	@NETLIST_INPUT=$(1) NETLIST_OUTPUT=$(2) $(CHECK_NETLIST_RUN) -log $(2).log flow/netlist/write_netlist.tcl > /dev/null \
 	  || { tail -n 20 $(2).log; exit 2; }
 endef
 
