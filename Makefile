@@ -139,13 +139,8 @@ timing-tile: $(BUILD)/tile/timing.ok
 route-tile: $(BUILD)/tile/route.odb
 gds-tile: $(BUILD)/tile/final.gds
 
-# Engine, with the tile as a black box
-ENGINE_TOP := conv_engine
-ENGINE_RTL := $(call design_files,designs/engine.json)
-ENGINE_SDC := constraints/engine_flow.sdc
-CONSTRAINTS_engine := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/engine_*.sdc)
-
-$(eval $(call synth_level,engine,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_SDC),$(TILE_TOP)))
+# Engine and the views of the tile
+include flow/engine.mk
 
 # Pictures of a stage, drawn by OpenROAD from its DEF
 # (make build/flow/tile/detail_place.png)

@@ -27,9 +27,9 @@ sdc = ["constraints/engine_capture.sdc"]
 # Hardened tile, eight copies
 [[macro]]
 name = "conv_tile"
-lef = "build/flow/tile/conv_tile.lef"
+lef = "build/flow/views/tile/conv_tile.lef"
 gds = "build/flow/tile/final.gds"
-lib = { slow = "build/flow/tile/conv_tile_SS.lib", typical = "build/flow/tile/conv_tile_TT.lib", fast = "build/flow/tile/conv_tile_FF.lib" }
+lib = { slow = "build/flow/views/tile/conv_tile_SS.lib", typical = "build/flow/views/tile/conv_tile_TT.lib", fast = "build/flow/views/tile/conv_tile_FF.lib" }
 
 # Scan
 [[inserted]]
