@@ -16,3 +16,7 @@ TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION)
 # multiplier and partial-sum paths that synthesis had met.
 SYNTH_FIGURES_tile := aim 0.85
 SYNTH_EFFORT_tile := medium
+
+# Clock tree options by level. The bound keeps the tile's port registers near
+# their mean arrival; unbounded, the tree spent 22.8 ps of skew on timing.
+CTS_OPTIONS_tile := -max_skew 15
