@@ -12,6 +12,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 include tools/checks.mk
 include tools/equiv.mk
+include tools/own_checks.mk
 
 # Kit views
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
