@@ -76,7 +76,8 @@ clock given in the table.
      - out
      - 1
      - clk
-     - the engine takes the slot; a register output
+     - the engine takes the slot; a register output, gated only by
+       ``test_mode``
    * - wgt_data
      - in
      - 128
@@ -91,7 +92,8 @@ clock given in the table.
      - out
      - 1
      - clk
-     - the engine takes the beat; a register output
+     - the engine takes the beat; a register output, gated only by
+       ``test_mode``
    * - psum_data
      - out
      - 24·N
@@ -463,8 +465,9 @@ touched: a running layer and a queued layer go on, with their weight loads,
 and BUSY, QUEUED, DONE_COUNT and CREDIT_OVERFLOW keep their values.
 
 **test_mode.** While ``test_mode`` is 1, ``act_ready``, ``wgt_ready``,
-``psum_valid`` and the AXI handshake outputs are held low, so neighbouring
-partitions see no transfer. ``test_mode`` is meant for scan; the engine's
+``psum_valid`` and the AXI handshake outputs are held low in the same cycle,
+after their registers, so neighbouring partitions see no transfer even while
+the registers shift scan data. ``test_mode`` is meant for scan; the engine's
 state after a functional run in ``test_mode`` is not defined.
 
 Requests that meet

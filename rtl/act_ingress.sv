@@ -7,6 +7,7 @@ module act_ingress
   input  logic                   rst,
   input  logic                   scan_en,
   input  logic                   port_hold,
+  input  logic                   test_mode,
 
   input  logic [STREAM_BITS-1:0] act_data,
   input  logic                   act_valid,
@@ -26,7 +27,9 @@ module act_ingress
   logic                   ready_q;
   logic                   head_valid_q;
 
-  assign push = act_valid && ready_q;
+  // Hold ready low in test, where the register shifts scan data
+  assign act_ready = ready_q && !test_mode;
+  assign push      = act_valid && act_ready;
 
   // Track which entries hold a slot
   always_comb begin
@@ -85,7 +88,6 @@ module act_ingress
     assign entry_data[i] = entry_q;
   end
 
-  assign act_ready  = ready_q;
   assign head_data  = entry_data[read_ptr];
   assign head_valid = head_valid_q;
 

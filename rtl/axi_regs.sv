@@ -115,9 +115,16 @@ module axi_regs
   assign hold     = in_reset || test_mode;
 
   // Hold one write address and one write data beat
-  assign aw_take      = axi_awvalid && awready_q;
-  assign w_take       = axi_wvalid && wready_q;
-  assign b_take       = bvalid_q && axi_bready;
+  // Hold the handshake outputs low in test, where the registers shift scan data
+  assign axi_awready  = awready_q && !test_mode;
+  assign axi_wready   = wready_q && !test_mode;
+  assign axi_bvalid   = bvalid_q && !test_mode;
+  assign axi_arready  = arready_q && !test_mode;
+  assign axi_rvalid   = rvalid_q && !test_mode;
+
+  assign aw_take      = axi_awvalid && axi_awready;
+  assign w_take       = axi_wvalid && axi_wready;
+  assign b_take       = axi_bvalid && axi_bready;
   assign aw_full_next = aw_take || (aw_full && !b_take);
   assign w_full_next  = w_take || (w_full && !b_take);
 
@@ -205,7 +212,7 @@ module axi_regs
 
   // Sample the read data at the edge that takes the address
   assign ar_word    = axi_araddr;
-  assign ar_take    = axi_arvalid && arready_q;
+  assign ar_take    = axi_arvalid && axi_arready;
   assign read_table = ar_word[9:6] == TABLE_PAGE;
   assign read_known = ar_word <= PARAMS_WORD || read_table;
 
@@ -240,19 +247,14 @@ module axi_regs
     end
   end
 
-  assign rvalid_next = ar_take || (rvalid_q && !axi_rready);
+  assign rvalid_next = ar_take || (rvalid_q && !(axi_rvalid && axi_rready));
 
   always_ff @(posedge axi_aclk) begin
     arready_q <= !hold && !rvalid_next;
     rvalid_q  <= !hold && rvalid_next;
   end
 
-  assign axi_awready       = awready_q;
-  assign axi_wready        = wready_q;
-  assign axi_bvalid        = bvalid_q;
   assign axi_bresp         = {bresp_error_q, 1'b0};
-  assign axi_arready       = arready_q;
-  assign axi_rvalid        = rvalid_q;
   assign axi_rdata         = rdata_q;
   assign axi_rresp         = {rresp_error_q, 1'b0};
 

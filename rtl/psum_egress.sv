@@ -6,6 +6,7 @@ module psum_egress
   input  logic                            clk,
   input  logic                            tile_out_rst,
   input  logic                            port_hold,
+  input  logic                            test_mode,
 
   input  logic [ARRAY_COLS*PSUM_BITS-1:0] psum_in,
   input  logic                            last_valid,
@@ -48,7 +49,8 @@ module psum_egress
   end
 
   assign psum_data     = psum_q;
-  assign psum_valid    = valid_q;
+  // Hold valid low in test, where the register shifts scan data
+  assign psum_valid    = valid_q && !test_mode;
   assign credit_return = credit_q;
   assign swap_left     = swap_left_q;
 

@@ -7,6 +7,7 @@ module weight_loader
   input  logic                          rst,
   input  logic                          scan_en,
   input  logic                          port_hold,
+  input  logic                          test_mode,
 
   input  logic [STREAM_BITS-1:0]        wgt_data,
   input  logic                          wgt_valid,
@@ -61,7 +62,9 @@ module weight_loader
   logic [ROW_BITS-1:0]    row_q;
 
   // Input buffer
-  assign push = wgt_valid && ready_q;
+  // Hold ready low in test, where the register shifts scan data
+  assign wgt_ready = ready_q && !test_mode;
+  assign push      = wgt_valid && wgt_ready;
 
   always_comb begin
     entry_valid_next = entry_valid;
@@ -288,7 +291,6 @@ module weight_loader
     end
   end
 
-  assign wgt_ready  = ready_q;
   assign busy       = in_bias || in_rows;
   assign load_done  = row_step && row_index == '0;
   assign bias_data  = head_data;
