@@ -30,6 +30,7 @@
   "bench": {
     "top": "conv_engine_tb",
     "files": [
+      "tb/bench_pkg.sv",
       "tb/conv_engine_tb.sv"
     ],
     "inc": [],

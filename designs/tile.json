@@ -27,6 +27,7 @@
       "rtl/layer_sequencer.sv",
       "rtl/axi_regs.sv",
       "rtl/conv_engine.sv",
+      "tb/bench_pkg.sv",
       "tb/conv_engine_tb.sv"
     ],
     "inc": [],

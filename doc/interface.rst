@@ -290,10 +290,12 @@ given in exactly one column of exactly one pass.
 Register map
 ------------
 
-Every register is 32 bits at a byte address a multiple of 4. A write must
-have all four strobes set; one with any strobe clear returns SLVERR and
-changes nothing. An address outside the map returns SLVERR, and a read of it
-returns 0. Bits not listed read 0 and are ignored on write.
+Every register is 32 bits at a byte address a multiple of 4; address bits 1:0
+are ignored. A write must have all four strobes set; one with any strobe clear
+returns SLVERR and changes nothing. An address outside the map returns SLVERR,
+and a read of it returns 0. Bits not listed read 0 and are ignored on write. A
+write to a read-only register (CREDIT_COUNT, PARAMS) returns OKAY and changes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +449,10 @@ and once more inside each tile:
      - ``act_ready`` and ``wgt_ready`` may rise again; ``psum_credit`` is
        counted again from this edge
 
+A start whose write takes effect at an AXI edge that still reads RESETTING = 0
+is accepted, and the reset then drops the layer with the rest of the core
+state.
+
 RESETTING is a core register that is 1 in the core cycles that follow edges
 E0 to E(k+2). An AXI edge samples it like any core register, so AXI edges from
 the first after E0 up to one that coincides with E(k+3) read 1. A start
@@ -459,7 +465,9 @@ consistent.
 **AXI reset alone.** Let ``axi_aresetn`` be sampled low at AXI edges A0 to Ak.
 From A0 the AXI handshake outputs (``axi_awready``, ``axi_wready``,
 ``axi_bvalid``, ``axi_arready``, ``axi_rvalid``) are low, and a transaction in
-flight is dropped without a response. PASSES, SLOTS and SCHEDULE return to 0.
+flight is dropped without a response. A handshake at A0 itself completes on
+the bus, since the outputs were high before it, and its transaction is dropped
+in the same way. PASSES, SLOTS and SCHEDULE return to 0.
 The handshake outputs may rise again from edge A(k+2). The core domain is not
 touched: a running layer and a queued layer go on, with their weight loads,
 and BUSY, QUEUED, DONE_COUNT and CREDIT_OVERFLOW keep their values.
