@@ -151,9 +151,20 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 	@FLOW_DEF=$(BUILD)/$*.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/$*.png.log 2>&1
 
+# Small pictures of the final layouts for the documents
+doc/%_layout.png: $(BUILD)/%/final.odb flow/common/picture.tcl
+	@echo "== small picture of $*"
+	@FLOW_DEF=$(BUILD)/$*/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/$*/small_picture.log 2>&1
+	@convert $@ -colors 48 PNG8:$@
+
 # Checks
-.PHONY: test ci-flow
+.PHONY: test ci ci-flow
 test:
 	bash tb/run_bench.sh
+
+# Continuous integration: the README's test command
+ci:
+	bash tests/ci.sh
 
 ci-flow: $(BUILD)/tile/checks.ok

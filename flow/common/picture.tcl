@@ -11,4 +11,8 @@ set options {}
 foreach option $hidden {
   lappend options -display_option $option
 }
-save_image -width 1600 {*}$options $::env(FLOW_IMAGE)
+set width 1600
+if {[info exists ::env(FLOW_IMAGE_WIDTH)]} {
+  set width $::env(FLOW_IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(FLOW_IMAGE)
