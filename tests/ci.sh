@@ -35,9 +35,9 @@ signoff_step() {
   shift
   "$@" || return 1
   local verdict
-  verdict=$(grep -E '^SIGNOFF ' "$out/last_signoff.log" | tail -n 1)
-  echo "verdict: $verdict"
-  [[ " $verdicts " == *" ${verdict#SIGNOFF } "* ]]
+  verdict=$(grep -E '^SIGNOFF ' "$out/last_signoff.log" | tail -n 1 | awk '{print $2}')
+  echo "verdict: ${verdict:-none}"
+  [ -n "$verdict" ] && [[ " $verdicts " == *" $verdict "* ]]
 }
 
 signoff_run() {
@@ -73,6 +73,7 @@ step tile_scan_fault make check-scan-tile-fault
 # Constraints and taps before routing
 step tile_early signoff_step "PARTIAL" signoff_run signoff/tile.toml \
   --early build/flow/tile/scan_stitch.def --out build/ci/early_tile
+step tile_views make views-tile
 step engine_synth make synth-engine
 step engine_early signoff_step "PARTIAL" signoff_run signoff/engine.toml \
   --early build/flow/engine/synth.v --out build/ci/early_engine
