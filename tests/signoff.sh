@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Full build and sign-off of every level
+
+set -u
+cd "$(dirname "$0")/.."
+
+threads=4
+out=build/signoff_all
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step: NAME, then the command
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local begin=$SECONDS
+  echo "== $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - begin)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - begin)) s; last lines of $log:"
+    tail -n 15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# Judge a whole sign-off run by its verdict: only PASS signs a level off
+signoff_level() {
+  local config=$1
+  signoff run "$config" -j "$threads" 2>&1 | tee "$out/last_signoff.log"
+  local verdict
+  verdict=$(grep -E '^SIGNOFF ' "$out/last_signoff.log" | tail -n 1 | awk '{print $2}')
+  echo "verdict: ${verdict:-none}"
+  [ "$verdict" = "PASS" ]
+}
+
+# Build every level to GDS, the tile first
+step tile_gds make gds-tile
+step tile_views make views-tile
+step engine_gds make gds-engine
+
+# The sign-off command at each level, one whole run at a time
+step tile_signoff signoff_level signoff/tile.toml
+step engine_signoff signoff_level signoff/engine.toml
+
+# The project's own checks
+step xstate make check-xstate
+step scan_tile make check-scan-tile SCAN_TILE_ODB=build/flow/tile/final.odb
+step scan_engine make check-scan-engine SCAN_ENGINE_ODB=build/flow/engine/final.odb
+step floorplan make check-floorplan
+step flat_timing make flat-timing
+step instance_drop make instance-drop
+step slvt_share make slvt-share
+step thermal make thermal
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
