@@ -434,92 +434,66 @@ Throughput bound
 
 A cell is useful when its product is a term of the layer that no other cell
 computes for the same output location. By the lane map, row r carries input
-channel i on input line iy at pixel t, and column c collects output channel o on
-output line dy for kernel column kx. The product of cell (r, c) is then the
-term of kernel row ky = iy − dy and kernel column kx, so the cell is useful only
-if i and o lie in one group and 0 ≤ iy − dy ≤ 2 (for a 3 x 3 kernel).
+channel i on input line offset iy at pixel offset ix, and column c collects
+output channel o at line offset dy and pixel offset dx. The product of cell
+(r, c) is then the term of kernel tap (ky, kx) = (iy − dy, ix − dx), so the
+cell is useful only if i and o lie in one group and both ky and kx lie in 0
+to 2 (for a 3 x 3 kernel).
 
-Take one channel pair (i, o), one input line and one output line. The two
-lines fix the kernel row, so the only terms they share are those of the three
-kernel columns, and each term may be computed by one cell only. The pair of
-lines therefore gives at most three useful cells, one for each horizontal tap.
-Every bound below is a sum of this rule.
+Three limits follow, and the bound is the smallest of them:
 
-Summed over one column, the useful rows are the g input channels of the
-column's group on the column's three input lines, so at most 3g of its 16
-cells are useful. For one pass this gives
-
-.. math::
-
-   U_\mathrm{pass}(g) \le N \cdot \min(16,\ 3g)
-
-useful MACs per slot. Over a layer the bound is tighter. Each output location
-needs, for each kernel column, 3g terms (g channels times 3 kernel rows). In one
-pass a column serves one output channel, output line and kernel column with 16
-cells, so that combination needs ⌈3g/16⌉ column-passes, and at best 3g of their
-16·⌈3g/16⌉ cells are useful:
+* Columns. The useful rows of a column carry the g input channels of its
+  group at the nine offsets of one 3 x 3 window, so at most min(16, 9g) of its
+  16 cells are useful.
+* Rows. A row is useful in the columns of its group's g output channels whose
+  offsets lie in one 3 x 3 window, so in at most min(N, 9g) columns.
+* Coverage. Each output location needs 9g terms, each computed once, and a
+  column gives at most 16 of them in one pass, so the terms of one location
+  take ⌈9g/16⌉ column-passes, of whose cells at most 9g are useful.
 
 .. math::
 
-   U_\mathrm{layer}(g) \le \frac{3g \cdot N}{\lceil 3g/16 \rceil}
+   U(g) \le \min\Big(N \min(16, 9g),\ 16 \min(N, 9g),\ \frac{9g \cdot N}{\lceil 9g/16 \rceil}\Big)
 
-For a 1 x 1 kernel, g takes the place of 3g. Passes shorter than L_min lower
-both figures by S/L_min, and fill and drain do not count (a rate is measured
-from a layer's first to its last partial-sum slot).
+useful MACs per slot. For a 1 x 1 kernel, g takes the place of 9g. Passes
+shorter than L_min lower the figure by S/L_min, and fill and drain do not
+count (a rate is measured from a layer's first to its last partial-sum slot).
+The bound is loose, because the windows of neighbouring columns overlap and a
+term that two columns could both compute must be left to one of them.
 
 .. list-table:: MACs per cycle at N = 20
    :header-rows: 1
 
    * - layer
      - required
-     - plan's estimate
-     - bound per pass
-     - bound per layer
-     - schedule search
-     - bench
+     - bound
+     - schedule search and bench
    * - dense 1 x 1, g = 16
      - 256
-     - 256
      - 320
-     - 320
-     - to be measured
-     - to be measured (``dense_macs_per_cycle``)
+     - 320 (bench run workload)
    * - grouped 3 x 3, g = 8
      - 256
-     - about 165 (2 lines by 2 taps)
-     - 320
-     - 240
-     - to be measured
-     - to be measured (``grouped_g8_macs_per_cycle``)
+     - 288
+     - 216 (bench run grouped_g8)
    * - grouped 3 x 3, g = 4
      - 256
-     - at most about 208
      - 240
-     - 240
-     - to be measured
-     - to be measured (``grouped_macs_per_cycle``)
+     - 216 (bench run grouped_g4)
    * - depthwise 3 x 3, g = 1
      - 144
-     - at most about 54
-     - 60
-     - 60
-     - to be measured
-     - to be measured (``depthwise_macs_per_cycle``)
+     - 144
+     - 60 (bench run depthwise)
 
-The plan's estimates were made for N = 16. Dense 3 x 3 layers reach the same
-bound as dense 1 x 1 ones, since 3g = 48 fills three passes of a column
-exactly. The grouped and depthwise targets cannot be met by an array with one
-weight per cell, one activation per row and one partial sum per column. The
-locked goals keep the required figures, and each miss stands in signoff/pending
-with its measured figure and this derivation as the reason.
-
-At N = 16 the bounds for g = 4 and for depthwise layers are 192 and 48, below
-the plan's estimates of 208 and 54. Those estimates counted rows that carry one
-line at two pixel offsets (a lane with pixel t + 1), which lets one column
-collect more than one kernel column. The Lane map of the Engine interface gives
-every lane pixel t, and the bounds above hold for that map. A per-lane pixel
-offset would change the interface and the buffer partition's stream, and it is
-not part of this design.
+The schedule search (``model/schedule.py``) prints the bound and the figure it
+reaches for every group size from 1 to 16, and the bench measures the grouped,
+g = 8 and depthwise figures on the RTL. Dense 3 x 3 layers reach the dense
+1 x 1 figure in nine passes of one tap each. The grouped and depthwise targets
+cannot be met by an array with one weight per cell, one activation per row and
+one partial sum per column: the g = 4 target lies above its bound, and the
+search finds no layout near the looser bounds of g = 8 and depthwise layers.
+The locked goals keep the required figures, and each miss stands in
+signoff/pending with its measured figure and this derivation as the reason.
 
 Clocks and modes
 ----------------
