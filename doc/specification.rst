@@ -487,8 +487,9 @@ term that two columns could both compute must be left to one of them.
 
 The schedule search (``model/schedule.py``) prints the bound and the figure it
 reaches for every group size from 1 to 16, and the bench measures the grouped,
-g = 8 and depthwise figures on the RTL. Dense 3 x 3 layers reach the dense
-1 x 1 figure in nine passes of one tap each. The grouped and depthwise targets
+g = 8 and depthwise figures on the RTL. The dense 1 x 1 workload has 16 input
+and 20 output channels, so every cell is busy; a dense 3 x 3 layer of 16
+channels reaches 288 in the search. The grouped and depthwise targets
 cannot be met by an array with one weight per cell, one activation per row and
 one partial sum per column: the g = 4 target lies above its bound, and the
 search finds no layout near the looser bounds of g = 8 and depthwise layers.
