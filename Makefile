@@ -158,6 +158,10 @@ doc/%_layout.png: $(BUILD)/%/final.odb flow/common/picture.tcl
 	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/$*/small_picture.log 2>&1
 	@convert $@ -colors 48 PNG8:$@
 
+# Tile pin order for integration, from the final layout
+doc/conv_tile_pin_order.txt: $(BUILD)/tile/final.odb flow/views/pin_order.py
+	@python3 flow/views/pin_order.py --def $(BUILD)/tile/final.def --out $@
+
 # Checks
 .PHONY: test ci ci-flow
 test:

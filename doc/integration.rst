@@ -176,6 +176,8 @@ specification, section IR drop).
 Tile pin order
 --------------
 
-The tile pin order file lists every pin of ``conv_tile`` with its edge, layer
-and position, in order along each edge. The flow writes it from the placed
-tile and delivers it with the views. It is not written yet.
+``doc/conv_tile_pin_order.txt`` lists every signal pin of ``conv_tile`` with
+its edge, index, layer and position, each edge in clockwise order from the
+south-west corner. ``make doc/conv_tile_pin_order.txt`` writes it from the
+routed tile's DEF, and the committed copy comes from the routed tile of the
+commit that changed it last.
