@@ -6,17 +6,19 @@
 VIEW_CORNERS := SS TT FF
 VIEW_LEF_CORNER := SS
 
-# One corner's view: LEVEL, TOP, SOURCE CHECKPOINT, SDC, CORNER
+# One corner's view: LEVEL, TOP, SOURCE CHECKPOINT, SDC, CORNER. A level
+# that holds hardened blocks names their abstracts in VIEW_BLOCK_LEFS_LEVEL
+# and their views of a corner in VIEW_BLOCK_LIBS_LEVEL_CORNER.
 define level_view
-$(BUILD)/views/$(1)/$(2)_$(5).sha: FORCE
-	$$(call stamp,flow/views/views.tcl $(FLOW_COMMON) $(CONSTRAINTS_$(1)),$$(SETTINGS) corner=$(5) corner_libs=$$(call corner_libs,$(5)) source=$(3) sdc=$(4))
+$(BUILD)/views/$(1)/$(2)_$(5).sha: FORCE $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5))
+	$$(call stamp,flow/views/views.tcl $(FLOW_COMMON) $(CONSTRAINTS_$(1)) $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5)),$$(SETTINGS) corner=$(5) corner_libs=$$(call corner_libs,$(5)) source=$(3) sdc=$(4))
 
 $(BUILD)/views/$(1)/$(2)_$(5).lib: $(BUILD)/views/$(1)/$(2)_$(5).sha $(3)
 	@mkdir -p $(BUILD)/views/$(1)/logs $(BUILD)/views/$(1)/reports
 	@echo "== $(1) views, corner $(5), log in $(BUILD)/views/$(1)/logs/views_$(5).log"
 	@FLOW_LEVEL=$(1) FLOW_STAGE=views_$(5) FLOW_DIR=$(BUILD)/views/$(1) FLOW_INPUT=$(3) FLOW_SDC=$(4) \
 	FLOW_CORNER=$(5) FLOW_LEF=$(if $(filter $(5),$(VIEW_LEF_CORNER)),$(BUILD)/views/$(1)/$(2).lef) \
-	LIB_FILES="$$(call corner_libs,$(5))" \
+	LEF_FILES="$$(LEF_FILES) $(VIEW_BLOCK_LEFS_$(1))" LIB_FILES="$$(call corner_libs,$(5)) $(VIEW_BLOCK_LIBS_$(1)_$(5))" \
 	$$(PNR_RUN) -log $(BUILD)/views/$(1)/logs/views_$(5).log flow/views/views.tcl > /dev/null \
 	|| { tail -n 20 $(BUILD)/views/$(1)/logs/views_$(5).log; exit 1; }
 endef
@@ -31,8 +33,9 @@ $(BUILD)/views/$(1)/$(2).lef: $(BUILD)/views/$(1)/$(2)_$(VIEW_LEF_CORNER).lib
 views-$(1): $(BUILD)/views/$(1)/$(2).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(1)/$(2)_$(corner).lib)
 endef
 
-# The tile's views come from its latest checkpoint: placed until it is routed
-TILE_VIEW_SOURCE ?= $(BUILD)/tile/detail_place.odb
+# The tile's views come from the routed tile, timed from its extracted wires
+# and its built clock tree
+TILE_VIEW_SOURCE ?= $(BUILD)/tile/final.odb
 TILE_VIEW_SDC := constraints/tile_views.sdc
 $(eval $(call level_views,tile,$(TILE_TOP),$(TILE_VIEW_SOURCE),$(TILE_VIEW_SDC)))
 
@@ -73,13 +76,13 @@ $(BUILD)/engine/synth.v: $(BUILD)/engine/synth.sha
 .PHONY: synth-engine
 synth-engine: $(BUILD)/engine/synth.v
 
-# One engine stage: STAGE, PREVIOUS CHECKPOINT, SDC, RESULT. Stamped like the
-# tile's, with the region procedures, the package that gives the chain counts
-# and the tile's views added.
+# One engine stage: STAGE, PREVIOUS CHECKPOINT, SDC, RESULT and any further
+# views it reads. Stamped like the tile's, with the region procedures, the
+# package that gives the chain counts and the tile's views added.
 ENGINE_FLOW_FILES := $(FLOW_COMMON) flow/engine/regions.tcl rtl/conv_pkg.sv
 define engine_stage
-$(BUILD)/engine/$(1).sha: FORCE $(TILE_VIEWS)
-	$$(call stamp,flow/engine/$(1).tcl $(ENGINE_FLOW_FILES) $(CONSTRAINTS_engine) $(TILE_VIEWS),$$(SETTINGS) sdc=$(3))
+$(BUILD)/engine/$(1).sha: FORCE $(TILE_VIEWS) $(5)
+	$$(call stamp,flow/engine/$(1).tcl $(ENGINE_FLOW_FILES) $(CONSTRAINTS_engine) $(TILE_VIEWS) $(5),$$(SETTINGS) sdc=$(3))
 
 $(BUILD)/engine/$(1).$(4): $(BUILD)/engine/$(1).sha $(2)
 	@mkdir -p $(BUILD)/engine/logs $(BUILD)/engine/reports
@@ -97,6 +100,59 @@ $(eval $(call engine_stage,global_place,$(BUILD)/engine/scan_swap.odb,$(ENGINE_S
 $(eval $(call engine_stage,scan_stitch,$(BUILD)/engine/global_place.odb,$(ENGINE_SDC),odb))
 $(eval $(call engine_stage,detail_place,$(BUILD)/engine/scan_stitch.odb,$(ENGINE_SDC),odb))
 $(eval $(call engine_stage,timing,$(BUILD)/engine/detail_place.odb,$(ENGINE_TIMING_SDC),ok))
+
+# Clock trees, routing and the final views. These stages time the slow and
+# the fast corner together, the tiles by their views of each, and repair with
+# the flow SDC, whose scan enable is left free so that shift paths get hold
+# repair too. The finish stage writes final.odb, final.def, final.v and
+# final.spef. The tree builder's own options come from the tool include.
+TILE_FAST_LIB := $(BUILD)/views/tile/$(TILE_TOP)_FF.lib
+ENGINE_FAST_LIBS = $(call corner_libs,FF) $(TILE_FAST_LIB)
+ENGINE_LATE_STAGES := cts route finish
+$(foreach stage,$(ENGINE_LATE_STAGES),$(BUILD)/engine/$(stage).sha): private SETTINGS += fast_libs=$(ENGINE_FAST_LIBS) cts=$(CTS_OPTIONS_engine)
+$(BUILD)/engine/cts.odb $(BUILD)/engine/route.odb $(BUILD)/engine/finish.ok: export FLOW_FAST_LIBS = $(ENGINE_FAST_LIBS)
+$(BUILD)/engine/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_engine)
+
+$(eval $(call engine_stage,cts,$(BUILD)/engine/detail_place.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
+$(eval $(call engine_stage,route,$(BUILD)/engine/cts.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
+$(eval $(call engine_stage,finish,$(BUILD)/engine/route.odb,$(ENGINE_SDC),ok,$(TILE_FAST_LIB)))
+
+# Stream the final DEF with the kit's cell layouts and the tile's GDS. The
+# tile's copy leaves out the kit's cells and the vias that the engine's DEF
+# defines too, which the stream would otherwise take twice.
+ENGINE_TILE_GDS := $(BUILD)/engine/tile_cells.gds
+$(BUILD)/engine/gds.sha: FORCE
+	$(call stamp,flow/common/stream_gds.py flow/engine/tile_gds.py $(BUILD)/tile/final.gds,$(TILE_GDS_LIBS) $(ENGINE_LEFS))
+
+$(ENGINE_TILE_GDS): $(BUILD)/engine/gds.sha $(BUILD)/engine/finish.ok
+	@echo "== tile cells for the engine GDS, log in $(BUILD)/engine/logs/tile_gds.log"
+	@$(PYTHON_EXE) flow/engine/tile_gds.py --gds $(BUILD)/tile/final.gds --top $(TILE_TOP) --kit $(TILE_GDS_LIBS) \
+	  --def $(BUILD)/engine/final.def --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ENGINE_LEFS) \
+	  --out $@ > $(BUILD)/engine/logs/tile_gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/engine/logs/tile_gds.log; exit 1; }
+
+$(BUILD)/engine/final.gds: $(ENGINE_TILE_GDS)
+	@echo "== engine GDS, log in $(BUILD)/engine/logs/gds.log"
+	@$(PYTHON_EXE) flow/common/stream_gds.py --def $(BUILD)/engine/final.def --top $(ENGINE_TOP) \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ENGINE_LEFS) --gds $(TILE_GDS_LIBS) $(ENGINE_TILE_GDS) \
+	  --out $@ > $(BUILD)/engine/logs/gds.log 2>&1 \
+	|| { tail -n 20 $(BUILD)/engine/logs/gds.log; exit 1; }
+
+.PHONY: cts-engine route-engine finish-engine gds-engine
+cts-engine: $(BUILD)/engine/cts.odb
+route-engine: $(BUILD)/engine/route.odb
+finish-engine: $(BUILD)/engine/finish.ok
+gds-engine: $(BUILD)/engine/final.gds
+
+# The finish stage writes these beside its mark
+$(BUILD)/engine/final.odb $(BUILD)/engine/final.def: $(BUILD)/engine/finish.ok ;
+
+# The engine's own views for the level above, from the routed engine, with
+# the tiles by their views of each corner
+ENGINE_VIEW_SDC ?= constraints/engine_views.sdc
+VIEW_BLOCK_LEFS_engine := $(TILE_LEF)
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEW_BLOCK_LIBS_engine_$(corner) := $(BUILD)/views/tile/$(TILE_TOP)_$(corner).lib))
+$(eval $(call level_views,engine,$(ENGINE_TOP),$(BUILD)/engine/final.odb,$(ENGINE_VIEW_SDC)))
 
 # Static drop from the bumps to the tile pins, at the typical corner that
 # sign-off's power takes. Each tile draws 20 mW: 14 mW measured on the placed

@@ -19,6 +19,13 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      grid, 19 chains
 6    tile, clock tree, port buffers      +1.2      0         +6.5       --        --   2,315.9     tile_route_01
 7    tile, routed and extracted          +9.8      0         +6.5       0         0    2,330.8     tile_route_01
+8    engine, placement, lane read at     -73.8     -323      -9.2       10%       --   5,748.8     engine_route_01
+     mid-height (global route)
+9    engine, placement, lane read        +45.4     0         -9.3       0         --   5,083.4     engine_route_01
+     beside the table (global route)
+10   engine, routed and extracted        +41.2     0         +8.1       0         0    6,221.7     engine_route_01
+11   engine, routed, handshake outputs   +13.0     0         +6.2       0         0    6,300.4     engine_route_01
+     gated by test_mode (sign-off)
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -34,3 +41,12 @@ is the present state of the tile: 15,079 cells and 618 taps at 63.7% of the
 core before fill, and a clock tree with 12.3 ps of skew and 184 ps of latency
 at SS. Sign-off timed it at 15.5 ps of setup slack (func, SS) and 6.5 ps of
 hold slack (func, FF).
+
+Runs 8 to 11 are the engine. Their area is that of the top's own cells,
+without the tiles, taps and fillers, and the tiles are timed by their views.
+Runs 8 and 9 are timed with the functional SDC (``engine_func.sdc``) on a
+global route of the placed engine under ideal clocks. Run 10 is timed like
+run 7, WNS at SS and hold at FF. Run 11 is the present state of the engine,
+with sign-off's figures (func, SS for setup, FF for hold). The flow SDC reads
+it at -537.6 ps on paths from ``test_mode`` to the handshake outputs, which
+sign-off holds constant in every mode.

@@ -326,7 +326,14 @@ for {set row 0} {$row < 4} {incr row} {
 
 # Assign the named registers and gates, then the logic between them
 assign_named_cells
+assign_port_drivers
 assign_input_cone {rst_n test_mode} corner
+
+# Keep the table's lane read, a 16-way AND-OR over its 1,024 lane bits, in the
+# north band beside the table. Left to follow its loads, it went to the lane
+# register at mid-height and drew all 1,024 bits across the north-west corner,
+# which overflowed global routing there; now only the 64-bit select crosses.
+assign_register_fanin u_lane_crossbar.select_q north
 assign_by_connection
 write_region_report $reports/floorplan.regions.rpt
 close $report

@@ -263,7 +263,9 @@ proc assign_by_location {} {
 
 # Put the logic between the given ports and the registers they reach into a
 # region. The last gate before each register stays out, to go with its
-# register.
+# register, and so does a gate that drives an output port, with all behind
+# it: test_mode holds the handshake outputs low at their pins, and those
+# gates belong beside the pins and the registers that they gate.
 proc assign_input_cone {ports region_name} {
   set block [ord::get_db_block]
   set region [$block findRegion $region_name]
@@ -287,6 +289,15 @@ proc assign_input_cone {ports region_name} {
       if {[$master isSequential] || [string match ICG* [$master getName]]} {
         continue
       }
+      set drives_port 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
+          set drives_port 1
+        }
+      }
+      if {$drives_port} {
+        continue
+      }
       set feeds_register 1
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
@@ -306,4 +317,96 @@ proc assign_input_cone {ports region_name} {
     }
   }
   puts "Assigned $assigned cells behind $ports to $region_name"
+}
+
+# Put the logic that feeds the named registers, back to the registers and
+# ports it starts from, into a region, so that a wide read stays beside the
+# register bank it reads and only its result travels
+proc assign_register_fanin {prefix region_name} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $region_name]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string equal -length [string length $prefix] $prefix $name] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  set assigned 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {[dict exists $seen $name] || ![movable_cell $inst] || [$master isSequential]
+          || [string match ICG* [$master getName]] || [$inst getRegion] ne "NULL"} {
+        continue
+      }
+      dict set seen $name 1
+      $region addInst $inst
+      incr assigned
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  puts "Assigned $assigned cells in front of $prefix to $region_name"
+}
+
+# Put each gate that drives an output port into the region nearest the pin.
+# These are the gates that hold the handshake outputs low under test_mode,
+# and the tie cells of constant outputs; by their connections alone they
+# would follow the test_mode net to the north-west corner.
+proc assign_port_drivers {} {
+  set block [ord::get_db_block]
+  set assigned 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || ![movable_cell $inst] || [$master isSequential]} {
+        continue
+      }
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set nearest ""
+      set least 0
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+          set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+          if {$nearest eq "" || $dx + $dy < $least} {
+            set nearest $region
+            set least [expr {$dx + $dy}]
+          }
+        }
+      }
+      set old [$inst getRegion]
+      if {$old ne "NULL"} {
+        $old removeInst $inst
+      }
+      $nearest addInst $inst
+      incr assigned
+    }
+  }
+  puts "Assigned $assigned gates that drive output ports to the regions at their pins"
 }
