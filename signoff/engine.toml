@@ -41,3 +41,14 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 # Power, fed at the bumps (power.sources in signoff/engine.bumps.toml)
 [power]
 workload = "test=workload"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "AXI4-Lite without exclusive access: the block answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores address bits 1:0"
