@@ -20,3 +20,6 @@ SYNTH_EFFORT_tile := medium
 # Clock tree options by level. The bound keeps the tile's port registers near
 # their mean arrival; unbounded, the tree spent 22.8 ps of skew on timing.
 CTS_OPTIONS_tile := -max_skew 15
+# The engine's tree waits 300 ps for its inputs, so that the AXI tree does not
+# end about 190 ps before the core tree and cost the scan outputs 118 ps.
+CTS_OPTIONS_engine := -max_skew 40 -latency_for_inputs 300
