@@ -48,11 +48,11 @@ signoff_run() {
 # Locked limits
 step lock signoff lock
 
-# Sources, bench and mutants at both levels
+# Sources, bench, mutants and coverage at both levels
 step tile_function signoff_step "OPEN PARTIAL" signoff_run signoff/tile.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff_tile
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff_tile
 step engine_function signoff_step "OPEN PARTIAL" signoff_run signoff/engine.toml \
-  --only lock,design,bench,mutants --out build/ci/signoff_engine
+  --only lock,design,bench,mutants,coverage --out build/ci/signoff_engine
 
 # Reference model
 step model python3 -m unittest discover -s tests/model -v

@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks
+It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks
 for both levels, the four-state check, the tile's flow through placement and
 scan stitching with its checks and equivalence proof, the scan shift
 simulation, the floorplan check, and `signoff run --early` at both levels. It
