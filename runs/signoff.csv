@@ -1,4 +1,6 @@
 name,figure,value
+tile,bench_act_latency_cycles,4
+tile,bench_dense_macs_per_cycle,320
 tile,bench_depthwise_macs_per_cycle,60
 tile,bench_grouped_g8_macs_per_cycle,216
 tile,bench_grouped_macs_per_cycle,216
@@ -9,6 +11,7 @@ tile,excepted_endpoints,0
 tile,exceptions,3
 tile,hold_slack_ns,0.006477
 tile,period_ns,0.90909
+tile,power_mw,6.19316
 tile,setup_slack_ns,0.015535
 tile,synth_cells,13067
 tile,timed_endpoints,17733
