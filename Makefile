@@ -155,6 +155,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
 doc/%_layout.png: $(BUILD)/%/final.odb flow/common/picture.tcl
 	@echo "== small picture of $*"
 	@FLOW_DEF=$(BUILD)/$*/final.def FLOW_IMAGE=$@ FLOW_IMAGE_WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	LEF_FILES="$(LEF_FILES) $(if $(filter engine,$*),$(TILE_LEF))" \
 	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/$*/small_picture.log 2>&1
 	@convert $@ -colors 48 PNG8:$@
 
@@ -170,5 +171,10 @@ test:
 # Continuous integration: the README's test command
 ci:
 	bash tests/ci.sh
+
+# Every level to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash tests/signoff.sh
 
 ci-flow: $(BUILD)/tile/checks.ok
