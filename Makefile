@@ -121,6 +121,10 @@ $(eval $(call pnr_stage,tile,cts,$(BUILD)/tile/detail_place.odb,$(TILE_SDC),odb)
 $(eval $(call pnr_stage,tile,route,$(BUILD)/tile/cts.odb,$(TILE_SDC),odb))
 $(eval $(call pnr_stage,tile,finish,$(BUILD)/tile/route.odb,$(TILE_SDC),ok))
 
+# The finish stage writes these; the check fails if it did not
+$(BUILD)/tile/final.odb $(BUILD)/tile/final.def $(BUILD)/tile/final.v $(BUILD)/tile/final.spef: $(BUILD)/tile/finish.ok
+	@test -s $@ || { echo "the finish stage did not write $@"; exit 1; }
+
 # Stream the final DEF with the kit's cell layouts
 TILE_GDS_LIBS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(BUILD)/tile/gds.sha: FORCE
