@@ -118,13 +118,20 @@ Monitor keep-out
 
 Every tile has a 10 x 10 um keep-out for the chip's thermal and process
 monitor, at the same place in each tile. It holds no cells and no wiring on M1
-to M4, and M5 and above may cross it. The keep-out of ``u_tile_1_0`` takes the
-monitor, at COLS = 10 as at 8, because it lies nearest the array's centre,
-which is the hottest spot when every cell is busy. Its centre is the corner
-shared by the tile's last two columns and its rows 2 and 3, one cell in from
-the tile's south-east corner. The tile's floorplan report gives its
-coordinates, and the project's thermal estimate confirms the choice before the
-outline is frozen. The other seven keep-outs stay empty. How the monitor's own
+to M4, and M5 and above may cross it. Its centre is the corner shared by the
+tile's last two columns and its rows 2 and 3, one cell in from the tile's
+south-east corner, which puts it at (107.0, 84.8) um in the engine for
+``u_tile_2_0``.
+
+The keep-out of ``u_tile_2_0`` takes the monitor. The project's thermal
+estimate (``make thermal``) spreads the workload's power map of both levels,
+bands included, with a lateral spreading length of 50 um, and places the
+hottest spot at (89.5, 73.5) um in ``u_tile_2_0``, 20.8 um from that keep-out's
+centre. The next keep-outs lie 46 um (``u_tile_3_0``) and 68 um
+(``u_tile_1_0``) away. It is an estimate of where the peak lies, not a
+temperature, and it depends on the spreading length, a chosen setting that
+was checked only at 50 um on the final layouts. The other seven keep-outs stay
+empty. How the monitor's own
 wires leave the keep-out is still to be agreed with the chip team.
 
 Power
@@ -142,6 +149,11 @@ the workload's power. Each figure below is 1.25 times the sum of the engine's
 worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
+The table comes from ``make instance-drop`` on the engine's whole sign-off
+run after the tile's run had passed (the tiles' workload power, 6.19 mW each,
+counted in the engine's drop) and the tile's own drop of 0.126% (VDD) and
+0.132% (VSS). The worst is 1.36% (``u_tile_3_0``, VDD).
+
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
 
@@ -149,29 +161,29 @@ specification, section IR drop).
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - to be measured
-     - to be measured
+     - 1.01%
+     - 1.13%
    * - ``u_tile_0_1``
-     - to be measured
-     - to be measured
+     - 1.15%
+     - 1.01%
    * - ``u_tile_1_0``
-     - to be measured
-     - to be measured
+     - 1.21%
+     - 0.96%
    * - ``u_tile_1_1``
-     - to be measured
-     - to be measured
+     - 1.05%
+     - 1.13%
    * - ``u_tile_2_0``
-     - to be measured
-     - to be measured
+     - 1.04%
+     - 1.15%
    * - ``u_tile_2_1``
-     - to be measured
-     - to be measured
+     - 1.20%
+     - 1.05%
    * - ``u_tile_3_0``
-     - to be measured
-     - to be measured
+     - 1.36%
+     - 1.09%
    * - ``u_tile_3_1``
-     - to be measured
-     - to be measured
+     - 1.16%
+     - 1.29%
 
 Tile pin order
 --------------
