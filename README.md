@@ -18,11 +18,13 @@ ingress, crossbar and skew registers, the north band with the loader, bias
 bank, sequencer and register block, and the south band with the deskew and
 egress. Drawn by `make doc/engine_layout.png`.*
 
-**Status: not signed off.** The tile gives SIGNOFF PASS. The engine's last
-whole run passed every timing, layout, deck and function check but is open on
-the grouped and depthwise throughput goals, and flat timing across the two
-levels misses (see below). The figures come from commit `f489075` and the runs
-named in the last column; `runs/runs.rst` has the table of runs.
+**Status: not signed off.** The tile gives SIGNOFF PASS. The engine's whole
+run passed every timing, layout, deck and function check, and stands open on
+the grouped and depthwise throughput goals; flat timing across the two levels
+misses (see below). The figures come from the runs named in the last column
+on the layouts built at commit `f489075`; `runs/runs.rst` has the table of
+runs, and `runs/tile_signoff_01.rst` and `runs/engine_signoff_01.rst` hold the
+report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -35,8 +37,9 @@ named in the last column; `runs/runs.rst` has the table of runs.
 | depthwise 3x3 | 144 MACs/cycle | 60 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
 | static drop, tile's own | 0.5% | 0.13% | tile whole sign-off run |
-| static drop, engine | 1.9% | 1.11%, without the tiles' current (open) | engine whole sign-off run |
-| static drop per tile instance at 1.25x | 3% | not yet computed (open) | `make instance-drop` |
+| static drop, engine | 1.9% | 1.32% | engine whole sign-off run |
+| static drop per tile instance at 1.25x | 3% | at most 1.36% (`u_tile_3_0`, VDD) | `make instance-drop` |
+| monitor keep-out at the hottest spot | in the hottest tile | 20.8 um from the peak, `u_tile_2_0` | `make thermal` (an estimate) |
 | SLVT share, tile / engine | 32% | 6.2% / 8.5% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 | utilization of the tile | 58% | 58.8% placed, 63.7% routed | floorplan check, sign-off |
@@ -48,8 +51,9 @@ report, a review or a failing test.
 
 Closed: the RTL and its twelve-run testbench, which pass with mutants,
 coverage and gate-level runs at both levels; the tile from RTL to GDS with
-SIGNOFF PASS; the engine from RTL to GDS with every timing, layout and deck
-check of its whole run passing; the four-state reset check; the scan shift
+SIGNOFF PASS; the engine from RTL to GDS with every timing, layout, deck and
+function check of its whole run passing; each tile instance's drop; the
+thermal estimate, which gives the monitor to `u_tile_2_0`'s keep-out; the four-state reset check; the scan shift
 simulation of both levels, including one shift, capture and shift sequence;
 equivalence of the flow's netlists with the RTL; the floorplan check; the
 tile pin order (`doc/conv_tile_pin_order.txt`).
@@ -64,12 +68,11 @@ Open, each with its figure in `signoff/pending`:
   outputs to the engine's scan ports, hold misses from the engine's scan inputs
   into the first tile, and tile budget misses on the scan pins and on the bias
   and weight inputs of `u_tile_0_0`.
-- The engine's whole run before the tile's run had passed counted no tile
-  current in its drop, so the per-instance drop table and the thermal estimate
-  are not computed yet.
 - The flow SDC of the engine leaves `test_mode` free, and since the handshake
   outputs are gated by it, the flow's own reports show impossible paths from
   `test_mode` (−537.6 ps) that exist in no sign-off mode.
+- `make signoff` has not yet been run end to end from a clean checkout; each of
+  its steps has been run on its own.
 
 ## Using the repository
 
