@@ -7,27 +7,7 @@ cd "$(dirname "$0")/.."
 threads=4
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# Run one step: NAME, then the command
-step() {
-  local name=$1
-  shift
-  local log="$out/$name.log"
-  local begin=$SECONDS
-  echo "== $name"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - begin)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED in $((SECONDS - begin)) s; last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/   | /'
-  fi
-}
+source tests/steps.sh
 
 # Require a verdict line that the run is allowed to end on: VERDICTS, then the command
 signoff_step() {
@@ -35,7 +15,7 @@ signoff_step() {
   shift
   "$@" || return 1
   local verdict
-  verdict=$(grep -E '^SIGNOFF ' "$out/last_signoff.log" | tail -n 1 | awk '{print $2}')
+  verdict=$(last_verdict)
   echo "verdict: ${verdict:-none}"
   [ -n "$verdict" ] && [[ " $verdicts " == *" $verdict "* ]]
 }
@@ -78,9 +58,4 @@ step engine_synth make synth-engine
 step engine_early signoff_step "PARTIAL" signoff_run signoff/engine.toml \
   --early build/flow/engine/synth.v --out build/ci/early_engine
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps

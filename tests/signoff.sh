@@ -7,34 +7,14 @@ cd "$(dirname "$0")/.."
 threads=4
 out=build/signoff_all
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# Run one step: NAME, then the command
-step() {
-  local name=$1
-  shift
-  local log="$out/$name.log"
-  local begin=$SECONDS
-  echo "== $name"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - begin)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED in $((SECONDS - begin)) s; last lines of $log:"
-    tail -n 15 "$log" | sed 's/^/   | /'
-  fi
-}
+source tests/steps.sh
 
 # Judge a whole sign-off run by its verdict: only PASS signs a level off
 signoff_level() {
   local config=$1
   signoff run "$config" -j "$threads" 2>&1 | tee "$out/last_signoff.log"
   local verdict
-  verdict=$(grep -E '^SIGNOFF ' "$out/last_signoff.log" | tail -n 1 | awk '{print $2}')
+  verdict=$(last_verdict)
   echo "verdict: ${verdict:-none}"
   [ "$verdict" = "PASS" ]
 }
@@ -58,9 +38,4 @@ step instance_drop make instance-drop
 step slvt_share make slvt-share
 step thermal make thermal
 
-echo
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps
