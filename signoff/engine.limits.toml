@@ -88,3 +88,8 @@ min = 144
 [[goal]]
 figure = "bench_act_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: eight tiles, channels of 10 um and the three bands
+[[goal]]
+figure = "die_area_um2"
+max = 55700

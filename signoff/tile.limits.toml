@@ -24,3 +24,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the tile's 2:1 rectangle at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3976
