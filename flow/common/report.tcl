@@ -54,3 +54,41 @@ proc write_summary {file label} {
   puts [read $summary]
   close $summary
 }
+
+# Add lines to a summary
+proc append_summary {file args} {
+  set summary [open $file a]
+  foreach line $args {
+    puts $summary $line
+  }
+  close $summary
+}
+
+# Add the setup and hold slack of each corner to a summary
+proc append_corner_slack {file} {
+  set summary [open $file a]
+  foreach corner {slow fast} {
+    puts $summary [format "setup_wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
+    puts $summary [format "setup_tns_ps_%s %.1f" $corner [total_negative_slack -max -corner $corner]]
+    puts $summary [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
+    puts $summary [format "hold_tns_ps_%s %.1f" $corner [total_negative_slack -min -corner $corner]]
+  }
+  close $summary
+}
+
+# Add the worst clock slew at a register to a summary
+proc append_clock_pin_slew {file} {
+  set slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  append_summary $file [format "clock_pin_slew_ps %.1f" $slew]
+}
+
+# Write the worst setup and hold paths of one corner to PREFIX.setup_CORNER.rpt
+# and PREFIX.hold_CORNER.rpt
+proc report_corner_paths {prefix corner count} {
+  report_checks -corner $corner -path_delay max -group_path_count $count -fields {slew cap fanout} -digits 1 \
+    > $prefix.setup_$corner.rpt
+  report_checks -corner $corner -path_delay min -group_path_count $count -digits 1 > $prefix.hold_$corner.rpt
+}

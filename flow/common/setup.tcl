@@ -6,12 +6,23 @@ set reports $flow_dir/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
-# Read the kit views
+# Read the kit views. A stage that sets fast_libs before this file times
+# the slow and the fast corner together.
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists fast_libs]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Load the previous stage

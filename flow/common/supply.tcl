@@ -39,3 +39,14 @@ proc report_supplies {prefix {floorplanning 0}} {
   }
   close $report
 }
+
+# Write the supply report and stop on any open pin or broken grid
+proc check_supplies {prefix} {
+  report_supplies $prefix
+  foreach line [report_lines $prefix.supply.rpt] {
+    lassign $line key value
+    if {($key eq "open_supply_pins" && $value != 0) || ([string match grid_* $key] && $value ne "pass")} {
+      error "supply check failed: $line"
+    }
+  }
+}

@@ -1,21 +1,13 @@
 # Tile clock tree
 
 # Read the slow and the fast corner together, so that repair sees setup and
-# hold at both. The common setup reads a single corner, so it is given no
-# libraries here.
-set slow_libs $::env(LIB_FILES)
-set ::env(LIB_FILES) {}
+# hold at both
+set fast_libs $::env(FLOW_FAST_LIBS)
 source flow/common/setup.tcl
 source flow/common/geometry.tcl
 source flow/common/supply.tcl
 source flow/common/report.tcl
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FLOW_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
+source flow/common/late_stages.tcl
 load_design conv_tile
 load_constraints
 
@@ -29,15 +21,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 detailed_placement
 
-# Build the tree from LVT buffers, with a BUFx12f at the root. The tool
-# include bounds the skew, so that port registers stay near the mean.
-set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_options {}
-if {[info exists ::env(FLOW_CTS_OPTIONS)]} {
-  set cts_options $::env(FLOW_CTS_OPTIONS)
-}
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
-  {*}$cts_options
+# Build the tree. The tool include bounds the skew, so that port registers
+# stay near the mean.
+build_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $reports/cts.skew_tree.rpt
@@ -60,30 +46,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Report the repaired tree
 estimate_parasitics -placement
 report_clock_skew > $reports/cts.skew.rpt
 foreach corner {slow fast} {
   report_clock_latency -corner $corner > $reports/cts.latency_$corner.rpt
-  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > $reports/cts.setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > $reports/cts.hold_$corner.rpt
+  report_corner_paths $reports/cts $corner 5
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts.drv.rpt
 write_summary $reports/cts.summary.rpt clock_tree_repaired
+append_corner_slack $reports/cts.summary.rpt
+append_clock_pin_slew $reports/cts.summary.rpt
 
-# Add the slack of each corner and the worst clock slew at a register
-set summary [open $reports/cts.summary.rpt a]
-foreach corner {slow fast} {
-  puts $summary [format "setup_wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
-  puts $summary [format "setup_tns_ps_%s %.1f" $corner [total_negative_slack -max -corner $corner]]
-  puts $summary [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
-  puts $summary [format "hold_tns_ps_%s %.1f" $corner [total_negative_slack -min -corner $corner]]
-}
-set slew 0.0
-foreach pin [all_registers -clock_pins] {
-  set slew [expr {max($slew, [get_property $pin slew_max])}]
-}
-puts $summary [format "clock_pin_slew_ps %.1f" $slew]
-close $summary
 report_supplies $reports/cts
 save_stage
