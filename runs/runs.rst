@@ -26,6 +26,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
 10   engine, routed and extracted        +41.2     0         +8.1       0         0    6,221.7     engine_route_01
 11   engine, routed, handshake outputs   +13.0     0         +6.2       0         0    6,300.4     engine_route_01
      gated by test_mode (sign-off)
+12   engine, routed, late stages on      -537.6    -3,219    +6.4       0         0    6,300.4     flow_refactor_01
+     shared procedures (flow SDC)
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -50,3 +52,8 @@ run 7, WNS at SS and hold at FF. Run 11 is the present state of the engine,
 with sign-off's figures (func, SS for setup, FF for hold). The flow SDC reads
 it at -537.6 ps on paths from ``test_mode`` to the handshake outputs, which
 sign-off holds constant in every mode.
+
+Run 12 rebuilt both levels after the clock tree, routing and finish scripts
+were moved onto shared procedures. Both came out identical to a build from
+the commit before, the tile with the figures of run 7. Run 12 is timed like
+run 10, so its setup miss is the flow SDC's reading of run 11.
