@@ -45,7 +45,9 @@ when congestion is left, and it wrote none in either run, so the layout and
 every report are the same.
 
 The variable ``clock_tree_built``, which each late stage sets before it reads
-the constraints again, is read by no constraint file. It was kept as it was.
+the constraints again, is read by the sign-off command's budget procedures
+(``at_mean_arrival``), which count the port budgets from the built tree's mean
+arrival once it is set. It was kept as it was.
 
 Comparison
 ----------
