@@ -419,6 +419,308 @@ module conv_engine_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Tile at its own ports
+  // ---------------------------------------------------------------------------
+
+  // A tile of its own runs beside every run. The engine's rows enter the
+  // tiles in step and its outputs show a tile's registers only with a valid
+  // slot, so a bubble's gated clock or a valid bit left set by a reset never
+  // reaches an engine port. This tile takes independent rows and resets in
+  // mid-traffic, and every output is compared in every cycle with the
+  // specification's MAC cell table.
+  localparam int TILE_SEGMENTS = 16;
+  localparam int TILE_MISMATCHES_SHOWN = 12;
+
+  logic tile_rst_n;
+  logic [TILE_ROWS*ACT_BITS-1:0] tile_act_in;
+  logic [TILE_ROWS-1:0] tile_valid_in;
+  logic [TILE_ROWS-1:0] tile_swap_in;
+  logic [TILE_ROWS*ACT_BITS-1:0] tile_act_out;
+  logic [TILE_ROWS-1:0] tile_valid_out;
+  logic [TILE_ROWS-1:0] tile_swap_out;
+  logic [COLS*PSUM_BITS-1:0] tile_psum_in;
+  logic [COLS*WGT_BITS-1:0] tile_wgt_in;
+  logic tile_shift;
+  logic [COLS*PSUM_BITS-1:0] tile_psum_out;
+  logic [COLS*WGT_BITS-1:0] tile_wgt_out;
+  logic [TILE_SCAN_CHAINS-1:0] tile_scan_out;
+
+  conv_tile lone_tile (
+    .clk(clk),
+    .rst_n(tile_rst_n),
+    .scan_en(1'b0),
+    .scan_in({TILE_SCAN_CHAINS{1'b0}}),
+    .scan_out(tile_scan_out),
+    .act_in_data(tile_act_in),
+    .act_in_valid(tile_valid_in),
+    .act_in_swap(tile_swap_in),
+    .act_out_data(tile_act_out),
+    .act_out_valid(tile_valid_out),
+    .act_out_swap(tile_swap_out),
+    .psum_in_data(tile_psum_in),
+    .wgt_in_data(tile_wgt_in),
+    .wgt_in_shift(tile_shift),
+    .psum_out_data(tile_psum_out),
+    .wgt_out_data(tile_wgt_out)
+  );
+
+  // Cell registers as the table gives them; data registers have no reset, so
+  // each carries a known flag until it loads a known value
+  bit cell_valid [TILE_ROWS][COLS];
+  bit cell_swap [TILE_ROWS][COLS];
+  bit cell_product_valid [TILE_ROWS][COLS];
+  logic [ACT_BITS-1:0] cell_act [TILE_ROWS][COLS];
+  logic [WGT_BITS-1:0] cell_weight [TILE_ROWS][COLS];
+  logic [WGT_BITS-1:0] cell_shadow [TILE_ROWS][COLS];
+  logic [PROD_BITS-1:0] cell_product [TILE_ROWS][COLS];
+  logic [PSUM_BITS-1:0] cell_psum [TILE_ROWS][COLS];
+  bit act_known [TILE_ROWS][COLS];
+  bit weight_known [TILE_ROWS][COLS];
+  bit shadow_known [TILE_ROWS][COLS];
+  bit product_known [TILE_ROWS][COLS];
+  bit psum_known [TILE_ROWS][COLS];
+  bit tile_rst_q;
+  bit tile_rst_known;
+  bit tile_valids_known;
+  bit tile_gates_known;
+  bit act_out_loaded [TILE_ROWS];
+  bit psum_out_loaded [COLS];
+  bit wgt_out_loaded [COLS];
+  logic [TILE_ROWS*ACT_BITS-1:0] tile_act_seen;
+  logic [COLS*PSUM_BITS-1:0] tile_psum_seen;
+  logic [COLS*WGT_BITS-1:0] tile_wgt_seen;
+
+  int unsigned tile_random_state;
+  int tile_mismatches;
+  int tile_slots;
+  int tile_resets;
+  int tile_short_resets;
+  int tile_gated_checks;
+  bit tile_done;
+
+  // Draw from a generator of its own, so that the engine's stimulus keeps
+  // the $urandom sequence that it had without this tile
+  function automatic int unsigned tile_random();
+    tile_random_state ^= tile_random_state << 13;
+    tile_random_state ^= tile_random_state >> 17;
+    tile_random_state ^= tile_random_state << 5;
+    return tile_random_state;
+  endfunction
+
+  function automatic bit tile_chance(int percent);
+    return int'(tile_random() % 100) < percent;
+  endfunction
+
+  function automatic void tile_mismatch(string message);
+    tile_mismatches++;
+    if (tile_mismatches <= TILE_MISMATCHES_SHOWN) fail({"lone tile: ", message});
+    else m.errors++;
+  endfunction
+
+  // Advance the table by one edge, with the inputs now driven. Cells are
+  // taken from the south-east corner back, so that each one still reads its
+  // west and north neighbours as they were before the edge.
+  function automatic void tile_step();
+    bit cell_reset;
+    bit in_valid;
+    bit in_swap;
+    logic [ACT_BITS-1:0] in_act;
+    bit in_act_known;
+    logic [PSUM_BITS-1:0] in_psum;
+    bit in_psum_known;
+    logic [WGT_BITS-1:0] in_shadow;
+    bit in_shadow_known;
+    logic signed [PROD_BITS-1:0] product;
+    logic signed [PSUM_BITS-1:0] extended;
+    cell_reset = tile_rst_known && !tile_rst_q;
+    tile_gates_known = tile_valids_known;
+    for (int i = 0; i < TILE_ROWS; i++) act_out_loaded[i] = cell_valid[i][COLS-2];
+    for (int j = 0; j < COLS; j++) begin
+      psum_out_loaded[j] = cell_product_valid[TILE_ROWS-1][j];
+      wgt_out_loaded[j] = tile_shift;
+    end
+
+    for (int i = TILE_ROWS - 1; i >= 0; i--) begin
+      for (int j = COLS - 1; j >= 0; j--) begin
+        if (j == 0) begin
+          in_valid = tile_valid_in[i];
+          in_swap = tile_swap_in[i];
+          in_act = tile_act_in[i*ACT_BITS +: ACT_BITS];
+          in_act_known = 1'b1;
+        end else begin
+          in_valid = cell_valid[i][j-1];
+          in_swap = cell_swap[i][j-1];
+          in_act = cell_act[i][j-1];
+          in_act_known = act_known[i][j-1];
+        end
+        if (i == 0) begin
+          in_psum = tile_psum_in[j*PSUM_BITS +: PSUM_BITS];
+          in_psum_known = 1'b1;
+          in_shadow = tile_wgt_in[j*WGT_BITS +: WGT_BITS];
+          in_shadow_known = 1'b1;
+        end else begin
+          in_psum = cell_psum[i-1][j];
+          in_psum_known = psum_known[i-1][j];
+          in_shadow = cell_shadow[i-1][j];
+          in_shadow_known = shadow_known[i-1][j];
+        end
+
+        // Stage 2, stage 1, then the activation and weights
+        if (cell_product_valid[i][j]) begin
+          extended = $signed(cell_product[i][j]);
+          cell_psum[i][j] = in_psum + extended;
+          psum_known[i][j] = in_psum_known && product_known[i][j];
+        end
+        if (cell_valid[i][j]) begin
+          product = $signed(cell_act[i][j]) * $signed(cell_weight[i][j]);
+          cell_product[i][j] = product;
+          product_known[i][j] = act_known[i][j] && weight_known[i][j];
+        end
+        cell_product_valid[i][j] = !cell_reset && cell_valid[i][j];
+        if (in_valid && in_swap) begin
+          cell_weight[i][j] = cell_shadow[i][j];
+          weight_known[i][j] = shadow_known[i][j];
+        end
+        if (in_valid) begin
+          cell_act[i][j] = in_act;
+          act_known[i][j] = in_act_known;
+        end
+        cell_valid[i][j] = !cell_reset && in_valid;
+        cell_swap[i][j] = !cell_reset && in_valid && in_swap;
+        if (tile_shift) begin
+          cell_shadow[i][j] = in_shadow;
+          shadow_known[i][j] = in_shadow_known;
+        end
+      end
+    end
+
+    // Before the first reset no gate enable is known
+    if (!tile_valids_known) begin
+      foreach (act_known[i, j]) begin
+        act_known[i][j] = 1'b0;
+        weight_known[i][j] = 1'b0;
+        product_known[i][j] = 1'b0;
+        psum_known[i][j] = 1'b0;
+      end
+    end
+    tile_valids_known = tile_valids_known || cell_reset;
+    tile_rst_q = tile_rst_n;
+    tile_rst_known = 1'b1;
+  endfunction
+
+  // Compare every output after an edge: marks exactly, data where known, and
+  // data whose clock was gated unchanged
+  function automatic void tile_check();
+    logic [ACT_BITS-1:0] act_now;
+    logic [PSUM_BITS-1:0] psum_now;
+    logic [WGT_BITS-1:0] wgt_now;
+    if (!tile_valids_known) return;
+    for (int i = 0; i < TILE_ROWS; i++) begin
+      act_now = tile_act_out[i*ACT_BITS +: ACT_BITS];
+      if (tile_valid_out[i] !== cell_valid[i][COLS-1])
+        tile_mismatch($sformatf("act_out_valid[%0d] %b, the table gives %b", i, tile_valid_out[i], cell_valid[i][COLS-1]));
+      if (tile_swap_out[i] !== cell_swap[i][COLS-1])
+        tile_mismatch($sformatf("act_out_swap[%0d] %b, the table gives %b", i, tile_swap_out[i], cell_swap[i][COLS-1]));
+      if (act_known[i][COLS-1] && act_now !== cell_act[i][COLS-1])
+        tile_mismatch($sformatf("act_out_data row %0d 0x%02h, the table gives 0x%02h", i, act_now, cell_act[i][COLS-1]));
+      if (tile_gates_known && !act_out_loaded[i]) begin
+        tile_gated_checks++;
+        if (act_now !== tile_act_seen[i*ACT_BITS +: ACT_BITS])
+          tile_mismatch($sformatf("act_out_data row %0d changed with its clock gated", i));
+      end
+    end
+    for (int j = 0; j < COLS; j++) begin
+      psum_now = tile_psum_out[j*PSUM_BITS +: PSUM_BITS];
+      wgt_now = tile_wgt_out[j*WGT_BITS +: WGT_BITS];
+      if (psum_known[TILE_ROWS-1][j] && psum_now !== cell_psum[TILE_ROWS-1][j])
+        tile_mismatch($sformatf("psum_out_data column %0d 0x%06h, the table gives 0x%06h", j, psum_now,
+                                cell_psum[TILE_ROWS-1][j]));
+      if (shadow_known[TILE_ROWS-1][j] && wgt_now !== cell_shadow[TILE_ROWS-1][j])
+        tile_mismatch($sformatf("wgt_out_data column %0d 0x%02h, the table gives 0x%02h", j, wgt_now,
+                                cell_shadow[TILE_ROWS-1][j]));
+      if (tile_gates_known && !psum_out_loaded[j]) begin
+        tile_gated_checks++;
+        if (psum_now !== tile_psum_seen[j*PSUM_BITS +: PSUM_BITS])
+          tile_mismatch($sformatf("psum_out_data column %0d changed with its clock gated", j));
+      end
+      if (tile_gates_known && !wgt_out_loaded[j]) begin
+        tile_gated_checks++;
+        if (wgt_now !== tile_wgt_seen[j*WGT_BITS +: WGT_BITS])
+          tile_mismatch($sformatf("wgt_out_data column %0d changed with its clock gated", j));
+      end
+    end
+  endfunction
+
+  // Drive one cycle of rows at the given density
+  function automatic void tile_drive(int density);
+    for (int i = 0; i < TILE_ROWS; i++) begin
+      tile_valid_in[i] = tile_chance(density);
+      tile_swap_in[i] = tile_chance(20);
+      tile_act_in[i*ACT_BITS +: ACT_BITS] = ACT_BITS'(tile_random());
+      if (tile_valid_in[i] && tile_rst_n) tile_slots++;
+    end
+    for (int k = 0; k < COLS * PSUM_BITS / 8; k++) tile_psum_in[k*8 +: 8] = 8'(tile_random());
+    for (int k = 0; k < COLS; k++) tile_wgt_in[k*WGT_BITS +: WGT_BITS] = WGT_BITS'(tile_random());
+    tile_shift = tile_chance(30);
+  endfunction
+
+  // One step at a falling edge: check the last edge, drive the next
+  task automatic tile_cycle(int density, bit reset = 1'b0);
+    @(negedge clk);
+    tile_check();
+    tile_act_seen = tile_act_out;
+    tile_psum_seen = tile_psum_out;
+    tile_wgt_seen = tile_wgt_out;
+    tile_rst_n = !reset;
+    tile_drive(density);
+    tile_step();
+  endtask
+
+  // Segments of sparse or dense rows, each ending in a reset of one to three
+  // edges that meets a dense stretch, so that slots are in every cell
+  initial begin
+    int seed;
+    int length;
+    int density;
+    int low_edges;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    tile_random_state = 32'h2545F491 ^ 32'(seed);
+    tile_done = 1'b0;
+    tile_mismatches = 0;
+    tile_slots = 0;
+    tile_resets = 0;
+    tile_short_resets = 0;
+    tile_gated_checks = 0;
+    tile_rst_known = 1'b0;
+    tile_valids_known = 1'b0;
+    tile_gates_known = 1'b0;
+    tile_rst_n = 1'b0;
+    tile_valid_in = '0;
+    tile_swap_in = '0;
+    tile_act_in = '0;
+    tile_psum_in = '0;
+    tile_wgt_in = '0;
+    tile_shift = 1'b0;
+    repeat (3) tile_cycle(50, 1'b1);
+
+    for (int segment = 0; segment < TILE_SEGMENTS; segment++) begin
+      length = 30 + int'(tile_random() % 24);
+      density = 25 * (1 + segment % 3);
+      repeat (length) tile_cycle(density);
+      repeat (8) tile_cycle(95);
+      low_edges = 1 + segment % 3;
+      tile_resets++;
+      if (low_edges == 1) tile_short_resets++;
+      repeat (low_edges) tile_cycle(95, 1'b1);
+      repeat (4) tile_cycle(95);
+    end
+    repeat (COLS + 4) tile_cycle(0);
+    note($sformatf("lone tile: %0d slots, %0d resets (%0d of one edge), %0d gated outputs held, %0d mismatches",
+                   tile_slots, tile_resets, tile_short_resets, tile_gated_checks, tile_mismatches));
+    tile_done = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------------
   // AXI4-Lite master
   // ---------------------------------------------------------------------------
 
@@ -1518,6 +1820,7 @@ module conv_engine_tb;
       "test_mode": run_test_mode();
       default: fail({"unknown run ", test_name});
     endcase
+    wait (tile_done);
     final_checks();
     if (m.errors == 0) begin
       $display("BENCH PASS");
