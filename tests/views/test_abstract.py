@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+# Engine abstract read back
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+# Pin plan of the specification: edge and layer by pin name
+PIN_PLAN = [
+    (r"(act|wgt)_", "west", "M4"),
+    (r"psum_", "south", "M5"),
+    (r"(axi_|clk$|rst_n$|scan_|test_mode$)", "north", "M5"),
+]
+KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
+BLOCKED_LAYERS = ["M5", "M6", "M7"]
+POWER_LAYERS = ["M8", "M9"]
+
+misses = []
+
+
+def cannot_run(message):
+    print(f"ERROR {message}")
+    sys.exit(2)
+
+
+def expect(condition, message):
+    if not condition:
+        misses.append(message)
+        print(f"MISS {message}")
+    return condition
+
+
+def read_abstract(path):
+    """The macro of a LEF, its layers by name and its dbu."""
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.pin_property_name = "pin"
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.read(path, options)
+    cells = [cell for cell in layout.each_cell() if cell.name != "OUTLINE"]
+    if len(cells) != 1:
+        cannot_run(f"{path} holds {len(cells)} macros")
+    layers = {layout.get_info(index).name: index for index in layout.layer_indexes()}
+    return layout, cells[0], layers
+
+
+def region(cell, layers, name):
+    shapes = db.Region()
+    if name in layers:
+        shapes.insert(cell.begin_shapes_rec(layers[name]))
+    return shapes.merged()
+
+
+def netlist_pins(path, top):
+    """Every port bit of the top module."""
+    text = open(path).read()
+    module = re.search(rf"^module {re.escape(top)}\b.*?^endmodule", text, re.S | re.M)
+    if module is None:
+        cannot_run(f"no module {top} in {path}")
+    pins = set()
+    for _, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;",
+                                         module.group(0), re.M):
+        if msb:
+            low, high = sorted((int(msb), int(lsb)))
+            pins.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+        else:
+            pins.add(name)
+    return pins
+
+
+def keepout_places(engine_def, tile_settings, master):
+    """The tile's keep-out in each instance, in engine dbu, for N instances."""
+    text = open(engine_def).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    settings = re.search(r"^keepout_um (\S+) (\S+) (\S+) (\S+)", open(tile_settings).read(), re.M)
+    if settings is None:
+        cannot_run(f"no keepout_um line in {tile_settings}")
+    box = [round(float(v) * units) for v in settings.groups()]
+    places = {}
+    for name, x, y, orient in re.findall(
+            rf"^\s*- (\S+) {re.escape(master)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        if orient != "N":
+            cannot_run(f"{name} is placed {orient}; the test knows only N")
+        places[name] = db.Box(int(x) + box[0], int(y) + box[1], int(x) + box[2], int(y) + box[3])
+    return units, places
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the engine's abstract against the pin plan and the layout.")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True, help="engine netlist, for the port list")
+    parser.add_argument("--def", dest="layout", required=True, help="routed engine, for the tile places")
+    parser.add_argument("--tile-settings", required=True, help="tile floorplan report, for its keep-out")
+    parser.add_argument("--top", default="conv_engine")
+    parser.add_argument("--tile-master", default="conv_tile")
+    parser.add_argument("--instances", type=int, default=8)
+    args = parser.parse_args()
+
+    print(f"abstract test: reading {args.lef}")
+    layout, cell, layers = read_abstract(args.lef)
+    die = region(cell, layers, "OUTLINE").bbox()
+    expect(cell.name == args.top, f"macro {cell.name}, not {args.top}")
+    expect(not die.empty(), "the macro has no outline")
+
+    # Signal pins on their edges and layers
+    pins = {}
+    for layer in layers:
+        if not layer.endswith(".PIN"):
+            continue
+        for shape in cell.shapes(layers[layer]).each():
+            pins.setdefault(shape.property("pin"), []).append((layer[:-4], shape.bbox()))
+    expected = netlist_pins(args.netlist, args.top)
+    missing = sorted(expected - set(pins))
+    expect(not missing, f"{len(missing)} ports have no pin, first {missing[:3]}")
+    extra = sorted(set(pins) - expected - {"VDD", "VSS"})
+    expect(not extra, f"{len(extra)} pins are no port, first {extra[:3]}")
+    placed = {"west": 0, "south": 0, "north": 0}
+    for name in sorted(expected & set(pins)):
+        rule = next(((edge, layer) for pattern, edge, layer in PIN_PLAN if re.match(pattern, name)), None)
+        if not expect(rule is not None, f"pin {name} is in no group of the pin plan"):
+            continue
+        edge, layer = rule
+        touches = {"west": lambda b: b.left == die.left, "east": lambda b: b.right == die.right,
+                   "south": lambda b: b.bottom == die.bottom, "north": lambda b: b.top == die.top}[edge]
+        shapes = pins[name]
+        if expect(all(shape_layer == layer and touches(box) for shape_layer, box in shapes),
+                  f"pin {name} is not on the {edge} edge on {layer}: "
+                  + ", ".join(f"{shape_layer} {box}" for shape_layer, box in shapes)):
+            placed[edge] += 1
+    print("abstract test: signal pins on their edge and layer: "
+          + ", ".join(f"{edge} {count}" for edge, count in placed.items()))
+
+    # Supply pins on the power layers only
+    for net in ("VDD", "VSS"):
+        shapes = pins.get(net, [])
+        for layer in POWER_LAYERS:
+            count = sum(1 for shape_layer, _ in shapes if shape_layer == layer)
+            expect(count > 0, f"{net} has no pin shape on {layer}")
+            print(f"abstract test: {net} has {count} pin shapes on {layer}")
+        others = sorted({shape_layer for shape_layer, _ in shapes} - set(POWER_LAYERS))
+        expect(not others, f"{net} has pin shapes on {others}")
+    for layer in POWER_LAYERS:
+        expect(region(cell, layers, f"{layer}.OBS").is_empty(), f"{layer} is obstructed over its supply pins")
+
+    # Openings over the keep-outs on M1 to M4, full obstructions on M5 to M7
+    units, places = keepout_places(args.layout, args.tile_settings, args.tile_master)
+    if abs(layout.dbu * units - 1) > 1e-9:
+        cannot_run("the LEF and the DEF count different units")
+    expect(len(places) == args.instances, f"{len(places)} instances of {args.tile_master}, not {args.instances}")
+    outline = db.Region(die)
+    for layer in KEEPOUT_LAYERS:
+        obstruction = region(cell, layers, f"{layer}.OBS")
+        found = 0
+        for name, box in sorted(places.items()):
+            inside = obstruction & db.Region(box)
+            ring = db.Region(box.enlarged(1000, 1000)) - db.Region(box)
+            if (expect(inside.is_empty(), f"{layer} is obstructed over the keep-out of {name} ({inside.area() / 1e6:.2f} um2)")
+                    and expect((ring - obstruction).is_empty(), f"{layer} is open around the keep-out of {name}")):
+                found += 1
+        free = outline - obstruction
+        expected_free = sum(box.area() for box in places.values())
+        expect(free.area() == expected_free,
+               f"{layer} leaves {free.area() / 1e6:.2f} um2 free, the keep-outs {expected_free / 1e6:.2f} um2")
+        print(f"abstract test: {layer} open at {found} of {len(places)} keep-outs")
+    for layer in BLOCKED_LAYERS:
+        expect((outline - region(cell, layers, f"{layer}.OBS")).is_empty(), f"{layer} is not obstructed over the whole engine")
+
+    if misses:
+        print(f"FAIL abstract: {len(misses)} misses")
+        sys.exit(1)
+    print("PASS abstract")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (OSError, RuntimeError) as error:
+        cannot_run(error)
