@@ -223,3 +223,5 @@ $(BUILD)/engine/%.png: $(BUILD)/engine/%.odb flow/common/picture.tcl
 	@echo "== picture of engine $*"
 	@FLOW_DEF=$(BUILD)/engine/$*.def FLOW_IMAGE=$@ LEF_FILES="$(ENGINE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/engine/$*.png.log 2>&1
+
+include flow/views.mk
