@@ -17,6 +17,12 @@ KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
 BLOCKED_LAYERS = ["M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
 
+# Bump grid of the specification: pitch, first centre from the south-west
+# corner and footprint on M9, in um. VDD where the indices sum to an even number.
+BUMP_PITCH_UM = 60
+BUMP_OFFSET_UM = 30
+BUMP_FOOTPRINT_UM = 20
+
 misses = []
 
 
@@ -144,6 +150,28 @@ def main():
         expect(not others, f"{net} has pin shapes on {others}")
     for layer in POWER_LAYERS:
         expect(region(cell, layers, f"{layer}.OBS").is_empty(), f"{layer} is obstructed over its supply pins")
+
+    # Every bump over the engine lands on M9 pins of its own net
+    micron = round(1 / layout.dbu)
+    half = BUMP_FOOTPRINT_UM * micron // 2
+    supply_pins = {net: db.Region([box for shape_layer, box in pins.get(net, []) if shape_layer == "M9"])
+                   for net in ("VDD", "VSS")}
+    landed = 0
+    bumps = 0
+    for column in range(die.width() // (BUMP_PITCH_UM * micron) + 1):
+        for row in range(die.height() // (BUMP_PITCH_UM * micron) + 1):
+            x = die.left + (BUMP_OFFSET_UM + column * BUMP_PITCH_UM) * micron
+            y = die.bottom + (BUMP_OFFSET_UM + row * BUMP_PITCH_UM) * micron
+            footprint = db.Box(x - half, y - half, x + half, y + half)
+            if not die.contains(footprint.p1) or not die.contains(footprint.p2):
+                continue
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            bumps += 1
+            if expect(not (supply_pins[net] & db.Region(footprint)).is_empty(),
+                      f"the {net} bump at ({x / micron:g}, {y / micron:g}) um lands on no {net} pin on M9"):
+                landed += 1
+    expect(bumps > 0, "no bump lies over the engine")
+    print(f"abstract test: {landed} of {bumps} bumps land on M9 pins of their net")
 
     # Openings over the keep-outs on M1 to M4, full obstructions on M5 to M7
     units, places = keepout_places(args.layout, args.tile_settings, args.tile_master)
