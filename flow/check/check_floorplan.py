@@ -12,6 +12,7 @@ TILE_UTILIZATION = 58.0
 SETTINGS_TOLERANCE = 1.0     # points, the floorplan's own figure
 PLACED_TOLERANCE = 3.0       # points, after scan swap, taps and repair
 KEEPOUT = 10.0
+KEEPOUT_CENTRE = (58.48, 19.98)    # um in the tile's frame
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 SITE = 0.054
 ROW = 0.27
@@ -245,7 +246,7 @@ def core_box(design):
     return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
 
 
-def check_tile(report, design, macros, settings, cols):
+def check_tile(report, design, macros, settings):
     # Utilization, planned and placed
     planned = float(settings["utilization_pct"][0])
     report.check(abs(planned - TILE_UTILIZATION) <= SETTINGS_TOLERANCE,
@@ -259,11 +260,7 @@ def check_tile(report, design, macros, settings, cols):
                  f"{TILE_UTILIZATION:.0f} +- {PLACED_TOLERANCE:.0f} points")
 
     # Keep-out: the specification's centre, snapped outwards to sites and rows
-    width = core[2] - core[0]
-    height = core[3] - core[1]
-    centre = (core[0] + width * (cols - 1) / cols, core[1] + height / 4)
-    wanted = (core[0] + ((centre[0] - KEEPOUT / 2 - core[0]) // SITE) * SITE,
-              core[1] + ((centre[1] - KEEPOUT / 2 - core[1]) // ROW) * ROW)
+    centre = KEEPOUT_CENTRE
     report.note(f"keep-out centre wanted at {centre[0]:.3f} {centre[1]:.3f} um")
 
     def keepout_ok(box, what):
@@ -306,6 +303,12 @@ def check_tile(report, design, macros, settings, cols):
                 comp["y"] < box[3] - 1e-6 and comp["y"] + h > box[1] + 1e-6:
             inside.append(name)
     report.check(not inside, "no cell inside the keep-out", ", ".join(inside[:5]))
+
+    # Rows that meet the keep-out, those that only touch it included, end at its edges
+    crossing = [f"{r[0]:.3f} {r[1]:.3f}" for r in design["rows"]
+                if r[1] <= box[3] + 1e-6 and r[3] >= box[1] - 1e-6 and r[0] < box[2] - 1e-6 and r[2] > box[0] + 1e-6]
+    report.check(not crossing, "rows cut at the keep-out's edges",
+                 f"{len(crossing)} crossing, the first at {crossing[0]} um" if crossing else "")
 
     # Pins
     check_pin_sides(report, design, [
@@ -492,8 +495,7 @@ def main():
         stop(f"no LEF view of {', '.join(unknown[:5])}")
 
     if args.level == "tile":
-        cols = len(bus_bits(design["pins"], "wgt_in_data")) // 8
-        check_tile(report, design, macros, settings, cols)
+        check_tile(report, design, macros, settings)
     else:
         check_engine(report, design, macros, settings)
     check_layers(report, design, args.level)

@@ -245,10 +245,10 @@ if {$unplaced > 0} {
   error "$unplaced ports have no pin"
 }
 
-# Keep-out for the monitor, centred on the corner shared by cells (2, cols-2),
-# (2, cols-1), (3, cols-2) and (3, cols-1), snapped outwards to sites and rows
-set keepout_x [expr {$core_llx + ($cols - 1) * $cell_width}]
-set keepout_y [expr {$core_ury - 3 * $cell_height}]
+# Keep-out for the monitor, centred where the thermal estimate places it in the
+# tile's own frame and snapped outwards to sites and rows
+set keepout_x 58.48
+set keepout_y 19.98
 set half 5.0
 set keepout [list \
   [expr {$core_llx + floor(($keepout_x - $half - $core_llx) / $site_width) * $site_width}] \
