@@ -22,13 +22,14 @@ OWN_DROP_LIMIT_PCT := 3
 OWN_DROP_POWER_SCALE := 1.25
 OWN_SUPPLY_V := 0.7
 
-# Thermal estimate: a 1 um grid, a 2-D Gaussian of 50 um for the lateral
-# spreading (about the thickness of a thinned die), and the keep-out at most
-# 25 um from the hottest spot, the distance at which the specification places
-# it from the array's centre
+# Thermal estimate: a 1 um grid, 2-D Gaussians of 25, 50 and 100 um for the
+# lateral spreading, and the nearest keep-out's edge at most 20 um from the
+# hottest spot at each. The search for the best place keeps the keep-out 5 um
+# inside the tile's edges, clear of the pins.
 OWN_THERMAL_GRID_UM := 1
-OWN_THERMAL_SPREAD_UM := 50
-OWN_THERMAL_TOLERANCE_UM := 25
+OWN_THERMAL_SPREAD_UM := 25 50 100
+OWN_THERMAL_TOLERANCE_UM := 20
+OWN_THERMAL_CLEARANCE_UM := 5
 
 # Stop on a missing input: FILES
 define own_inputs
@@ -167,15 +168,18 @@ slvt-share-fault:
 
 # Thermal estimate
 THERMAL = $(OWN_PYTHON) checks/thermal.py --tile-def $(OWN_TILE_FLOW)/final.def --lef $(LEF_FILES) \
-  --grid-um $(OWN_THERMAL_GRID_UM) --spreading-um $(OWN_THERMAL_SPREAD_UM) --tolerance-um $(OWN_THERMAL_TOLERANCE_UM)
+  --grid-um $(OWN_THERMAL_GRID_UM) --spreading-um $(OWN_THERMAL_SPREAD_UM) --tolerance-um $(OWN_THERMAL_TOLERANCE_UM) \
+  --clearance-um $(OWN_THERMAL_CLEARANCE_UM)
+THERMAL_FINAL_INPUTS = $(OWN_ENGINE_FLOW)/final.def $(OWN_ENGINE_SIGNOFF)/power/instances.tsv \
+  $(OWN_TILE_FLOW)/final.def $(OWN_TILE_SIGNOFF)/power/instances.tsv
+THERMAL_FINAL = $(THERMAL) --engine-def $(OWN_ENGINE_FLOW)/final.def --engine-power $(OWN_ENGINE_SIGNOFF)/power/instances.tsv \
+  --tile-power $(OWN_TILE_SIGNOFF)/power/instances.tsv
 
-.PHONY: thermal thermal-placed thermal-fault
+.PHONY: thermal thermal-placed thermal-fault thermal-fault-keepout
 
 thermal:
-	$(call own_inputs,$(OWN_ENGINE_FLOW)/final.def $(OWN_ENGINE_SIGNOFF)/power/instances.tsv \
-	  $(OWN_TILE_FLOW)/final.def $(OWN_TILE_SIGNOFF)/power/instances.tsv)
-	@$(THERMAL) --engine-def $(OWN_ENGINE_FLOW)/final.def --engine-power $(OWN_ENGINE_SIGNOFF)/power/instances.tsv \
-	  --tile-power $(OWN_TILE_SIGNOFF)/power/instances.tsv --png $(OWN_DIR)/thermal/engine_power.png
+	$(call own_inputs,$(THERMAL_FINAL_INPUTS))
+	@$(THERMAL_FINAL) --search --png $(OWN_DIR)/thermal/engine_power.png
 
 # Development: the tiles alone over the placed engine
 thermal-placed:
@@ -196,3 +200,30 @@ thermal-fault:
 	  --tile-power $(OWN_DIR)/thermal_fault/tile_instances.tsv --png $(OWN_DIR)/thermal_fault/engine_power.png \
 	  | tee $(OWN_DIR)/thermal_fault/verdict.txt; \
 	$(call own_expect_failure,$(OWN_DIR)/thermal_fault/verdict.txt,^FAIL thermal: the nearest keep-out)
+
+# Fault: the final inputs with the tile's keep-out moved back to the place it
+# had before the estimate, which misses at the shortest length only
+thermal-fault-keepout:
+	$(call own_inputs,$(THERMAL_FINAL_INPUTS))
+	@mkdir -p $(OWN_DIR)/thermal_fault_keepout
+	@sed -f tests/cases/own_checks/former_keepout.sed $(OWN_TILE_FLOW)/final.def > $(OWN_DIR)/thermal_fault_keepout/tile.def
+	@$(THERMAL_FINAL) --tile-def $(OWN_DIR)/thermal_fault_keepout/tile.def \
+	  --png $(OWN_DIR)/thermal_fault_keepout/engine_power.png | tee $(OWN_DIR)/thermal_fault_keepout/verdict.txt; \
+	$(call own_expect_failure,$(OWN_DIR)/thermal_fault_keepout/verdict.txt,^MISS 25 um: the nearest keep-out)
+
+# Pictures for the documents: the heat map at each length with the eight
+# keep-outs, drawn whether the check passes or not, and the routed tile with
+# its keep-out marked
+doc/engine_heat_map.png: FORCE
+	$(call own_inputs,$(THERMAL_FINAL_INPUTS))
+	@mkdir -p $(OWN_DIR)
+	@$(THERMAL_FINAL) --png $@ > $(OWN_DIR)/engine_heat_map.log; status=$$?; tail -n 6 $(OWN_DIR)/engine_heat_map.log; \
+	test $$status -le 1
+
+doc/tile_layout_keepout.png: FORCE
+	$(call own_inputs,$(OWN_TILE_FLOW)/final.def)
+	@mkdir -p $(OWN_DIR)
+	@PICTURE_DEF=$(OWN_TILE_FLOW)/final.def PICTURE_IMAGE=$@ PICTURE_WIDTH=900 LEF_FILES="$(LEF_FILES)" \
+	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) checks/keepout_picture.tcl > $(OWN_DIR)/tile_layout_keepout.log 2>&1 \
+	|| { tail -n 20 $(OWN_DIR)/tile_layout_keepout.log; exit 1; }
+	@grep -E '^(keep-out|picture) ' $(OWN_DIR)/tile_layout_keepout.log
