@@ -686,26 +686,76 @@ H/4 of the core. Each column then runs straight from its north pins to its
 south pins, and each row from its west pins to its east pins.
 
 The keep-out for the thermal and process monitor is 10 x 10 um. It is a hard
-placement blockage with routing blockages on M1 to M4. It is centred on the
-corner shared by local cells (2, COLS − 2), (2, COLS − 1), (3, COLS − 2) and
-(3, COLS − 1), which is at x = W·(COLS − 1)/COLS and y = H/4 of the core, and
-snapped outwards to sites and rows. The rows that touch it are cut at its
-edges, so that rails and taps stop there. The position is chosen for three
-reasons:
+placement blockage with routing blockages on M1 to M4, at the same place in
+every tile. Its centre is at (58.48, 19.98) um in the tile's frame, and it is
+snapped outwards to sites and rows, which makes it 186 sites by 38 rows from
+(53.460, 14.850) to (63.504, 25.110) um. The rows that touch it are cut at its
+edges, so that rails and taps stop there.
 
-* With every cell equally busy, the array's hottest spot is its centre, which
-  lies in the channels between the tiles. The corner of ``u_tile_1_0`` nearest
-  that centre is its south-east one, and the keep-out lies one cell in from
-  it, less than 25 um from the array's centre at the plan's size. The same
-  position in any other tile lies farther from the centre.
-* One cell in from the east and south edges, it leaves those edges' pins and
-  the channel crossings clear.
-* Centred on a corner of four cells, it takes a quarter of each instead of a
-  whole cell, so every cell keeps its place in the grid. The position is
-  defined from COLS and holds for every allowed value.
+The place comes from the project's thermal estimate (``make thermal``). The
+estimate spreads the sign-off power of every cell of both levels, the bands
+included, with a 2-D Gaussian. The spreading length in the die is not known
+well, so the estimate is made at 25, 50 and 100 um, and the hottest spot moves
+with it:
 
-The project's thermal estimate, from the workload's power map with the bands
-included, confirms the position or moves it before the outline is frozen.
+.. list-table:: Hottest spot of the workload's power map
+   :header-rows: 1
+
+   * - spreading length
+     - hottest spot in the engine
+     - instance
+     - in the tile's frame
+   * - 25 um
+     - (62.5, 29.5) um
+     - ``u_tile_3_0``
+     - (37.4, 10.1) um
+   * - 50 um
+     - (89.5, 73.5) um
+     - ``u_tile_2_0``
+     - (64.4, 0.1) um, on the south edge
+   * - 100 um
+     - (104.5, 103.5) um
+     - ``u_tile_2_0``
+     - (79.4, 30.1) um
+
+No 10 um keep-out can hold all three spots, because those at 25 and 100 um
+lie 46 um apart in the tile's frame. The place is therefore the one with the
+smallest worst distance over the three lengths from the spot to the edge of
+the nearest keep-out, among all places on the site and row grid at least 5 um
+inside the tile's edges. With the power map of the last sign-off runs of both
+levels held fixed, that distance is 16.7, 14.8 and 16.7 um at 25, 50 and
+100 um. The former place, one cell in from the tile's south-east corner, gave
+39.5, 13.9 and 13.6 um. Routed with the new place and read with its own
+sign-off power, the tile gives 17.0, 16.3 and 17.6 um, and a new search over
+that map finds no place better by more than 0.3 um (run record Thermal
+keep-out in runs/).
+
+The keep-out lies 14.9 um from the tile's south edge and farther from the
+others, so it covers no pin or pin access, and the channel crossings, which
+end at the tile's edges, pass clear of it. The M5 and M6 straps cross it
+unchanged. It moves inside the core only, so the outline and its 58% stay as
+they are.
+
+The thermal check holds every layout to this rule: at each of the three
+lengths, the nearest keep-out must contain the hottest spot or its edge must
+lie within 20 um of it. The tolerance stands for the estimate's own
+uncertainty. Because the spot moves by up to 46 um with the spreading length,
+no place comes nearer than about 17 um to all three spots, and the remaining
+margin of 2 to 3 um allows for the cells that each new layout moves.
+
+.. figure:: engine_heat_map.png
+
+   Estimated heat map of the engine at spreading lengths of 25, 50 and 100 um
+   (left to right), each drawn in steps of 2% of its own peak, with the tile
+   outlines in grey, the eight keep-outs in white and the hottest spot in
+   green. Drawn by ``make doc/engine_heat_map.png`` in the run record Thermal
+   keep-out.
+
+.. figure:: tile_layout_keepout.png
+
+   The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
+   by ``make doc/tile_layout_keepout.png`` from the tile of the run record
+   Thermal keep-out.
 
 .. list-table:: Tile pins
    :header-rows: 1

@@ -28,6 +28,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      gated by test_mode (sign-off)
 12   engine, routed, late stages on      -537.6    -3,219    +6.4       0         0    6,300.4     flow_refactor_01
      shared procedures (flow SDC)
+13   tile, routed, monitor keep-out at   +9.5      0         +6.1       0         0    2,338.2     thermal_keepout_01
+     the thermal estimate's place
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -57,3 +59,8 @@ Run 12 rebuilt both levels after the clock tree, routing and finish scripts
 were moved onto shared procedures. Both came out identical to a build from
 the commit before, the tile with the figures of run 7. Run 12 is timed like
 run 10, so its setup miss is the flow SDC's reading of run 11.
+
+Run 13 is the tile with the monitor keep-out moved to the place that the
+thermal estimate gives, built like run 7 from commit ``df3ea6e`` with the new
+floorplan. Sign-off's timing and power checks alone ran on it: 13.9 ps of
+setup slack (func, SS), 6.0 ps of hold slack (func, FF) and 6.23 mW.
