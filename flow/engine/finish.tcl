@@ -9,6 +9,7 @@ source flow/common/supply.tcl
 source flow/common/report.tcl
 source flow/common/checks.tcl
 source flow/common/late_stages.tcl
+source flow/common/parasitics.tcl
 load_design conv_engine
 set ::clock_tree_built 1
 load_constraints
@@ -27,9 +28,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $flow_dir/final.v
 
 # Time the final engine from extracted wires, the tiles by their views. The
 # latency reports take in the clock tree inside each tile, as its view gives it.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+extract_wires $flow_dir/final.spef
 foreach corner {slow fast} {
   report_corner_paths $reports/finish $corner 10
   report_clock_latency -corner $corner -include_internal_latency > $reports/finish.latency_$corner.rpt

@@ -8,6 +8,7 @@ source flow/common/supply.tcl
 source flow/common/report.tcl
 source flow/common/checks.tcl
 source flow/common/late_stages.tcl
+source flow/common/parasitics.tcl
 load_design conv_tile
 set ::clock_tree_built 1
 load_constraints
@@ -25,9 +26,7 @@ write_def $flow_dir/final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $flow_dir/final.v
 
 # Time the final tile from extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+extract_wires $flow_dir/final.spef
 foreach corner {slow fast} {
   report_corner_paths $reports/finish $corner 10
   report_clock_latency -corner $corner > $reports/finish.latency_$corner.rpt

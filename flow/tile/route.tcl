@@ -8,6 +8,7 @@ source flow/common/supply.tcl
 source flow/common/report.tcl
 source flow/common/checks.tcl
 source flow/common/late_stages.tcl
+source flow/common/parasitics.tcl
 load_design conv_tile
 set ::clock_tree_built 1
 load_constraints
@@ -53,9 +54,7 @@ save_stage
 set markers [count_router_markers $reports/route.drc.rpt]
 
 # Time the routed tile from extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $flow_dir/route.spef
-read_spef $flow_dir/route.spef
+extract_wires $flow_dir/route.spef
 foreach corner {slow fast} {
   report_corner_paths $reports/route $corner 5
 }

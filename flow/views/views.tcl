@@ -1,6 +1,7 @@
 # Abstract and timing views of a level
 
 source flow/common/setup.tcl
+source flow/common/parasitics.tcl
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
 set top [$block getName]
@@ -21,7 +22,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_wires $flow_dir/${top}_$corner.spef
 } else {
   estimate_parasitics -placement
 }
