@@ -44,6 +44,61 @@ foreach tile $tiles {
   read_spef -path $tile $spef
 }
 
+# Mean clock arrival at each instance's registers, midway between early and
+# late of the rising edge, in ps. Read off report_arrival, because the pin
+# properties mix in data arriving through the clock gates' enables.
+set register_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  dict lappend register_pins [string range $name 0 [string first / $name]-1] $pin
+}
+proc clock_arrival {pin clock} {
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return none
+}
+
+# Reference register of the engine's port budgets: the top register nearest
+# the mean clock arrival of the top's own registers, leaving out the tiles'
+# registers and the clock gates, as the engine's run counts them with its
+# tiles by their views. The engine's constraints call this when it exists.
+proc top_clock_reference {clock} {
+  set clock [get_clocks $clock]
+  set name [get_name $clock]
+  if {![info exists ::clock_tree_built]} {
+    return [list -clock $name]
+  }
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string first / [get_full_name $cell]] >= 0} continue
+    set gate 0
+    foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $out]} { set gate 1 }
+    }
+    if {$gate} continue
+    set arrival [clock_arrival $pin $name]
+    if {$arrival ne "none"} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no top register is clocked by $name"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set nearest [lindex [lsort -real -index 1 [lmap {pin arrival} $arrivals {
+    list $pin [expr {abs($arrival - $mean)}]
+  }]] 0 0]
+  puts [format "flat timing %s: %s counts from %s, %d top registers, mean arrival %.1f ps" \
+    $::label $name $nearest [dict size $arrivals] $mean]
+  list -clock $name -reference_pin [get_pins $nearest]
+}
+
 # Constraints of the mode. Behind the engine's tree every clock propagates;
 # before it, clocks stay ideal and the tiles' trees count for nothing.
 puts "flat timing $label: constraints $::env(FLAT_SDC), clocks $::env(FLAT_CLOCKS)"
@@ -86,23 +141,6 @@ set summary [list \
   hold_violators [sta::endpoint_violation_count min] \
   unannotated [llength $unannotated]]
 
-# Mean clock arrival at each instance's registers, midway between early and
-# late of the rising edge, in ps. Read off report_arrival, because the pin
-# properties mix in data arriving through the clock gates' enables.
-set register_pins {}
-foreach pin [all_registers -clock_pins -edge_triggered] {
-  set name [get_full_name $pin]
-  dict lappend register_pins [string range $name 0 [string first / $name]-1] $pin
-}
-proc clock_arrival {pin clock} {
-  with_output_to_variable text { report_arrival -digits 4 $pin }
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return none
-}
 proc register_clocks {tile} {
   set clocks {}
   set count 0
@@ -209,6 +247,10 @@ foreach tile $tiles {
   puts "flat timing $label: $tile, $pins pins measured"
 }
 close $table
+
+# Slack of the listed paths, to compare with the engine's timing by the views
+source [file join [file dirname [info script]] listed_paths.tcl]
+write_listed_paths $out/$mode.$corner.paths.tsv flat $mode $corner
 
 puts [format "flat timing %s: setup WNS %s ps TNS %s ps (%d endpoints), hold WNS %s ps TNS %s ps (%d endpoints)" \
   $label [dict get $summary setup_wns] [dict get $summary setup_tns] [dict get $summary setup_violators] \

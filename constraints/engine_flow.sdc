@@ -14,10 +14,11 @@ set_clock_groups -physically_exclusive -group {core_clk axi_clk} -group shift_cl
 # scan_en and test_mode stay free, so that the shift paths get hold repair
 # and the clock gates pass the clock whatever their enables
 
-# Time scan_en against the shift clock, 40% of its period. It changes only
-# between shift and capture, with the tester's shift cycle around it, so an
-# at-speed budget would only make timing repair size its tree for a path that
-# never runs at speed. Sign-off holds it constant in every mode.
+# Time scan_en and test_mode against the shift clock, 40% of its period.
+# They change only between shift and capture, with the tester's shift cycle
+# around them, so an at-speed budget would only make timing repair size their
+# trees for paths that never run at speed. Sign-off holds both constant in
+# every mode.
 set scan_en_budget 4000
 
 source [file join [file dirname [info script]] common.sdc]

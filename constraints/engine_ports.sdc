@@ -1,9 +1,9 @@
 # Engine port budgets at speed
 
-# Count budgets from the registers' mean clock arrival
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set axi [at_mean_arrival axi_clk]
+# Count budgets from the top registers' mean clock arrival
+source [file join [file dirname [info script]] engine_reference.sdc]
+set core [port_reference core_clk]
+set axi [port_reference axi_clk]
 
 # Activation stream
 set_input_delay {*}$core -max 409 [get_ports {act_data act_valid}]
@@ -23,17 +23,19 @@ set_output_delay {*}$core -min 0 [get_ports {psum_data psum_valid}]
 set_input_delay {*}$core -max 455 [get_ports psum_credit]
 set_input_delay {*}$core -min 0 [get_ports psum_credit]
 
-# Core reset and test controls
-set_input_delay {*}$core -max 409 [get_ports {rst_n test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n test_mode}]
+# Core reset
+set_input_delay {*}$core -max 409 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 
-# The flow's SDC times scan_en against the shift clock instead (scan_en_budget)
+# Test controls. The flow's SDC times them against the shift clock instead
+# (scan_en_budget), since every sign-off mode holds both constant.
 if {[info exists ::scan_en_budget]} {
-  set_input_delay {*}[at_mean_arrival shift_clk] -max $::scan_en_budget [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival shift_clk] -min 0 [get_ports scan_en]
+  set shift [port_reference shift_clk]
+  set_input_delay {*}$shift -max $::scan_en_budget [get_ports {scan_en test_mode}]
+  set_input_delay {*}$shift -min 0 [get_ports {scan_en test_mode}]
 } else {
-  set_input_delay {*}$core -max 409 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -max 409 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 }
 
 # Register block
@@ -46,13 +48,25 @@ set_input_delay {*}$axi -min 0 $axi_inputs
 set_output_delay {*}$axi -max 727 $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
-# Scan chain ends. A chain shifts on either tree, so each end is timed against
-# both clocks, whose rising edges meet every second core cycle.
-set_input_delay {*}$core -max 409 [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_input_delay {*}$axi -max 409 -add_delay [get_ports scan_in]
-set_input_delay {*}$axi -min 0 -add_delay [get_ports scan_in]
-set_output_delay {*}$core -max 455 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
-set_output_delay {*}$axi -max 455 -add_delay [get_ports scan_out]
-set_output_delay {*}$axi -min 0 -add_delay [get_ports scan_out]
+# Scan chain ends, each against the tree of its chain. The AXI domain's
+# chains come last (AXI_SCAN_CHAINS in conv_pkg), all others shift on the
+# core tree.
+set axi_chains 1
+set chains [llength [get_ports scan_in*]]
+set core_in {}
+set core_out {}
+set axi_in {}
+set axi_out {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set domain [expr {$chain < $chains - $axi_chains ? "core" : "axi"}]
+  lappend ${domain}_in {*}[get_ports "scan_in\[$chain\]"]
+  lappend ${domain}_out {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 409 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 455 $core_out
+set_output_delay {*}$core -min 0 $core_out
+set_input_delay {*}$axi -max 409 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set_output_delay {*}$axi -max 455 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out

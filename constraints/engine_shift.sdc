@@ -11,9 +11,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# Count budgets from the registers' mean clock arrival
-source /opt/signoff/sdc.tcl
-set shift [at_mean_arrival shift_clk]
+# Count budgets from the top registers' mean clock arrival
+source [file join [file dirname [info script]] engine_reference.sdc]
+set shift [port_reference shift_clk]
 
 # Every port: 40% of the shift period each way
 set inputs [delete_from_list [all_inputs] [get_ports {clk axi_aclk}]]
