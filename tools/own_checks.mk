@@ -111,6 +111,44 @@ flat-timing-fault:
 	$(call flat_timing,$(OWN_PLACED_NETLIST),$(OWN_PLACED_SPEF),ideal,$(OWN_DIR)/flat_fault,func,SS,u_tile_1_0 $(OWN_DIR)/flat_fault_input/conv_tile.spef); \
 	$(call own_expect_failure,$(OWN_DIR)/flat_fault/verdict.txt,^u_tile_1_0 +psum_in .*FAIL$$)
 
+# The engine's timing with its tiles by their views on the listed paths,
+# against flat timing's of the same paths. flat-timing writes the flat side.
+VIEW_TOLERANCE_PS := 5
+OWN_TILE_VIEWS := build/flow/views/tile
+
+# One session: MODE, CORNER, FOLDER
+define view_session
+	@VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_THREADS=$(OWN_THREADS) VIEW_OUT=$(3) \
+	VIEW_LEFS="$(LEF_FILES) $(OWN_TILE_VIEWS)/conv_tile.lef" \
+	VIEW_LIBS="$(call corner_libs,$(2)) $(OWN_TILE_VIEWS)/conv_tile_$(2).lib" \
+	VIEW_ENGINE_DB=$(OWN_ENGINE_FLOW)/final.odb VIEW_ENGINE_SPEF=$(OWN_ENGINE_FLOW)/final.spef \
+	VIEW_SDC=constraints/engine_$(1).sdc \
+	$(OWN_PNR_RUN) -log $(3)/$(1).$(2).log checks/view_timing.tcl | grep --line-buffered '^view timing'; \
+	test $${PIPESTATUS[0]} -eq 0 || { tail -n 20 $(3)/$(1).$(2).log; echo "FAIL view_agreement: session $(1) $(2) could not run"; exit 2; }
+endef
+
+VIEW_AGREEMENT = $(OWN_PYTHON) checks/view_agreement.py --tolerance-ps $(VIEW_TOLERANCE_PS)
+VIEW_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(mode).$(corner)))
+
+.PHONY: view-agreement view-agreement-fault
+
+view-agreement:
+	$(call own_inputs,$(OWN_ENGINE_FLOW)/final.odb $(OWN_ENGINE_FLOW)/final.spef $(OWN_TILE_VIEWS)/conv_tile.lef \
+	  $(foreach corner,$(FLAT_CORNERS),$(OWN_TILE_VIEWS)/conv_tile_$(corner).lib) \
+	  $(foreach session,$(VIEW_SESSIONS),$(OWN_DIR)/flat/$(session).paths.tsv))
+	@rm -rf $(OWN_DIR)/views && mkdir -p $(OWN_DIR)/views
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call view_session,$(mode),$(corner),$(OWN_DIR)/views)$(own_newline)))
+	@$(VIEW_AGREEMENT) --views $(foreach session,$(VIEW_SESSIONS),$(OWN_DIR)/views/$(session).paths.tsv) \
+	  --flat $(foreach session,$(VIEW_SESSIONS),$(OWN_DIR)/flat/$(session).paths.tsv) | tee $(OWN_DIR)/views/verdict.txt; \
+	exit $${PIPESTATUS[0]}
+
+# Fault: a flat setup slack 20 ps below the view-based one
+view-agreement-fault:
+	@mkdir -p $(OWN_DIR)/views_fault
+	@$(VIEW_AGREEMENT) --views tests/cases/own_checks/view_paths/views.tsv --flat tests/cases/own_checks/view_paths/flat.tsv \
+	  | tee $(OWN_DIR)/views_fault/verdict.txt; \
+	$(call own_expect_failure,$(OWN_DIR)/views_fault/verdict.txt,^scan_out_ports +func +SS .*FAIL$$)
+
 # Drop of each tile instance
 INSTANCE_DROP = $(OWN_PYTHON) checks/instance_drop.py --tile-def $(OWN_TILE_FLOW)/final.def \
   --supply-v $(OWN_SUPPLY_V) --scale $(OWN_DROP_POWER_SCALE) --limit-pct $(OWN_DROP_LIMIT_PCT)
