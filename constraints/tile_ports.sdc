@@ -4,40 +4,47 @@
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
+# Hold budgets. The engine's tree clocks neighbouring instances up to 35 ps
+# apart, and all eight are one layout, so each carries the skew itself: an
+# input may change 10 ps before this tile's mean arrival, and every output
+# holds until 25 ps after it.
+set input_hold -10
+set output_hold -25
+
 # West activations
 set_input_delay {*}$core -max 210 [get_ports act_in_*]
-set_input_delay {*}$core -min 0 [get_ports act_in_*]
+set_input_delay {*}$core -min $input_hold [get_ports act_in_*]
 
 # East activations
 set_output_delay {*}$core -max 715 [get_ports act_out_*]
-set_output_delay {*}$core -min 0 [get_ports act_out_*]
+set_output_delay {*}$core -min $output_hold [get_ports act_out_*]
 
 # North partial sums and weights
 set_input_delay {*}$core -max 210 [get_ports {psum_in_data wgt_in_data}]
-set_input_delay {*}$core -min 0 [get_ports {psum_in_data wgt_in_data}]
+set_input_delay {*}$core -min $input_hold [get_ports {psum_in_data wgt_in_data}]
 
 # The shift pulse leaves one register beside the tile row and reaches the east
 # tile across the west one. It feeds only the column clock gates, so it gets
 # 450 ps: about 300 ps outside (110 ps clock to output, 120 um of buffered
 # wire, 40 ps of skew between partitions) and over 400 ps inside.
 set_input_delay {*}$core -max 450 [get_ports wgt_in_shift]
-set_input_delay {*}$core -min 0 [get_ports wgt_in_shift]
+set_input_delay {*}$core -min $input_hold [get_ports wgt_in_shift]
 
 # South partial sums and weights
 set_output_delay {*}$core -max 715 [get_ports {psum_out_data wgt_out_data}]
-set_output_delay {*}$core -min 0 [get_ports {psum_out_data wgt_out_data}]
+set_output_delay {*}$core -min $output_hold [get_ports {psum_out_data wgt_out_data}]
 
 # Reset. rst_n comes from the same kind of register as the shift pulse and
 # feeds a single register here, so it gets the same 450 ps.
 set_input_delay {*}$core -max 450 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$core -min $input_hold [get_ports rst_n]
 
 # Scan. scan_en and the chain ends run by wire between the engine's north pins
 # (409 ps in, 455 ps out) and the farthest tile, about 250 ps away. The inputs
 # therefore get 660 ps and scan_out 700 ps, which leaves about 220 ps for the
 # scan_en tree and 180 ps for the last flop's clock to output.
 set_input_delay {*}$core -max 660 [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_input_delay {*}$core -min $input_hold [get_ports scan_in]
 
 # The flow's SDC times scan_en against the shift clock instead (scan_en_budget)
 if {[info exists ::scan_en_budget]} {
@@ -45,7 +52,7 @@ if {[info exists ::scan_en_budget]} {
   set_input_delay {*}[at_mean_arrival shift_clk] -min 0 [get_ports scan_en]
 } else {
   set_input_delay {*}$core -max 660 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -min $input_hold [get_ports scan_en]
 }
 set_output_delay {*}$core -max 700 [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set_output_delay {*}$core -min $output_hold [get_ports scan_out]

@@ -26,23 +26,23 @@ sdc = ["constraints/tile_capture.sdc"]
 [[timing.port]]
 name = ["rst_n", "wgt_in_shift"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.450]
+input_ns = [-0.010, 0.450]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.660]
+input_ns = [-0.010, 0.660]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "capture"]
-output_ns = [0.0, 0.700]
+output_ns = [-0.025, 0.700]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 0.210]
-output_ns = [0.0, 0.715]
+input_ns = [-0.010, 0.210]
+output_ns = [-0.025, 0.715]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
