@@ -112,18 +112,51 @@ $(eval $(call pnr_stage,tile,checks,$(BUILD)/tile/scan_stitch.odb,$(TILE_TIMING_
 # fast corner together; the finish stage writes final.odb, final.def and
 # final.v. The tree builder's own options come from the tool include.
 TILE_FAST_LIBS := $(call corner_libs,FF)
-TILE_LATE_STAGES := cts route finish
+TILE_LATE_STAGES := cts route eco finish
 $(foreach stage,$(TILE_LATE_STAGES),$(BUILD)/tile/$(stage).sha): SETTINGS += fast_libs=$(TILE_FAST_LIBS) cts=$(CTS_OPTIONS_tile)
-$(BUILD)/tile/cts.odb $(BUILD)/tile/route.odb $(BUILD)/tile/finish.ok: export FLOW_FAST_LIBS = $(TILE_FAST_LIBS)
+$(BUILD)/tile/cts.odb $(BUILD)/tile/route.odb $(BUILD)/tile/eco.odb $(BUILD)/tile/finish.ok: export FLOW_FAST_LIBS = $(TILE_FAST_LIBS)
 $(BUILD)/tile/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_tile)
 
+# The ECO stage repairs what the extracted wires of the routed tile miss
 $(eval $(call pnr_stage,tile,cts,$(BUILD)/tile/detail_place.odb,$(TILE_SDC),odb))
 $(eval $(call pnr_stage,tile,route,$(BUILD)/tile/cts.odb,$(TILE_SDC),odb))
-$(eval $(call pnr_stage,tile,finish,$(BUILD)/tile/route.odb,$(TILE_SDC),ok))
+$(eval $(call pnr_stage,tile,eco,$(BUILD)/tile/route.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,finish,$(BUILD)/tile/eco.odb,$(TILE_SDC),ok))
 
 # The finish stage writes these; the check fails if it did not
 $(BUILD)/tile/final.odb $(BUILD)/tile/final.def $(BUILD)/tile/final.v $(BUILD)/tile/final.spef: $(BUILD)/tile/finish.ok
 	@test -s $@ || { echo "the finish stage did not write $@"; exit 1; }
+
+# Final timing of each sign-off mode at each corner, one session each, from
+# the final database and its SPEF: LEVEL, MODE, CORNER, LEFS, LIBS
+MODE_NAMES := func shift capture
+MODE_CORNERS := SS FF
+define mode_timing
+$(BUILD)/$(1)/modes_$(2)_$(3).sha: FORCE
+	$$(call stamp,flow/report/mode_timing.tcl flow/common/setup.tcl $(CONSTRAINTS_$(1)),$$(SETTINGS) libs=$(5) lefs=$(4))
+
+$(BUILD)/$(1)/modes_$(2)_$(3).ok: $(BUILD)/$(1)/modes_$(2)_$(3).sha $(BUILD)/$(1)/finish.ok
+	@echo "== $(1) timing of mode $(2) at $(3), log in $(BUILD)/$(1)/logs/modes_$(2)_$(3).log"
+	@FLOW_LEVEL=$(1) FLOW_STAGE=modes_$(2)_$(3) FLOW_DIR=$(BUILD)/$(1) FLOW_INPUT=$(BUILD)/$(1)/final.odb \
+	FLOW_SPEF=$(BUILD)/$(1)/final.spef FLOW_SDC=constraints/$(1)_$(2).sdc FLOW_MODE=$(2) FLOW_CORNER=$(3) \
+	LEF_FILES="$(4)" LIB_FILES="$(5)" \
+	$$(PNR_RUN) -log $(BUILD)/$(1)/logs/modes_$(2)_$(3).log flow/report/mode_timing.tcl > /dev/null \
+	|| { tail -n 20 $(BUILD)/$(1)/logs/modes_$(2)_$(3).log; exit 1; }
+endef
+
+# Table of the final timing of every mode and corner of a level: LEVEL
+define mode_table
+.PHONY: modes-$(1)
+modes-$(1): $(foreach mode,$(MODE_NAMES),$(foreach corner,$(MODE_CORNERS),$(BUILD)/$(1)/modes_$(mode)_$(corner).ok))
+	@printf '%-8s %-6s %10s %10s %10s %10s\n' mode corner setup_wns setup_tns hold_wns hold_tns
+	@for mode in $(MODE_NAMES); do for corner in $(MODE_CORNERS); do \
+	  awk -v mode=$$$$mode -v corner=$$$$corner '{value[$$$$1] = $$$$2} \
+	    END {printf "%-8s %-6s %10s %10s %10s %10s\n", mode, corner, value["setup_wns_ps"], value["setup_tns_ps"], value["hold_wns_ps"], value["hold_tns_ps"]}' \
+	    $(BUILD)/$(1)/reports/modes_$$$${mode}_$$$${corner}.summary.rpt; done; done
+endef
+
+$(foreach mode,$(MODE_NAMES),$(foreach corner,$(MODE_CORNERS),$(eval $(call mode_timing,tile,$(mode),$(corner),$(LEF_FILES),$(call corner_libs,$(corner))))))
+$(eval $(call mode_table,tile))
 
 # Stream the final DEF with the kit's cell layouts
 TILE_GDS_LIBS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -137,11 +170,12 @@ $(BUILD)/tile/final.gds: $(BUILD)/tile/gds.sha $(BUILD)/tile/finish.ok
 	  --out $@ > $(BUILD)/tile/logs/gds.log 2>&1 \
 	|| { tail -n 20 $(BUILD)/tile/logs/gds.log; exit 1; }
 
-.PHONY: floorplan-tile place-tile timing-tile route-tile gds-tile
+.PHONY: floorplan-tile place-tile timing-tile route-tile eco-tile gds-tile
 floorplan-tile: $(BUILD)/tile/scan_swap.odb
 place-tile: $(BUILD)/tile/detail_place.odb $(BUILD)/tile/timing.ok
 timing-tile: $(BUILD)/tile/timing.ok
 route-tile: $(BUILD)/tile/route.odb
+eco-tile: $(BUILD)/tile/eco.odb
 gds-tile: $(BUILD)/tile/final.gds
 
 # Engine and the views of the tile

@@ -108,14 +108,21 @@ $(eval $(call engine_stage,timing,$(BUILD)/engine/detail_place.odb,$(ENGINE_TIMI
 # final.spef. The tree builder's own options come from the tool include.
 TILE_FAST_LIB := $(BUILD)/views/tile/$(TILE_TOP)_FF.lib
 ENGINE_FAST_LIBS = $(call corner_libs,FF) $(TILE_FAST_LIB)
-ENGINE_LATE_STAGES := cts route finish
+ENGINE_LATE_STAGES := cts route eco finish
 $(foreach stage,$(ENGINE_LATE_STAGES),$(BUILD)/engine/$(stage).sha): private SETTINGS += fast_libs=$(ENGINE_FAST_LIBS) cts=$(CTS_OPTIONS_engine)
-$(BUILD)/engine/cts.odb $(BUILD)/engine/route.odb $(BUILD)/engine/finish.ok: export FLOW_FAST_LIBS = $(ENGINE_FAST_LIBS)
+$(BUILD)/engine/cts.odb $(BUILD)/engine/route.odb $(BUILD)/engine/eco.odb $(BUILD)/engine/finish.ok: export FLOW_FAST_LIBS = $(ENGINE_FAST_LIBS)
 $(BUILD)/engine/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_engine)
 
+# The ECO stage repairs what the extracted wires of the routed engine miss
 $(eval $(call engine_stage,cts,$(BUILD)/engine/detail_place.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
 $(eval $(call engine_stage,route,$(BUILD)/engine/cts.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
-$(eval $(call engine_stage,finish,$(BUILD)/engine/route.odb,$(ENGINE_SDC),ok,$(TILE_FAST_LIB)))
+$(eval $(call engine_stage,eco,$(BUILD)/engine/route.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
+$(eval $(call engine_stage,finish,$(BUILD)/engine/eco.odb,$(ENGINE_SDC),ok,$(TILE_FAST_LIB)))
+
+# Final timing of each sign-off mode at each corner, the tiles by their views
+# of that corner
+$(foreach mode,$(MODE_NAMES),$(foreach corner,$(MODE_CORNERS),$(eval $(call mode_timing,engine,$(mode),$(corner),$(ENGINE_LEFS),$(call corner_libs,$(corner)) $(BUILD)/views/tile/$(TILE_TOP)_$(corner).lib))))
+$(eval $(call mode_table,engine))
 
 # Stream the final DEF with the kit's cell layouts and the tile's GDS. The
 # tile's copy leaves out the kit's cells and the vias that the engine's DEF
@@ -138,9 +145,10 @@ $(BUILD)/engine/final.gds: $(ENGINE_TILE_GDS)
 	  --out $@ > $(BUILD)/engine/logs/gds.log 2>&1 \
 	|| { tail -n 20 $(BUILD)/engine/logs/gds.log; exit 1; }
 
-.PHONY: cts-engine route-engine finish-engine gds-engine
+.PHONY: cts-engine route-engine eco-engine finish-engine gds-engine
 cts-engine: $(BUILD)/engine/cts.odb
 route-engine: $(BUILD)/engine/route.odb
+eco-engine: $(BUILD)/engine/eco.odb
 finish-engine: $(BUILD)/engine/finish.ok
 gds-engine: $(BUILD)/engine/final.gds
 

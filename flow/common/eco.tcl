@@ -1,0 +1,136 @@
+# Timing repair on a routed database
+
+# Add the slack of each corner to a summary, each line under a label
+proc append_labelled_slack {file label} {
+  set summary [open $file a]
+  foreach corner {slow fast} {
+    puts $summary [format "%s_setup_wns_ps_%s %.1f" $label $corner [worst_slack -max -corner $corner]]
+    puts $summary [format "%s_setup_tns_ps_%s %.1f" $label $corner [total_negative_slack -max -corner $corner]]
+    puts $summary [format "%s_hold_wns_ps_%s %.1f" $label $corner [worst_slack -min -corner $corner]]
+    puts $summary [format "%s_hold_tns_ps_%s %.1f" $label $corner [total_negative_slack -min -corner $corner]]
+  }
+  close $summary
+}
+
+# Whether any corner misses setup, or hold by less than the margin
+proc timing_missed {hold_margin} {
+  foreach corner {slow fast} {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Master of every placed standard cell, by instance name
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Instances that are new or have another master than before
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Lock every placed cell except the given ones, and return the cells locked
+proc lock_cells_except {cells} {
+  set free [dict create]
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Remove the wires of every signal net of the given cells, so that the router
+# builds them again
+proc destroy_cell_wires {cells} {
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+# Time the routed level from its extracted wires, repair it where any corner
+# misses setup or misses hold by less than the trigger, and route the changed
+# nets again. The new cells are placed with every other cell held in place,
+# after new_cells_script has run. The summary gives the slack before and
+# after and what changed.
+proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} {
+  set summary $::reports/eco.summary.rpt
+  file delete -force $summary
+  extract_wires $::flow_dir/eco_before.spef
+  append_labelled_slack $summary before
+  report_corner_paths $::reports/eco_before slow 5
+  report_corner_paths $::reports/eco_before fast 5
+
+  if {[timing_missed $hold_trigger]} {
+    set before [cell_masters]
+    remove_fillers
+    repair_timing -setup -skip_pin_swap -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+
+    set changed [changed_cells $before]
+    uplevel #0 $new_cells_script
+    set locked [lock_cells_except $changed]
+    detailed_placement
+    unlock_cells $locked
+    filler_placement [filler_cells]
+    check_placement -verbose
+    global_connect
+
+    set nets [destroy_cell_wires $changed]
+    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+    global_route -congestion_report_file $::reports/eco.congestion.rpt
+    file delete -force $::reports/eco.drc.rpt
+    detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+      -verbose 1
+    set markers [count_router_markers $::reports/eco.drc.rpt]
+    extract_wires $::flow_dir/eco.spef
+
+    set added [llength [lmap inst $changed { if {[dict exists $before [$inst getName]]} continue; set inst }]]
+    append_summary $summary "cells_added $added" "cells_resized [expr {[llength $changed] - $added}]" \
+      "nets_rerouted $nets" "router_markers $markers"
+  } else {
+    append_summary $summary "cells_added 0" "cells_resized 0" "nets_rerouted 0" "router_markers 0"
+  }
+
+  append_labelled_slack $summary after
+  report_corner_paths $::reports/eco_after slow 5
+  report_corner_paths $::reports/eco_after fast 5
+}
