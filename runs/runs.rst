@@ -30,6 +30,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      shared procedures (flow SDC)
 13   tile, routed, monitor keep-out at   +9.5      0         +6.1       0         0    2,338.2     thermal_keepout_01
      the thermal estimate's place
+14   tile, RTL mutants check, 30 of 30   --        --        --         --        --   --          tile_mutants_02
+     and 20 of 20 caught
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
