@@ -1,0 +1,272 @@
+"""Exact column plans and pass rows for grouped 3x3 layouts."""
+
+import argparse
+import itertools
+import json
+import random
+import sys
+import time
+
+from ortools.sat.python import cp_model
+
+from conv_model import ROOT, ROWS, Engine
+from schedule import LAYOUTS, LAYOUTS_HEADER, OFFSETS, TAPS, tap_of
+
+# Rows of a product layout: every channel of the group at the same positions
+# (line offset iy, pixel offset ix), so one pass of 16 rows holds 16 / g of
+# them and the nine taps of every channel are cut the same way.
+SEED = 2
+ITERATIONS = 2000
+SOLVER_SECONDS = 20
+G8_START = [[(0, 0), (1, 0)], [(1, 0), (2, 0)], [(2, 0), (3, 0)], [(3, 0), (4, 0)],
+            [(1, -1), (1, 0)], [(2, -1), (2, 0)], [(3, -1), (3, 0)]]
+
+
+class SearchUndecided(RuntimeError):
+    """The solver stopped at its time limit without an answer."""
+
+
+def positions_of(lines):
+    return [(iy, ix) for iy in range(lines + 2) for ix in (-1, 0, 1)]
+
+
+def visible_taps(positions, dy, dx):
+    taps = (tap_of(iy, ix, dy, dx) for iy, ix in positions)
+    return frozenset(tap for tap in taps if tap is not None)
+
+
+def covers(columns, limit):
+    """Minimal covers of the nine taps by at most limit columns (indices into columns)."""
+    found = set()
+
+    def extend(chosen, covered):
+        if len(covered) == len(TAPS):
+            for column in chosen:
+                rest = set().union(*(columns[other][1] for other in chosen if other != column))
+                if columns[column][1] <= rest:
+                    return
+            found.add(tuple(sorted(chosen)))
+            return
+        if len(chosen) == limit:
+            return
+        tap = next(tap for tap in TAPS if tap not in covered)
+        for index, (_, taps) in enumerate(columns):
+            if tap in taps and index not in chosen:
+                extend(chosen + [index], covered | taps)
+
+    extend([], frozenset())
+    return sorted(found)
+
+
+def partition(plan):
+    """Give each tap to one column of a minimal cover, unique taps first."""
+    owner = {}
+    for index, (_, taps) in enumerate(plan):
+        for tap in taps:
+            if sum(tap in other for _, other in plan) == 1:
+                owner[tap] = index
+    for tap in TAPS:
+        if tap not in owner:
+            owner[tap] = next(index for index, (_, taps) in enumerate(plan) if tap in taps)
+    return [(label, sorted(tap for tap in TAPS if owner[tap] == index))
+            for index, (label, _) in enumerate(plan)]
+
+
+def plan_program(positions, lines, outputs, capacity, limit=6, seconds=SOLVER_SECONDS):
+    """Least column overflow over the passes, and the plans that reach it.
+
+    positions lists each pass's row positions and capacity its columns. A
+    plan is one output location's columns, and every location of a line
+    offset may take a different plan. Taps that no pass can reach go to a
+    spare pass of every position with no room, whose load counts four times.
+    """
+    positions = list(positions) + [positions_of(lines)]
+    capacity = list(capacity) + [0]
+    spare = len(positions) - 1
+    model = cp_model.CpModel()
+    load = {index: [] for index in range(len(positions))}
+    chosen = {}
+    for dy in range(lines):
+        columns = []
+        for index, rows in enumerate(positions):
+            for dx in OFFSETS:
+                taps = visible_taps(rows, dy, dx)
+                if taps:
+                    columns.append(((index, dx), taps))
+        plans = [plan for plan in covers(columns, limit)
+                 if any(columns[k][0][1] == -1 for k in plan)]
+        counts = [model.NewIntVar(0, outputs, "") for _ in plans]
+        model.Add(sum(counts) == outputs)
+        for count, plan in zip(counts, plans):
+            for k in plan:
+                load[columns[k][0][0]].append(count)
+        chosen[dy] = (columns, plans, counts)
+
+    excess = []
+    for index in range(len(positions)):
+        over = model.NewIntVar(0, outputs * 3 * lines * len(positions), "")
+        model.Add(sum(load[index]) - capacity[index] <= over)
+        excess.append(over * (4 if index == spare else 1))
+    model.Minimize(sum(excess))
+
+    solver = cp_model.CpSolver()
+    solver.parameters.max_time_in_seconds = seconds
+    solver.parameters.num_workers = 1
+    status = solver.Solve(model)
+    if status != cp_model.OPTIMAL:
+        raise SearchUndecided(f"column plans: {solver.StatusName(status)} after {seconds} s")
+    result = {}
+    for dy, (columns, plans, counts) in chosen.items():
+        result[dy] = [(solver.Value(count), partition([columns[k] for k in plan]))
+                      for plan, count in zip(plans, counts) if solver.Value(count)]
+    return int(solver.ObjectiveValue()), result
+
+
+def search_rows(lines, outputs, start, seed=SEED, iterations=ITERATIONS, capacity=None):
+    """Local search over each pass's positions until every plan fits."""
+    rng = random.Random(seed)
+    capacity = capacity or [Engine().n] * len(start)
+    sizes = [len(rows) for rows in start]
+    choices = {size: [list(rows) for rows in itertools.combinations(positions_of(lines), size)]
+               for size in set(sizes)}
+    current = [list(rows) for rows in start]
+    best, plans = plan_program(current, lines, outputs, capacity)
+    for step in range(iterations):
+        if best == 0:
+            return current, plans, step
+        trial = [list(rows) for rows in current]
+        index = rng.randrange(len(trial))
+        trial[index] = rng.choice(choices[sizes[index]])
+        value, trial_plans = plan_program(trial, lines, outputs, capacity)
+        if value <= best or rng.random() < 0.01:
+            current, best, plans = trial, value, trial_plans
+        if step % 100 == 0:
+            print(f"  step {step}: overflow {best}")
+            sys.stdout.flush()
+    return None, None, iterations
+
+
+def product_relaxation(lines, capacity, positions, outputs=8, seconds=60, threads=2):
+    """Feasibility of product rows with the output channels counted, not named.
+
+    Pass p holds positions[p] positions and capacity[p] columns. A piece is
+    a column label (dy, dx) of a pass with the taps it adds, and its count is
+    the number of output channels that use it. Every (dy, tap) must be added
+    exactly outputs times, every label serves at most outputs channels and
+    every line offset needs outputs columns of dx = -1 for the bias. Every
+    real layout gives a solution, so INFEASIBLE rules the case out, and
+    FEASIBLE proves nothing.
+    """
+    model = cp_model.CpModel()
+    grid = positions_of(lines)
+    passes = range(len(capacity))
+    present = {(p, q): model.NewBoolVar("") for p in passes for q in grid}
+    added = {}
+    bias = {dy: [] for dy in range(lines)}
+    for p in passes:
+        model.Add(sum(present[p, q] for q in grid) <= positions[p])
+        load = []
+        for dy in range(lines):
+            for dx in OFFSETS:
+                seen = [(q, tap_of(q[0], q[1], dy, dx)) for q in grid]
+                seen = [(q, tap) for q, tap in seen if tap is not None]
+                label = []
+                for size in range(1, positions[p] + 1):
+                    for piece in itertools.combinations(seen, size):
+                        count = model.NewIntVar(0, outputs, "")
+                        for q, tap in piece:
+                            model.Add(count <= outputs * present[p, q])
+                            added.setdefault((dy, tap), []).append(count)
+                        label.append(count)
+                model.Add(sum(label) <= outputs)
+                load += label
+                if dx == -1:
+                    bias[dy] += label
+        model.Add(sum(load) <= capacity[p])
+    for dy in range(lines):
+        model.Add(sum(bias[dy]) >= outputs)
+        for tap in TAPS:
+            model.Add(sum(added[dy, tap]) == outputs)
+
+    # Order passes of equal size by their positions
+    weight = {q: 1 << index for index, q in enumerate(grid)}
+    for p in passes[:-1]:
+        if (capacity[p], positions[p]) == (capacity[p + 1], positions[p + 1]):
+            model.Add(sum(weight[q] * present[p, q] for q in grid)
+                      <= sum(weight[q] * present[p + 1, q] for q in grid))
+
+    solver = cp_model.CpSolver()
+    solver.parameters.max_time_in_seconds = seconds
+    solver.parameters.num_workers = threads
+    return solver.StatusName(solver.Solve(model))
+
+
+def write_layouts(layouts):
+    # One plan a line, to keep the file readable in a diff
+    lines = [LAYOUTS_HEADER, "{"]
+    for key_index, (key, layout) in enumerate(layouts.items()):
+        lines.append(f' "{key}": {{')
+        for name in ("group", "lines", "columns", "positions"):
+            lines.append(f'  "{name}": {json.dumps(layout[name])},')
+        lines.append('  "plans": {')
+        for dy_index, (dy, plans) in enumerate(layout["plans"].items()):
+            lines.append(f'   "{dy}": [')
+            for index, plan in enumerate(plans):
+                comma = "," if index < len(plans) - 1 else ""
+                lines.append(f"    {json.dumps(plan)}{comma}")
+            lines.append("   ]" + ("," if dy_index < len(layout["plans"]) - 1 else ""))
+        lines.append("  }")
+        lines.append(" }" + ("," if key_index < len(layouts) - 1 else ""))
+    lines.append("}")
+    text = "\n".join(lines) + "\n"
+    LAYOUTS.write_text(text)
+    print(f"wrote {LAYOUTS.relative_to(ROOT)}")
+
+
+def g8_layout():
+    """Seven passes of product rows for one group of 8 over three lines."""
+    engine = Engine()
+    outputs = 8
+    per_position = ROWS // outputs
+    print(f"group of 8, 3 lines, 7 passes of {per_position} positions and {engine.n} columns")
+    rows, plans, steps = search_rows(3, outputs, G8_START)
+    if rows is None:
+        raise SearchUndecided(f"no layout after {steps} steps")
+    print(f"  found after {steps} steps: {rows}")
+    return {"group": 8, "lines": 3, "columns": engine.n, "positions": rows,
+            "plans": {str(dy): plans[dy] for dy in sorted(plans)}}
+
+
+# Product-row cases that the relaxation rules out for a group of 8, as
+# (lines, passes of two positions, half passes of one position and 10 columns)
+PROOFS = [(2, 4, 0), (2, 4, 1), (3, 6, 0)]
+
+
+def prove(seconds):
+    failed = 0
+    for lines, full, half in PROOFS:
+        capacity = [20] * full + [10] * half
+        positions = [2] * full + [1] * half
+        start = time.time()
+        status = product_relaxation(lines, capacity, positions, seconds=seconds)
+        print(f"{lines} lines, {full} passes + {half} half: {status} in {time.time() - start:.1f} s")
+        failed += status != "INFEASIBLE"
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--write", action="store_true", help="search and write the layouts")
+    parser.add_argument("--prove", action="store_true", help="run the product-row relaxations")
+    parser.add_argument("--seconds", type=float, default=600)
+    args = parser.parse_args()
+    if args.write:
+        write_layouts({"8": g8_layout()})
+    if args.prove and prove(args.seconds):
+        print("some relaxations were not proven infeasible")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
