@@ -10,30 +10,157 @@ and everything here holds for each of them.
 Views
 -----
 
-``make views`` builds the hand-off views of the routed engine under
-build/flow/engine/views/. None of them is committed.
+``make views-engine`` builds the hand-off views of the routed engine into
+build/flow/views/engine/handoff/. The file index.txt there lists every view
+with the make target that writes it alone, which is the view's own path (for
+example ``make build/flow/views/engine/handoff/conv_engine.lef``). None of the
+views is committed. The same target reads the abstract back, checks each
+constraint file against the engine's own constraints and compares the timing
+views with flat timing, and it fails when one of these checks fails.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
-   * - GDS
+   * - abstract
+     - ``conv_engine.lef``
+     - outline, signal pins, VDD and VSS pins on the M8 and M9 straps, and
+       obstructions on M1 to M7 that leave M1 to M4 open over the monitor
+       keep-out of each of the eight tiles
+   * - timing
+     - ``conv_engine_SS.lib``, ``conv_engine_TT.lib``, ``conv_engine_FF.lib``
+     - one view per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
+       (0.77 V, 0 C)
+   * - netlists
+     - ``conv_engine.v``, ``conv_tile.v``
+     - the final netlist of the engine, with the tiles as instances of
+       ``conv_tile``, and that of the tile, both without fillers and taps
+   * - parasitics
+     - ``conv_engine_CORNER.spef``, ``conv_tile_CORNER.spef``
+     - the extracted wires of each level, one file per corner
+   * - constraints
+     - ``conv_engine_MODE_CORNER.sdc``
+     - the modes func, shift and capture, each at SS, TT and FF, with every
+       port budget as a number
+   * - layout
+     - ``conv_engine.gds``
      - the engine with its eight tiles merged, standard cells included
-   * - LEF
-     - the engine's abstract: outline, signal pins on M4 and M5, supply pins on
-       M9, and obstructions on M1 to M7 except over the monitor keep-outs on
-       M1 to M4
-   * - Liberty
-     - one file per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-       (0.77 V, 0 C), each written from the func constraints
-   * - netlist
-     - the final Verilog of the engine and of the tile
-   * - SPEF
-     - parasitics of the engine and of the tile (ASAP7 has one extraction set,
-       so one file per level serves every corner)
-   * - SDC
-     - the engine's constraints for the modes func, shift and capture
+
+The tile's own views (abstract, a timing view and SPEF per corner) are built by
+``make views-tile`` into build/flow/views/tile/, from the routed tile.
+
+The abstract places the signal pins as the Engine specification does: ``act_*``
+and ``wgt_*`` on the west edge on M4, ``psum_*`` on the south edge on M5, and
+the AXI, clock, reset and test pins on the north edge on M5. Each opening is
+the tile's keep-out, 10.04 x 10.26 um once snapped to the cell grid, placed
+with the tile instance, so you can place the monitor in the chosen one (see
+Monitor keep-out). M8 and M9 carry nothing but the supply straps, and every
+bump of the grid in the section Power lands on straps of its own rail.
+
+Each timing view is written in a session that has only its corner's libraries
+and the tiles' views of that corner loaded, from the func constraints without
+port drivers. A driver on the clock ports would otherwise be counted into every
+arc. The arcs count from the clock edge at ``clk`` and ``axi_aclk`` and hold
+the engine's clock tree, so you time the engine with ideal clocks at its pins
+and add only the chip's own tree.
+
+For flat timing of the chip through the engine, link ``conv_engine.v`` over
+``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight
+tile instances (``read_spef -path``). The kit has a single extraction rule set,
+so the three SPEF files of a level are the same extraction, run once in each
+corner's session. The extractor does not repeat itself exactly, though. In the
+run below, the engine's three files agreed in every net's total capacitance,
+and 5 of its 45,876 nets differed in total resistance, by up to 1.4%. The index
+states the figures of each build.
+
+Each constraint file holds the clocks (``core_clk`` on ``clk`` and ``axi_clk``
+on ``axi_aclk`` in func and capture, ``shift_clk`` on both in shift), the
+uncertainty, derates, loads and drivers, the case values of ``scan_en`` and
+``test_mode``, and every port budget. The engine's own constraints count each
+budget from the clock arrival at a reference register, the top register nearest
+the mean arrival of its clock. In these files that arrival, taken at the file's
+corner, is added to each input budget and taken from each output budget, so the
+budgets count from the clock edge at the engine's clock pins. The header names
+each reference register and its arrival. The numbers cannot carry the timer's
+credit for the clock path that the reference register shares with the others,
+so a file times a port up to 39 ps at SS, 27 ps at TT and 21 ps at FF (47, 22
+and 22 ps in shift) tighter than the engine's own constraints, never looser.
+The build checks every port of every file for that.
+
+The timing views were compared with flat timing of the engine, that is the
+engine's netlist linked over the tile's with both levels' SPEF, in the run of
+``make views-engine`` at commit 69284d0, on the routed engine and tile then in
+the build. Both sessions read the same func constraints without port drivers,
+and the table gives the view's slack less the flat slack at each port, for the
+ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan ports. A
+positive figure means that the view is optimistic. At a port the difference of
+slacks equals the difference of the view's setup or hold constraint, or of its
+clock-to-output arc, from the flat figure. The check fails where a view is
+optimistic by more than 1 ps, the reach of the interpolation in the view's
+tables, and build/flow/views/engine/compare/ports.tsv lists every port.
+
+.. list-table:: View minus flat slack at the ports, in ps
+   :header-rows: 1
+
+   * - corner
+     - check
+     - ports
+     - most optimistic
+     - most pessimistic
+   * - SS
+     - input setup
+     - 544
+     - 0.63 (``scan_in[104]``)
+     - 0.01 (``axi_wdata[13]``)
+   * - SS
+     - input hold
+     - 544
+     - 0.01 (``scan_in[153]``)
+     - 0.85 (``scan_in[107]``)
+   * - SS
+     - clock to output, late
+     - 744
+     - -0.06 (``axi_rvalid``)
+     - 1.97 (``scan_out[32]``)
+   * - SS
+     - clock to output, early
+     - 744
+     - 0.77 (``scan_out[15]``)
+     - 0.44 (``axi_awready``)
+   * - FF
+     - input setup
+     - 544
+     - 0.67 (``scan_in[107]``)
+     - 0.01 (``axi_araddr[7]``)
+   * - FF
+     - input hold
+     - 544
+     - 0.01 (``wgt_data[109]``)
+     - 0.83 (``scan_in[113]``)
+   * - FF
+     - clock to output, late
+     - 744
+     - -0.04 (``scan_out[191]``)
+     - 1.57 (``scan_out[112]``)
+   * - FF
+     - clock to output, early
+     - 744
+     - 0.53 (``scan_out[99]``)
+     - 0.29 (``psum_data[165]``)
+
+No view is optimistic by more than 1 ps, but the views are optimistic at the
+scan ports. 152 scan inputs at each corner are optimistic by up to 0.67 ps in
+setup, and 70 scan outputs at SS and 106 at FF by up to 0.77 ps in their early
+clock-to-output arc, which their hold checks use. Elsewhere no port is
+optimistic by more than 0.01 ps. Keep 1 ps of margin on the scan ports when you
+time them by the views.
+
+``make views-engine-faults`` plants one fault in each check: the abstract with
+one opening closed on M2, the func constraints at SS with the setup budget of
+``act_ready`` loosened, and a view slack table with ``psum_data[0]`` made 5 ps
+faster. It passes only when each check finds its fault.
 
 Partial sums and credits
 ------------------------
