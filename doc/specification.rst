@@ -440,6 +440,13 @@ output channel o at line offset dy and pixel offset dx. The product of cell
 cell is useful only if i and o lie in one group and both ky and kx lie in 0
 to 2 (for a 3 x 3 kernel).
 
+A pass sweeps the pixels of its lines once, slot t at pixel t. A column of
+dx = −1 reaches every output pixel of the line, but a column of dx = 0 or −2
+misses the pixel at one end, and the product it would owe there reads padding
+only if the row has ix = 0. Such a column therefore takes kernel column
+kx = −dx from rows at pixel offset 0 and nothing else, and the bias of every
+output location goes in a column of dx = −1.
+
 Three limits follow, and the bound is the smallest of them:
 
 * Columns. The useful rows of a column carry the g input channels of its
@@ -458,8 +465,79 @@ Three limits follow, and the bound is the smallest of them:
 useful MACs per slot. For a 1 x 1 kernel, g takes the place of 9g. Passes
 shorter than L_min lower the figure by S/L_min, and fill and drain do not
 count (a rate is measured from a layer's first to its last partial-sum slot).
-The bound is loose, because the windows of neighbouring columns overlap and a
-term that two columns could both compute must be left to one of them.
+
+A layout is a round of P passes that covers S output lines and repeats one
+round lower. The round makes all 144·g·S terms of its lines, so the layout runs
+at 144·g·S/P MACs per cycle, and P is at most 16, the depth of the tap schedule
+table. The schedule search (``model/schedule.py``) takes the best of three
+kinds of layout and checks every term of the round to be made exactly once
+and every bias to be given once in a column of dx = −1. Its packed search cuts
+the taps into blocks of channels times rectangles of kernel rows and columns.
+The other two kinds follow.
+
+Depthwise layers
+^^^^^^^^^^^^^^^^
+
+For g = 1 a column adds products of its own channel only, so a pass falls
+apart into channels. The products of one channel at output line dy depend only
+on its rows at input lines dy to dy + 2. The search counts every choice of rows
+and columns of one channel line by line, with the rows of the last two lines
+as state, for every number of rows and columns, and then splits the 16 rows
+and N columns over the channels in the best way (``depthwise_slot_bound``). No
+pass makes more than 75 distinct products a slot, so 75 is the depthwise
+bound. A row at pixel offset 0 is useful in nine columns only if the columns
+of all three output lines around it are present, and 16 rows leave too few
+columns for that. The largest S/P with P ≤ 16 and 144·S/P ≤ 75 is 1/2, so 72
+MACs per cycle is the most that any depthwise layout can give on this engine.
+
+The line layout gives 72. Each pass holds one channel over S = 8 output
+lines, so a round takes 16 passes. Input lines 0 to 9 each have a row at pixel
+offset 0, and lines 1 to 6 a second row at −1. An output line whose three input
+lines all have both rows takes two columns (dx = −1 for kernel columns 0 and 1,
+dx = −2 for kernel column 2), and every other output line takes three, one for
+each kernel column. A pass then holds 16 rows and 20 columns.
+
+Groups of 8
+^^^^^^^^^^^
+
+The coverage limit asks 5 columns of each output location for g = 8 (72 terms
+in columns of at most 16), so a layout at the bound of 288 fills four of them
+and half of the fifth. The layout search (``model/layout_search.py``) gives
+every channel of a group the same two positions (iy, ix) in a pass, so that a
+column adds the same one or two taps for all eight channels. For fixed pass
+rows an integer program picks, for each output line, how many of its output
+channels take each plan, a plan being a set of columns that covers the nine
+taps. A local search changes the rows of one pass at a time until every pass
+fits in N columns. It finds 7 passes a group for S = 3, which gives a round of
+14 passes and 246.9 MACs per cycle. The search writes the rows and plans to
+``model/layouts.txt``, and the schedule search reads them from there.
+
+With such rows the target of 256 needs S = 2 in 9 passes or S = 3 in 13. A
+relaxation of the program that counts the output channels of each column
+instead of naming them has no solution for S = 2 in 4 passes a group, nor in
+4 passes and a fifth pass shared with the other group, nor for S = 3 in 6
+passes a group. Every real layout solves the relaxation, so none of these
+exists. S = 3 in 6 passes a group and a shared 13th pass was left undecided,
+and rows that differ between the channels of a group were not searched.
+
+Groups of 4
+^^^^^^^^^^^
+
+For g = 4 the packed search keeps 8 passes over 3 lines (216 MACs per cycle).
+The bound of 240 needs S = 5 in exactly 12 passes, with 20 columns in every
+pass and every output location in exactly 3 of them (36 terms in columns of
+at most 16). The only figure between 216 and 240 is 230.4 (S/P = 2/5), which
+needs passes shared between groups. A round of 5, 10 or 15 passes of one group
+each leaves some group ⌊P/4⌋ passes, too few for the 12·S columns that its
+output locations need. The layout search tried both with product rows (four positions
+a pass for the four channels of a group) and no layout was found. For S = 5 in
+3 passes a group it came no closer than 4 columns over, with all rows at
+pixel offset 0 on input lines 0 to 3, 1 to 4 and 3 to 6, and the relaxation
+was still undecided after 900 s. For 230.4 the relaxation rules out S = 4 in 2
+passes a group with half of a shared pass, and S = 2 in 1 pass a group with a
+quarter of a shared pass. Other shares of the shared passes, S = 6 in 15
+passes and rows that differ between channels were not tried, so neither 230.4
+nor 240 is proven out of reach.
 
 .. list-table:: MACs per cycle at N = 20
    :header-rows: 1
@@ -475,26 +553,26 @@ term that two columns could both compute must be left to one of them.
    * - grouped 3 x 3, g = 8
      - 256
      - 288
-     - 216 (bench run grouped_g8)
+     - 246.9, bench 246 (bench run grouped_g8)
    * - grouped 3 x 3, g = 4
      - 256
      - 240
      - 216 (bench run grouped_g4)
    * - depthwise 3 x 3, g = 1
      - 144
-     - 144
-     - 60 (bench run depthwise)
+     - 75 (72 with 16 passes)
+     - 72 (bench run depthwise)
 
-The schedule search (``model/schedule.py``) prints the bound and the figure it
-reaches for every group size from 1 to 16, and the bench measures the grouped,
-g = 8 and depthwise figures on the RTL. The dense 1 x 1 workload has 16 input
-and 20 output channels, so every cell is busy; a dense 3 x 3 layer of 16
-channels reaches 288 in the search. The grouped and depthwise targets
-cannot be met by an array with one weight per cell, one activation per row and
-one partial sum per column: the g = 4 target lies above its bound, and the
-search finds no layout near the looser bounds of g = 8 and depthwise layers.
-The locked goals keep the required figures, and each miss stands in
-signoff/pending with its measured figure and this derivation as the reason.
+The schedule search prints the bound and the figure it reaches for every group
+size from 1 to 16, and the bench measures the g = 4, g = 8 and depthwise
+figures on the RTL (it prints whole MACs per cycle). The dense 1 x 1 workload
+has 16 input and 20 output channels, so every cell is busy, and a dense 3 x 3
+layer of 16 channels reaches 288 in the search. The g = 4 and depthwise
+targets lie above their bounds, so an array with one weight per cell, one
+activation per row and one partial sum per column cannot meet them. The g = 8
+target lies below its bound but above every layout found. The locked goals keep
+the required figures, and each miss stands in signoff/pending with its measured
+figure and bound as the reason.
 
 Clocks and modes
 ----------------

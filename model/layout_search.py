@@ -241,6 +241,17 @@ def g8_layout():
 # (lines, passes of two positions, half passes of one position and 10 columns)
 PROOFS = [(2, 4, 0), (2, 4, 1), (3, 6, 0)]
 
+# Rounds of one group of 4 at 240 and 230.4 MACs a cycle, as (lines, columns
+# and positions of each pass, first rows). A pass of fewer than 20 columns is
+# the group's share of a pass that it splits with another group.
+G4_TRIALS = [
+    (5, [(20, 4)] * 3, [[(0, 0), (1, 0), (2, 0), (3, 0)], [(1, 0), (2, 0), (3, 0), (4, 0)],
+                        [(3, 0), (4, 0), (5, 0), (6, 0)]]),
+    (4, [(20, 4), (20, 4), (10, 2)], [[(0, 0), (1, 0), (2, 0), (3, 0)],
+                                      [(2, 0), (3, 0), (4, 0), (5, 0)], [(1, 0), (2, 0)]]),
+    (2, [(20, 4), (5, 1)], [[(0, 0), (1, 0), (2, 0), (3, 0)], [(1, 0)]]),
+]
+
 
 def prove(seconds):
     failed = 0
@@ -254,14 +265,33 @@ def prove(seconds):
     return failed
 
 
+def g4_trials(seconds, iterations):
+    """Search and relaxation for each round of a group of 4 above 216."""
+    for lines, passes, start in G4_TRIALS:
+        capacity = [columns for columns, _ in passes]
+        positions = [count for _, count in passes]
+        print(f"group of 4, {lines} lines, passes {passes}")
+        rows, _, steps = search_rows(lines, 4, start, iterations=iterations, capacity=capacity)
+        print(f"  search: {'found ' + str(rows) if rows else 'none'} after {steps} steps")
+        begin = time.time()
+        status = product_relaxation(lines, capacity, positions, outputs=4, seconds=seconds,
+                                    threads=1)
+        print(f"  relaxation: {status} in {time.time() - begin:.1f} s")
+        sys.stdout.flush()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--write", action="store_true", help="search and write the layouts")
     parser.add_argument("--prove", action="store_true", help="run the product-row relaxations")
+    parser.add_argument("--g4", action="store_true", help="try the rounds of a group of 4")
     parser.add_argument("--seconds", type=float, default=600)
+    parser.add_argument("--steps", type=int, default=ITERATIONS)
     args = parser.parse_args()
     if args.write:
         write_layouts({"8": g8_layout()})
+    if args.g4:
+        g4_trials(args.seconds, args.steps)
     if args.prove and prove(args.seconds):
         print("some relaxations were not proven infeasible")
         return 1
