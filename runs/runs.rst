@@ -32,6 +32,12 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      the thermal estimate's place
 14   tile, RTL mutants check, 30 of 30   --        --        --         --        --   --          tile_mutants_02
      and 20 of 20 caught
+15   engine, bench, groups of 8 in 14    --        --        --         --        --   --          throughput_g8_01
+     passes, 246 MACs per cycle
+16   engine, layout trials for groups    --        --        --         --        --   --          throughput_g4_01
+     of 4, 216 MACs per cycle kept
+17   engine, bench, depthwise in 16      --        --        --         --        --   --          throughput_dw_01
+     passes, 72 MACs per cycle
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
