@@ -19,15 +19,22 @@ set_input_delay {*}$core -min $input_hold [get_ports act_in_*]
 set_output_delay {*}$core -max 715 [get_ports act_out_*]
 set_output_delay {*}$core -min $output_hold [get_ports act_out_*]
 
-# North partial sums and weights
-set_input_delay {*}$core -max 210 [get_ports {psum_in_data wgt_in_data}]
-set_input_delay {*}$core -min $input_hold [get_ports {psum_in_data wgt_in_data}]
+# North partial sums
+set_input_delay {*}$core -max 210 [get_ports psum_in_data]
+set_input_delay {*}$core -min $input_hold [get_ports psum_in_data]
+
+# North weights. They go straight into the top row's shadow registers, so
+# they get the shift pulse's 600 ps. The north tiles' weights come from one
+# register stage in the north band, up to 540 ps from their pins in flat
+# timing of the routed engine.
+set_input_delay {*}$core -max 600 [get_ports wgt_in_data]
+set_input_delay {*}$core -min $input_hold [get_ports wgt_in_data]
 
 # The shift pulse leaves one register beside the tile row and reaches the east
-# tile across the west one. It feeds only the column clock gates, so it gets
-# 450 ps: about 300 ps outside (110 ps clock to output, 120 um of buffered
-# wire, 40 ps of skew between partitions) and over 400 ps inside.
-set_input_delay {*}$core -max 450 [get_ports wgt_in_shift]
+# tile around the west one, which took up to 520 ps in flat timing of the
+# routed engine. It feeds only the column clock gates, so it gets 600 ps and
+# leaves 282 ps inside.
+set_input_delay {*}$core -max 600 [get_ports wgt_in_shift]
 set_input_delay {*}$core -min $input_hold [get_ports wgt_in_shift]
 
 # South partial sums and weights
@@ -35,8 +42,8 @@ set_output_delay {*}$core -max 715 [get_ports {psum_out_data wgt_out_data}]
 set_output_delay {*}$core -min $output_hold [get_ports {psum_out_data wgt_out_data}]
 
 # Reset. rst_n comes from the same kind of register as the shift pulse and
-# feeds a single register here, so it gets the same 450 ps.
-set_input_delay {*}$core -max 450 [get_ports rst_n]
+# feeds a single register here, so it gets the same 600 ps.
+set_input_delay {*}$core -max 600 [get_ports rst_n]
 set_input_delay {*}$core -min $input_hold [get_ports rst_n]
 
 # Scan. scan_en and the chain ends run by wire between the engine's north pins

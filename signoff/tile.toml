@@ -21,12 +21,13 @@ name = "capture"
 sdc = ["constraints/tile_capture.sdc"]
 
 # Port budgets, derived from the engine's in the constraints. The shift pulse
-# and the reset cross the west tile to reach the east one, and the scan pins
-# run by wire from the engine's north edge.
+# and the reset cross the west tile to reach the east one, the weights go
+# straight into shadow registers, and the scan pins run by wire from the
+# engine's north edge.
 [[timing.port]]
-name = ["rst_n", "wgt_in_shift"]
+name = ["rst_n", "wgt_in_shift", "wgt_in_data"]
 modes = ["func", "capture"]
-input_ns = [-0.010, 0.450]
+input_ns = [-0.010, 0.600]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
@@ -49,8 +50,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 45.0]
-output_pct = [0.0, 45.0]
+input_pct = [-0.1, 45.0]
+output_pct = [-0.25, 45.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
