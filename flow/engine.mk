@@ -131,7 +131,7 @@ ENGINE_TILE_GDS := $(BUILD)/engine/tile_cells.gds
 $(BUILD)/engine/gds.sha: FORCE
 	$(call stamp,flow/common/stream_gds.py flow/engine/tile_gds.py $(BUILD)/tile/final.gds,$(TILE_GDS_LIBS) $(ENGINE_LEFS))
 
-$(ENGINE_TILE_GDS): $(BUILD)/engine/gds.sha $(BUILD)/engine/finish.ok
+$(ENGINE_TILE_GDS): $(BUILD)/engine/gds.sha $(BUILD)/engine/finish.ok $(BUILD)/tile/final.gds
 	@echo "== tile cells for the engine GDS, log in $(BUILD)/engine/logs/tile_gds.log"
 	@$(PYTHON_EXE) flow/engine/tile_gds.py --gds $(BUILD)/tile/final.gds --top $(TILE_TOP) --kit $(TILE_GDS_LIBS) \
 	  --def $(BUILD)/engine/final.def --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ENGINE_LEFS) \
