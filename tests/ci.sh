@@ -40,6 +40,7 @@ step model python3 -m unittest discover -s tests/model -v
 # Own checks on the RTL
 step xstate make check-xstate
 step xstate_fault make check-xstate-fault
+step view_agreement_fault make view-agreement-fault
 
 # Tile flow through placement and stitching, its checks, its proof
 step tile_flow make ci-flow

@@ -23,6 +23,9 @@ signoff_level() {
 step tile_gds make gds-tile
 step tile_views make views-tile
 step engine_gds make gds-engine
+step engine_views make views-engine
+step tile_modes make modes-tile
+step engine_modes make modes-engine
 
 # The sign-off command at each level, one whole run at a time
 step tile_signoff signoff_level signoff/tile.toml
@@ -34,6 +37,7 @@ step scan_tile make check-scan-tile SCAN_TILE_ODB=build/flow/tile/final.odb
 step scan_engine make check-scan-engine SCAN_ENGINE_ODB=build/flow/engine/final.odb
 step floorplan make check-floorplan
 step flat_timing make flat-timing
+step view_agreement make view-agreement
 step instance_drop make instance-drop
 step slvt_share make slvt-share
 step thermal make thermal
