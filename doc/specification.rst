@@ -716,11 +716,10 @@ One chain length L serves every chain of both levels and both clock domains.
 A domain with F flops gets k = F/L chains rounded to the nearest integer, each
 holding ⌊F/k⌋ or ⌈F/k⌉ flops, and the longest chain of the engine may be at most
 10% longer than the shortest. The tile's chains are fixed once the tile is
-hardened, so L is chosen from the first synthesis of the tile and of the top
-before the tile's layout is frozen. You then set TILE_SCAN_CHAINS,
-CORE_SCAN_CHAINS and AXI_SCAN_CHAINS in ``conv_pkg`` from it. The values there
-now (4, 12 and 3) are placeholders, and every figure of the table below is to
-be filled from the first synthesis record in runs/.
+hardened, so L was chosen from the first synthesis of the tile and of the top,
+before the tile's layout was frozen. With L of about 140, ``conv_pkg`` sets
+TILE_SCAN_CHAINS to 19, CORE_SCAN_CHAINS to 69 and AXI_SCAN_CHAINS to 1, which
+gives 222 chains (run record "Scan chain length"):
 
 .. list-table::
    :header-rows: 1
@@ -730,17 +729,19 @@ be filled from the first synthesis record in runs/.
      - chains
      - flops per chain
    * - one tile
-     - to be filled
-     - to be filled
-     - to be filled
+     - 2,681
+     - 19
+     - 141 or 142
    * - top, core domain
-     - to be filled
-     - to be filled
-     - to be filled
+     - 9,697
+     - 69
+     - 140 or 141
    * - top, AXI domain
-     - to be filled
-     - to be filled
-     - to be filled
+     - 134
+     - 1
+     - 134
+
+The longest chain is 6% longer than the shortest.
 
 Floorplan
 ---------
@@ -1006,9 +1007,13 @@ Timing budgets
 
 Setup is checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and hold at both,
 with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. A budget counts
-from the mean clock arrival at the port registers, and every budget has a
-minimum of 0 ps in each direction. Every input is driven by
-``BUFx4_ASAP7_75t_R`` and every output drives 5 fF.
+from the mean clock arrival at the level's own registers: at the engine the
+top's registers, since the tiles are read by their views, and at the tile its
+registers. Flat timing of the engine with its tiles counts the engine's
+budgets from the same top registers. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The engine's ports have a
+hold budget of 0 ps in each direction. The tile's hold budgets are given
+below.
 
 Engine ports
 ~~~~~~~~~~~~
@@ -1052,17 +1057,24 @@ inside the engine is the period less the setup uncertainty and the budget.
      - 5.97 ns
 
 ``scan_en`` and ``test_mode`` take their mode's values by case analysis in the
-sign-off modes. The flow's own constraints leave both free, so that the shift
-paths get hold repair and the clock gates are timed whatever their enables.
-Every other input goes to a register near its pin and every output comes from
-one. The paths that cross the engine within a port budget are the scan ends,
-which run by wire between the north pins and the tiles, up to about 250 ps.
+sign-off modes. The flow's own constraints leave both free and time them
+against the shift clock with 40% of its period, so that the shift paths get
+hold repair, the clock gates are timed whatever their enables, and no
+at-speed path starts at either. Every other input goes to a register near its
+pin and every output comes from one. The paths that cross the engine within a
+port budget are the scan ends, which run by wire between the north pins and
+the tiles. Each chain end is timed against the clock of its own chain: the
+last AXI_SCAN_CHAINS chains against ``axi_clk``, all others against
+``core_clk``. The flow's constraints time ``scan_out`` 40 ps tighter than the
+budget, so that repair keeps each tile's wire within the sum below.
 
 Tile ports
 ~~~~~~~~~~
 
 The tile's budgets belong to the project. They count from the tile's mean
-clock arrival:
+clock arrival. The hold budget of every input is -10 ps (data may change
+10 ps before the tile's mean arrival) and that of every output -25 ps (data
+holds until 25 ps after it) in every mode:
 
 .. list-table::
    :header-rows: 1
@@ -1070,14 +1082,14 @@ clock arrival:
    * - tile pins
      - func, capture
      - shift
-   * - ``act_in_*``, ``psum_in_data``, ``wgt_in_data``
+   * - ``act_in_*``, ``psum_in_data``
      - input 210 ps
      - input 4.5 ns
    * - ``act_out_*``, ``psum_out_data``, ``wgt_out_data``
      - output 715 ps
      - output 4.5 ns
-   * - ``wgt_in_shift``, ``rst_n``
-     - input 450 ps
+   * - ``wgt_in_data``, ``wgt_in_shift``, ``rst_n``
+     - input 600 ps
      - input 4.5 ns
    * - ``scan_en``, ``scan_in``
      - input 660 ps
@@ -1087,33 +1099,76 @@ clock arrival:
      - output 4.5 ns
 
 The data budgets are derived from a crossing between neighbouring tiles. A
-scan flop's clock-to-output at SS is about 110 ps and the port buffer about
-45 ps (both estimates), so an output budget of 715 ps leaves the sending tile
-909 − 27 − 715 = 167 ps for those two. An input budget of 210 ps covers the same
-155 ps, the channel wire and up to 40 ps of skew between the two tiles. The two
-budgets together must cover the period less the uncertainty plus whatever the
-crossing adds outside both tiles. They give 210 + 715 = 925 ps against 882 ps,
-which leaves 43 ps for the skew and the channel wire. The engine's clock tree
-must therefore keep the mean arrivals of neighbouring tiles within 40 ps.
+scan flop's clock-to-output at SS is about 105 ps and the port buffer about
+40 ps (run record "Hierarchical and flat timing"), so an output budget of
+715 ps leaves the sending tile 909 − 27 − 715 = 167 ps for those two. An input
+budget of 210 ps covers the same 145 ps, the channel wire and the skew between the two tiles.
+The two budgets together must cover the period less the uncertainty plus
+whatever the crossing adds outside both tiles. They give 210 + 715 = 925 ps
+against 882 ps, which leaves 43 ps for the skew and the channel wire.
+
+The hold budgets carry the skew between instances in the other direction.
+All eight instances are one layout, so each tile must accept data from a
+neighbour that is clocked earlier than itself. An output that holds 25 ps
+past its tile's mean arrival meets an input that accepts data 10 ps before
+its own, as long as the engine's tree keeps neighbouring tiles within 35 ps.
+The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
+whenever less than 4 ps is left, because flat timing reads hold inside a tile
+a few ps worse than the tile alone.
 
 The receiving side has 909 − 27 − 210 = 672 ps from the ``psum_in_data`` pin to
 the ``psum_q`` data input. After the input buffer, about 630 ps remain for the
 24-bit adder of stage 2 and the flop's setup. Inside the tile the same
 addition has the whole period less a clock-to-output. The activation crossing
 is register to register with only wire between, so its risk is hold at FF
-under the inter-tile skew, where delay cells may be needed at ``act_in_*``.
+under the inter-tile skew, which the hold budgets cover.
 
-``wgt_in_shift`` and ``rst_n`` come from a register beside the tile row and
-reach the east tile across the west one. Outside the tile that takes about
-300 ps (a 110 ps clock-to-output, about 120 um of buffered wire and 40 ps of
-skew, all estimates), and inside each feeds only clock gates or one register.
-Their 450 ps budget leaves the tile 432 ps. ``scan_en`` and the chain ends run
-by wire between the engine's north pins and the farthest tile, about 250 ps
-away, so the inputs get 660 ps and ``scan_out`` 700 ps. That leaves the tile
-about 220 ps for its ``scan_en`` tree and 180 ps for the last flop's
-clock-to-output. The scan inputs' only loads are scan flops, whose checks on SI
-the library makes only while SE is 1. In shift, 45% of the period each way
-covers the engine's 40% plus up to 500 ps of wire to a tile.
+``wgt_in_shift`` and ``rst_n`` come from a register beside the tile row in the
+west band and reach the east tile around the west one. Flat timing of the
+routed engine found up to 520 ps from the east tile's mean arrival to their
+first cell. Inside, each feeds only clock gates or one register, so their
+600 ps budget leaves the tile a sufficient 282 ps. ``wgt_in_data`` feeds the
+top row's shadow registers directly and gets the same budget, since the
+north tiles' weights come from the loader's single stage in the north band,
+which flat timing found up to 540 ps from their pins.
+
+The scan ends run by wire between the engine's north pins and the tiles. The
+budgets add up within the period in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - mode
+     - engine budget
+     - top wire
+     - tile
+     - total
+   * - ``scan_in`` to the first flop
+     - func, capture
+     - 409 ps
+     - up to 251 ps
+     - 222 ps (budget 660 ps)
+     - 882 ps + 27 ps uncertainty
+   * - last flop to ``scan_out``
+     - func, capture
+     - 455 ps
+     - up to 218 ps
+     - 182 ps (budget 700 ps)
+     - 855 ps + 27 ps uncertainty, and 27 ps for skew
+   * - either end
+     - shift
+     - 4.0 ns
+     - up to 500 ps
+     - 5.5 ns (budget 4.5 ns)
+     - 10 ns
+
+The tile's scan_out budget of 700 ps covers the top wire, the engine's 455 ps
+and the 27 ps of uncertainty, so the wire may take 218 ps, less any lead of
+the tile's mean arrival over the top's. In func and capture the scan inputs'
+only loads are scan flops, whose checks on SI the library makes only while SE
+is 1, so the ``scan_in`` row bounds an arrival that no register checks in
+those modes.
 
 Paths inside the engine
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1163,6 +1218,14 @@ and where it runs.
    * - flat timing
      - every tile crossing and each instance's tile budgets
      - ``make signoff``
+   * - view agreement
+     - the engine's timing with its tiles by their views against flat timing,
+       on twelve listed paths in every mode at SS and FF, within 5 ps
+     - ``make signoff``; its bad input in CI
+   * - final timing of each mode
+     - the flow's own setup and hold figures of every sign-off mode and
+       corner, to compare with sign-off's
+     - ``make signoff``
    * - per-instance IR drop
      - D_k ≤ 3% per rail for all eight instances
      - ``make signoff``
@@ -1179,8 +1242,8 @@ and where it runs.
      - at most 32% of the cells at each level
      - ``make signoff``
    * - thermal estimate
-     - the keep-out at the hottest spot
-     - before the outline is frozen
+     - the keep-out at the hottest spot, at three spreading lengths
+     - ``make signoff``
    * - schedule search
      - the best pass layout for each group size, for the mapping table
      - with the reference model, outside CI
