@@ -1,11 +1,16 @@
 Integration notes
 =================
 
-These notes are for you if you place the engine on the chip and connect it to
-the buffer partition, the accumulator partition and the register bus. The
-engine's ports, registers and behaviour are specified in the Engine interface
-page, and its build in the Engine specification. The chip carries 32 engines,
-and everything here holds for each of them.
+The engine (``conv_engine``) is a hardened block of 224.2 x 248.4 um that
+computes grouped convolutions on an array of 16 x 20 INT8 multiply-accumulate
+cells at 1.1 GHz. It takes activations and weights from the buffer partition
+on its west edge, gives partial sums to the accumulator partition on its south
+edge and is controlled over AXI4-Lite on its north edge. The chip carries 32
+engines, and everything here holds for each of them.
+
+These notes give what you need to place the engine and connect it. Its ports,
+registers and behaviour are specified in the Engine interface page, and its
+build in the Engine specification.
 
 Views
 -----
@@ -162,22 +167,161 @@ one opening closed on M2, the func constraints at SS with the setup budget of
 ``act_ready`` loosened, and a view slack table with ``psum_data[0]`` made 5 ps
 faster. It passes only when each check finds its fault.
 
+Ports and budgets
+-----------------
+
+Every port except the clocks is sampled or driven at the rising edge of its
+clock. A budget is the part of the clock period that belongs to the chip
+outside the engine. An input may reach the engine's pin up to its input budget
+after the clock edge, and an output leaves the chip its output budget from the
+pin to its own register, setup included. The budgets count from the mean clock
+arrival at the top's own registers, not from the clock pins, and flat timing
+of the engine with its tiles counts them from the same registers. The
+constraint files among the views restate them from the clock pins (see Views).
+
+.. list-table:: Port budgets in func and capture
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input
+     - output
+   * - activation stream
+     - ``act_data`` (128), ``act_valid`` in, ``act_ready`` out
+     - ``clk``
+     - 409 ps
+     - 409 ps
+   * - weight stream
+     - ``wgt_data`` (128), ``wgt_valid`` in, ``wgt_ready`` out
+     - ``clk``
+     - 409 ps
+     - 409 ps
+   * - partial sums
+     - ``psum_data`` (480), ``psum_valid`` out, ``psum_credit`` in
+     - ``clk``
+     - 455 ps
+     - 455 ps
+   * - core reset
+     - ``rst_n`` in
+     - ``clk``
+     - 409 ps
+     -
+   * - register bus
+     - ``axi_aresetn`` and the AXI4-Lite ports
+     - ``axi_aclk``
+     - 727 ps
+     - 727 ps
+   * - scan chain ends
+     - ``scan_in`` (222) in, ``scan_out`` (222) out
+     - the chain's clock (see Scan)
+     - 409 ps
+     - 455 ps
+   * - test controls
+     - ``scan_en``, ``test_mode`` in
+     - held constant in each mode
+     - 409 ps
+     -
+
+In shift every port has 4.0 ns, 40% of the 10 ns shift period, in each
+direction. The hold budget is 0 ps at every port in every mode. An input may
+change from the clock edge on, and the engine holds every output until that
+edge, so the chip's path from the pin to its register must cover that
+register's hold time and any skew between its clock and the engine's.
+
+The engine was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
+every output loaded with 5 fF, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+with 5% derates and 27 ps of setup and 8 ps of hold uncertainty. If a
+neighbour's driver is weaker or its load larger, time the engine again by its
+views. Every input goes to a register near its pin and every output comes
+from one, except the scan chain ends, which run by wire between the north pins
+and the chains in the tiles.
+
+With these budgets and the tiles timed by their views, the engine's whole
+sign-off run gave +13.0 ps of setup slack (func, SS) and +6.2 ps of hold slack
+(func, FF). In the same run the engine's clock tree had 323 ps
+of latency and 69.9 ps of skew at SS. Flat timing of the same layouts misses on
+the scan paths (see Open items).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - func and capture
+     - shift
+   * - ``clk``
+     - 1.1 GHz (909.09 ps)
+     - 100 MHz shift clock
+   * - ``axi_aclk``
+     - 550 MHz (1,818.18 ps), divided from ``clk``
+     - the same 100 MHz shift clock
+
+``axi_aclk`` is divided from ``clk`` outside the engine, and at the engine's
+pins each of its rising edges must coincide with every second rising edge of
+``clk``. The engine has no synchronizer. Its constraints take the two clocks
+as aligned at its pins and time the paths between the domains as synchronous
+paths, with a window of one core period in each direction. Any offset that
+the divider and the chip's clock network leave between the two pins shortens
+those paths by the same amount, so it must stay within the clock uncertainty
+that the chip assigns. Capture runs both clocks at speed with the same phase.
+In shift both pins receive one shift clock, in phase, because the AXI domain's
+chain shifts on ``axi_aclk`` and the others on ``clk``.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_aresetn`` (register block) are synchronous and
+active low, and the engine has no reset synchronizer. Drive each from a
+register on its own clock. Either may be asserted alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - ports while it is low
+     - clears
+     - keeps
+   * - ``rst_n``
+     - ``act_ready``, ``wgt_ready`` and ``psum_valid`` low from the first edge
+       that samples it low, and ``psum_credit`` ignored, until 4 edges after
+       the last low sample
+     - the valid, swap and control bits of the array, the skew and the
+       deskew, the loader, the bias bank's control, the egress, both layer
+       copies, the credit count, BUSY, QUEUED, DONE_COUNT and CREDIT_OVERFLOW
+     - the weights, the biases, the data registers and the tap schedule table,
+       which every layer loads afresh
+   * - ``axi_aresetn``
+     - the AXI handshake outputs low from the first edge that samples it low
+       until 2 AXI edges after the last, and a transaction in flight dropped
+       without a response
+     - PASSES, SLOTS and SCHEDULE
+     - the whole core domain, so a running and a queued layer go on with their
+       loads
+
+The Engine interface, section Resets, gives each edge. A transfer at the first
+low edge still completes, and its slot or beat is lost. ``rst_n`` must reset
+the accumulator partition together with the engine, so that both sides
+restart from a full credit count.
+
 Partial sums and credits
 ------------------------
 
 ``psum_data`` is 24·N = 48·COLS bits wide, column c in bits [24c+23:24c]. The
 first synthesis set COLS to 10, so the array has 20 columns and the port is
 480 bits wide, not the 384 bits of the hand-off sheet. PARAMS.COLS reads the
-value from the engine.
+value from the engine. ``psum_valid`` is high for one cycle for each slot, and
+the engine never stalls a slot once issued.
 
 CREDITS is an integration parameter in ``conv_pkg`` (64 today). It must equal
-the number of partial-sum slots that the accumulator partition can hold,
-because the engine never stalls a slot once issued. A credit returned by the
-accumulator becomes usable by the engine at most N + 23 + D cycles after the
-edge that issued its slot, where D is the number of cycles from the edge at
-which the accumulator first samples ``psum_valid`` high to the edge at which
-the engine samples the matching ``psum_credit`` high (1 for an accumulator that
-registers its credit). Full rate needs
+the number of partial-sum slots that the accumulator partition can hold. A
+credit returned by the accumulator becomes usable by the engine at most
+N + 23 + D cycles after the edge that issued its slot, where D is the number of
+cycles from the edge at which the accumulator first samples ``psum_valid``
+high to the edge at which the engine samples the matching ``psum_credit`` high
+(1 for an accumulator that registers its credit). Full rate needs
 
 .. math::
 
@@ -185,81 +329,202 @@ registers its credit). Full rate needs
 
 which is 43 + D at COLS = 10, so the present 64 credits cover an accumulator
 with D up to 21. With fewer credits the rate drops to CREDITS / (N + 23 + D) of
-full. ``rst_n`` must reset the accumulator partition together with the engine,
-so that both sides restart from a full count.
+full.
 
 Lane map and weight stream
 --------------------------
 
-The accumulator partition adds column c of each slot into output channel o(c),
-line y0 + dy(c) and pixel t + dx(c), and drops columns whose used(c) is 0, as
-the Engine interface defines in its section Lane map. Its implementation must
-include the line offset dy, which every grouped or depthwise schedule with
-more than one output line needs. Software writes the lane map into the
-accumulator partition alongside the engine's tap schedule, and it must give
-each output location's bias in exactly one column of one pass.
+The engine never combines columns. The accumulator partition adds column c of
+each slot into output channel o(c), line y0 + dy(c) and pixel t + dx(c), and
+drops columns whose used(c) is 0, as the Engine interface defines in its
+section Lane map. Its implementation must include the line offset dy, which
+every grouped or depthwise schedule with more than one output line needs.
+Software writes the lane map into the accumulator partition alongside the
+engine's tap schedule, and it must give each output location's bias in exactly
+one column of one pass.
 
-The buffer partition sends the weight stream in the layout of the Engine
-interface, section Weight stream: for each pass in run order, B bias beats and
-then R beats for each unmasked row from row 15 down to row 0. ``wgt_ready`` is
-low outside a load. For passes without bubbles the buffer partition must offer
-a beat in every cycle of a load, and the Engine specification, section Column
-count, gives B, R and L_min for each COLS.
+The buffer partition sends the activations in the order that the lane map
+gives, lane l of slot t carrying input channel i(l), line y0 + iy(l) and pixel
+t + ix(l). It sends the weight stream in the layout of the Engine interface,
+section Weight stream. For each pass in run order that is B = 4 bias beats and
+then R = 2 beats for each unmasked row, from row 15 down to row 0.
+``wgt_ready`` is low outside a load. For passes without bubbles the buffer
+partition must offer a beat in every cycle of a load.
 
-Clocks
-------
+Schedules and rates
+-------------------
 
-``clk`` runs at 1.1 GHz. ``axi_aclk`` runs at 550 MHz and is divided from
-``clk`` outside the engine, with each rising edge on every second rising edge
-of ``clk``. The engine's constraints take the two clocks as aligned at its
-pins, and its paths between them are timed with that phase. Any offset that
-the divider and the chip's clock network leave between the two pins shortens
-those paths by the same amount, so it must stay within the clock uncertainty
-that the chip assigns. In shift, both pins receive the 100 MHz shift clock.
+The schedule search of the reference model lays each layer out as a round of
+passes for its group size. For every pass it gives the tap schedule entry (row
+lanes and row mask), which software writes into the engine's table, and the
+lane map for the accumulator partition. The bench runs these schedules on the
+RTL and prints whole MACs per cycle, counted from a layer's first to its last
+partial-sum slot.
 
-Resets
-------
+.. list-table:: MACs per cycle at N = 20
+   :header-rows: 1
 
-``rst_n`` (core) and ``axi_aresetn`` (register block) are active low and
-synchronous, and the engine has no reset synchronizer. Drive each from a
-register on its own clock. ``rst_n`` is timed like the other inputs (409 ps)
-and ``axi_aresetn`` like the AXI ports (727 ps). Either may be asserted alone.
-While one is low and for a few cycles after, the ports behind it accept no
-transfer, as the Engine interface, section Resets, states edge by edge.
+   * - layer
+     - schedule
+     - required
+     - bound
+     - measured
+   * - dense 1 x 1, g = 16
+     - all 16 input and 20 output channels in every pass, every cell busy
+     - 256
+     - 320
+     - 320 (bench run workload)
+   * - grouped 3 x 3, g = 8
+     - 14 passes over 3 output lines, 7 for each group (246.9 in the search)
+     - 256
+     - 288
+     - 246 (bench run grouped_g8)
+   * - grouped 3 x 3, g = 4
+     - 8 passes over 3 output lines
+     - 256
+     - 240
+     - 216 (bench run grouped_g4)
+   * - depthwise 3 x 3, g = 1
+     - 16 passes over 8 output lines, one channel a pass
+     - 144
+     - 75, and 72 with at most 16 passes
+     - 72 (bench run depthwise)
 
-Test
+Each bound is the most that an array with one weight per cell, one
+activation per row and one partial sum per column can give at that group size
+(Engine specification, section Throughput bound). The depthwise bound of 75
+comes from an exhaustive count of the distinct products that a pass can make
+in one slot, and since a round holds at most 16 passes (the depth of the tap
+schedule table), no depthwise layout gives more than 72 (run record Depthwise
+layout and bound). No layout above 216 for g = 4 or above 246.9 for g = 8 was
+found, and neither the g = 4 bound nor the required 256 for g = 8 has been
+shown out of reach (run records Group-of-4 layout trials and Group-of-8 layout
+search). The g = 4, g = 8 and depthwise rates miss the required figures and
+stand open (see Open items).
+
+The bench's layers have lines of 80 pixels, so each pass has 80 slots. A pass
+needs at least L_min = 78 slots to follow the previous one without bubbles,
+because the next pass's weights load only after the previous swap has left
+the array. A layer whose passes have S < 78 slots runs at S / 78 of the rate
+in the table. The rates also assume that the activations and weights keep up
+and that credits are free.
+
+Scan
 ----
 
-``test_mode`` is 0 in functional operation and 1 in scan shift and capture.
-While it is 1 the engine holds ``act_ready``, ``wgt_ready``, ``psum_valid`` and
-the AXI handshake outputs low, so the neighbouring partitions see no transfer.
-``scan_en`` is 1 in shift and 0 otherwise, and also opens every clock gate in
-shift. The engine has SCAN_CHAINS chains on ``scan_in`` and ``scan_out``, the
-first ones in the tiles and the last ones in the top. Every flop inverts the
-data, because the ASAP7 scan flop has a QN output, and the length and order of
-each chain come from the stitched netlist. Every port has a budget of 40% of
-the shift period each way in shift.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` and ``axi_aclk``
+   * - shift
+     - 1
+     - 1
+     - 100 MHz shift clock on both
+   * - capture
+     - 0
+     - 1
+     - ``clk`` and ``axi_aclk`` at speed
+
+While ``test_mode`` is 1 the engine holds ``act_ready``, ``wgt_ready``,
+``psum_valid`` and the AXI handshake outputs low, so the neighbouring
+partitions see no transfer. ``scan_en`` also opens every clock gate in shift,
+so every flop shifts, and it reaches the tiles through buffers only, so the
+top and the tiles capture at the same edge. ``scan_en`` and ``test_mode``
+must change only between shift and capture. Sign-off holds each constant
+within a mode, and the layout times both against the shift clock with the
+shift mode's 4.0 ns.
+
+The engine has 222 chains. Their ends are the pins of ``scan_in`` and
+``scan_out``, on the north edge on M5 with the clock, reset and test pins and
+the register bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chains
+     - clock
+     - flops a chain
+   * - 0 to 151
+     - 19 in each tile, chain j of ``u_tile_R_C`` on port 19k + j with
+       k = 2R + C
+     - ``clk``
+     - 141 or 142
+   * - 152 to 220
+     - 69 in the top's core domain
+     - ``clk``
+     - 140 or 141
+   * - 221
+     - 1 in the top's AXI domain
+     - ``axi_aclk``
+     - 134
+
+The lengths come from the run record Scan chain length, and the floorplan
+check holds the stitched chains to them. The longest chain is 6% longer than
+the shortest. Every flop inverts the data, because the ASAP7 scan flop has a
+QN output. Take the length and order of each chain from the stitched netlist
+(``conv_engine.v`` over ``conv_tile.v``). The chains have been flushed and
+taken through one shift, capture and shift sequence in simulation, and no
+pattern count or fault coverage has been computed.
 
 Monitor keep-out
 ----------------
 
 Every tile has a 10 x 10 um keep-out for the chip's thermal and process
 monitor, at the same place in each tile. It holds no cells and no wiring on M1
-to M4, and M5 and above may cross it. Its centre is the corner shared by the
-tile's last two columns and its rows 2 and 3, one cell in from the tile's
-south-east corner, which puts it at (107.0, 84.8) um in the engine for
-``u_tile_2_0``.
+to M4, and the tile's M5 and M6 straps cross it. It is snapped outwards to
+sites and rows, from (53.460, 14.850) to (63.504, 25.110) um in the tile's
+frame, with its centre at (58.48, 19.98) um. It lies 14.9 um from the tile's
+south edge and covers no pin. In the engine's abstract each of the eight
+keep-outs is an opening on M1 to M4, placed with its tile instance.
 
-The keep-out of ``u_tile_2_0`` takes the monitor. The project's thermal
-estimate (``make thermal``) spreads the workload's power map of both levels,
-bands included, with a lateral spreading length of 50 um, and places the
-hottest spot at (89.5, 73.5) um in ``u_tile_2_0``, 20.8 um from that keep-out's
-centre. The next keep-outs lie 46 um (``u_tile_3_0``) and 68 um
-(``u_tile_1_0``) away. It is an estimate of where the peak lies, not a
-temperature, and it depends on the spreading length, a chosen setting that
-was checked only at 50 um on the final layouts. The other seven keep-outs stay
-empty. How the monitor's own
-wires leave the keep-out is still to be agreed with the chip team.
+The place comes from the project's thermal estimate (``make thermal``), which
+spreads the workload's power map of both levels, bands included, at three
+spreading lengths, because the spreading length in the die is not known well.
+The hottest spot moves by up to 46 um in the tile's frame with the length, so
+the keep-out sits where its worst distance to the spot over the three lengths
+is smallest. Read with the tile routed at the new place (run record Thermal
+keep-out), the estimate gives:
+
+.. list-table:: Hottest spot of the workload's power map
+   :header-rows: 1
+
+   * - spreading length
+     - hottest spot in the engine
+     - nearest keep-out
+     - from its edge
+   * - 25 um
+     - (62.5, 28.5) um
+     - ``u_tile_3_0``
+     - 17.0 um
+   * - 50 um
+     - (92.5, 72.5) um, in the channel under ``u_tile_2_0``
+     - ``u_tile_2_0``
+     - 16.3 um
+   * - 100 um
+     - (105.5, 103.5) um
+     - ``u_tile_2_0``
+     - 17.6 um
+
+The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
+100 um, and the other seven keep-outs stay empty. The estimate places the
+peak, not a temperature, and at 25 um it places the peak nearer
+``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
+within 20 um of the spot at each length.
+
+The monitor's wires have no way out of the keep-out yet. The abstract
+obstructs M5 to M7 over the whole engine and M1 to M4 everywhere except over
+the eight keep-outs, and M8 and M9 carry power only, so no track is reserved
+from the keep-out to the engine's edge. A route out of ``u_tile_2_0``'s
+keep-out must be agreed with the chip team and then reserved in the tile's and
+the engine's layouts.
 
 Power
 -----
@@ -267,9 +532,53 @@ Power
 The engine's grid assumes VDD and VSS bumps alternating on a 60 um grid, with
 the first bump centre 30 um from the engine's south-west corner in each
 direction, VDD where the sum of the column and row indices is even, and a
-20 um footprint on M9. If the chip places the engine at another offset to its
-bump array, every instance's drop changes and the figures below must be
+20 um footprint on M9. Over the 224.2 x 248.4 um engine that gives 16 bumps.
+``signoff/engine_bumps.py`` writes the bump map with its feed points from the
+routed engine:
+
+.. list-table:: Bumps, centres in um from the engine's south-west corner
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - x = 30
+     - x = 90
+     - x = 150
+     - x = 210
+   * - 210
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 150
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 90
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 30
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+M8 (horizontal) and M9 (vertical) carry nothing but pairs of 1.6 um VDD and
+VSS straps on a 6 um pitch, placed so that every bump's footprint covers at
+least three straps of its own rail. The engine's abstract has these straps as
+its supply pins. Below them, M7 straps on the same pitch run over the tiles and
+bands and join the tiles' M6 straps, and the tiles have M5 and M6 straps and
+followpins on M1 and M2. If the chip places the engine at another offset to
+its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
+
+On the workload (bench run workload, TT) the engine draws 71.9 mW, of which
+49.5 mW in the tiles (engine whole sign-off run). In the same run the engine's
+own static drop, from the bumps to the tiles' pins, was 1.32% (9.2 mV) against
+its share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
 the workload's power. Each figure below is 1.25 times the sum of the engine's
@@ -279,7 +588,8 @@ specification, section IR drop).
 The table comes from ``make instance-drop`` on the engine's whole sign-off
 run after the tile's run had passed (the tiles' workload power, 6.19 mW each,
 counted in the engine's drop) and the tile's own drop of 0.126% (VDD) and
-0.132% (VSS). The worst is 1.36% (``u_tile_3_0``, VDD).
+0.132% (VSS). The worst is 1.36% (``u_tile_3_0``, VDD). Both runs had the
+keep-out at its former place.
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -320,3 +630,49 @@ its edge, index, layer and position, each edge in clockwise order from the
 south-west corner. ``make doc/conv_tile_pin_order.txt`` writes it from the
 routed tile's DEF, and the committed copy comes from the routed tile of the
 commit that changed it last.
+
+Open items
+----------
+
+The engine is not signed off. These items stand open in the project's list
+of open items, each with its figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - measured
+     - required
+     - reason
+   * - grouped 3 x 3, g = 4
+     - 216 MACs per cycle (bench run grouped_g4)
+     - 256
+     - the bound is 240, and no layout above 216 was found
+   * - grouped 3 x 3, g = 8
+     - 246 MACs per cycle (bench run grouped_g8)
+     - 256
+     - the best layout found gives 246.9 against a bound of 288
+   * - depthwise 3 x 3
+     - 72 MACs per cycle (bench run depthwise)
+     - 144
+     - no depthwise layout can give more than 72
+   * - flat timing of the engine with its eight tiles
+     - setup -38.5 ps (func, SS), hold -17.5 ps (func, FF), 21 of 88 tile
+       budget rows missed
+     - 0 ps and the tile's budgets
+     - see below
+
+Flat timing (``make flat-timing``) of the layouts of the engine's whole
+sign-off run misses setup on 16 paths from tile scan flops to the engine's
+``scan_out`` ports, and hold on 41 endpoints from the engine's ``scan_in``
+ports into the first flops of ``u_tile_0_0``'s chains and from top flops to
+``scan_out``. The budget rows it misses are ``scan_in`` (up to 679 ps against
+660 ps), ``scan_out`` (up to 775 ps against 700 ps), ``psum_in_data`` of
+``u_tile_0_0`` (257 ps against 210 ps), and the hold of ``act_in`` and
+``act_out`` (up to -7.7 ps). It also read 536 ps at the weight input
+(``wgt_in``) of ``u_tile_0_0`` against its former budget of 210 ps, and both
+weight inputs now have 600 ps. Sign-off passes at each level because it times
+the tiles by their views. If you time the chip flat through the engine, expect
+these misses on the scan paths and on those pins.
+
+The route for the monitor's wires (see Monitor keep-out) is open as well.
