@@ -117,10 +117,13 @@ $(foreach stage,$(TILE_LATE_STAGES),$(BUILD)/tile/$(stage).sha): SETTINGS += fas
 $(BUILD)/tile/cts.odb $(BUILD)/tile/route.odb $(BUILD)/tile/eco.odb $(BUILD)/tile/finish.ok: export FLOW_FAST_LIBS = $(TILE_FAST_LIBS)
 $(BUILD)/tile/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_tile)
 
-# The ECO stage repairs what the extracted wires of the routed tile miss
+# The ECO stage repairs what the extracted wires of the routed tile miss in
+# the functional mode as sign-off reads it. With scan_en held at 0, a
+# partial-sum adder path read 30 ps slower than under the flow SDC, whose
+# scan_en is free.
 $(eval $(call pnr_stage,tile,cts,$(BUILD)/tile/detail_place.odb,$(TILE_SDC),odb))
 $(eval $(call pnr_stage,tile,route,$(BUILD)/tile/cts.odb,$(TILE_SDC),odb))
-$(eval $(call pnr_stage,tile,eco,$(BUILD)/tile/route.odb,$(TILE_SDC),odb))
+$(eval $(call pnr_stage,tile,eco,$(BUILD)/tile/route.odb,$(TILE_TIMING_SDC),odb))
 $(eval $(call pnr_stage,tile,finish,$(BUILD)/tile/eco.odb,$(TILE_SDC),ok))
 
 # The finish stage writes these; the check fails if it did not

@@ -114,9 +114,10 @@ $(BUILD)/engine/cts.odb $(BUILD)/engine/route.odb $(BUILD)/engine/eco.odb $(BUIL
 $(BUILD)/engine/cts.odb: export FLOW_CTS_OPTIONS = $(CTS_OPTIONS_engine)
 
 # The ECO stage repairs what the extracted wires of the routed engine miss
+# in the functional mode as sign-off reads it
 $(eval $(call engine_stage,cts,$(BUILD)/engine/detail_place.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
 $(eval $(call engine_stage,route,$(BUILD)/engine/cts.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
-$(eval $(call engine_stage,eco,$(BUILD)/engine/route.odb,$(ENGINE_SDC),odb,$(TILE_FAST_LIB)))
+$(eval $(call engine_stage,eco,$(BUILD)/engine/route.odb,$(ENGINE_TIMING_SDC),odb,$(TILE_FAST_LIB)))
 $(eval $(call engine_stage,finish,$(BUILD)/engine/eco.odb,$(ENGINE_SDC),ok,$(TILE_FAST_LIB)))
 
 # Final timing of each sign-off mode at each corner, the tiles by their views
