@@ -9,10 +9,12 @@ out=build/signoff_all
 mkdir -p "$out"
 source tests/steps.sh
 
-# Judge a whole sign-off run by its verdict: only PASS signs a level off
+# Judge a whole sign-off run by its verdict: only PASS signs a level off.
+# The run records its figures in runs/signoff.csv, which is committed with
+# the run's record.
 signoff_level() {
   local config=$1
-  signoff run "$config" -j "$threads" 2>&1 | tee "$out/last_signoff.log"
+  signoff run "$config" -j "$threads" --record 2>&1 | tee "$out/last_signoff.log"
   local verdict
   verdict=$(last_verdict)
   echo "verdict: ${verdict:-none}"
