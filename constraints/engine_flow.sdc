@@ -32,10 +32,13 @@ source [file join [file dirname [info script]] engine_ports.sdc]
 
 # Time every port against the shift clock too, with the shift mode's
 # budgets, so that repair sees the shift mode's hold at the ports. In shift,
-# the AXI outputs missed hold by 30 ps at FF without it.
-set shift [port_reference shift_clk]
-set inputs [delete_from_list [all_inputs] [get_ports {clk axi_aclk scan_en test_mode}]]
-set_input_delay {*}$shift -max 4000 -add_delay $inputs
-set_input_delay {*}$shift -min 0 -add_delay $inputs
-set_output_delay {*}$shift -max 4000 -add_delay [all_outputs]
-set_output_delay {*}$shift -min 0 -add_delay [all_outputs]
+# the AXI outputs missed hold by 30 ps at FF without it. As in the tile's
+# constraints, synthesis is kept from these delays.
+if {[info commands ::ord::get_db_block] ne ""} {
+  set shift [port_reference shift_clk]
+  set inputs [delete_from_list [all_inputs] [get_ports {clk axi_aclk scan_en test_mode}]]
+  set_input_delay {*}$shift -max 4000 -add_delay $inputs
+  set_input_delay {*}$shift -min 0 -add_delay $inputs
+  set_output_delay {*}$shift -max 4000 -add_delay [all_outputs]
+  set_output_delay {*}$shift -min 0 -add_delay [all_outputs]
+}

@@ -20,10 +20,14 @@ source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] tile_ports.sdc]
 
 # Time every port against the shift clock too, with the shift mode's
-# budgets, so that repair sees the shift mode's hold at the ports
-set shift [at_mean_arrival shift_clk]
-set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
-set_input_delay {*}$shift -max 4500 -add_delay $inputs
-set_input_delay {*}$shift -min -10 -add_delay $inputs
-set_output_delay {*}$shift -max 4500 -add_delay [all_outputs]
-set_output_delay {*}$shift -min -25 -add_delay [all_outputs]
+# budgets, so that repair sees the shift mode's hold at the ports. Synthesis
+# reads this file too and, given these delays, made the tile's logic 3%
+# larger for the core clock, so they are for the layout tool alone.
+if {[info commands ::ord::get_db_block] ne ""} {
+  set shift [at_mean_arrival shift_clk]
+  set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
+  set_input_delay {*}$shift -max 4500 -add_delay $inputs
+  set_input_delay {*}$shift -min -10 -add_delay $inputs
+  set_output_delay {*}$shift -max 4500 -add_delay [all_outputs]
+  set_output_delay {*}$shift -min -25 -add_delay [all_outputs]
+}
