@@ -200,9 +200,21 @@ doc/%_layout.png: $(BUILD)/%/final.odb flow/common/picture.tcl
 	$(VIEW_RUN) flow/common/picture.tcl > $(BUILD)/$*/small_picture.log 2>&1
 	@convert $@ -colors 48 PNG8:$@
 
-# Tile pin order for integration, from the final layout
-doc/conv_tile_pin_order.txt: $(BUILD)/tile/final.odb flow/views/pin_order.py
-	@python3 flow/views/pin_order.py --def $(BUILD)/tile/final.def --out $@
+# Tile pin order for integration, from the final layout, checked against the
+# tile's abstract
+doc/conv_tile_pin_order.txt: $(BUILD)/tile/final.odb $(BUILD)/views/tile/$(TILE_TOP).lef flow/views/pin_order.py
+	@python3 flow/views/pin_order.py --def $(BUILD)/tile/final.def --lef $(BUILD)/views/tile/$(TILE_TOP).lef --out $@
+
+# The check must fail on an abstract with psum_in_data[5] moved by 0.5 um
+.PHONY: pin-order-fault
+pin-order-fault: $(BUILD)/tile/final.odb $(BUILD)/views/tile/$(TILE_TOP).lef
+	@mkdir -p build/checks/pin_order
+	@python3 tests/cases/views/move_lef_pin.py $(BUILD)/views/tile/$(TILE_TOP).lef 'psum_in_data[5]' 0.5 \
+	  build/checks/pin_order/moved.lef
+	@python3 flow/views/pin_order.py --def $(BUILD)/tile/final.def --lef build/checks/pin_order/moved.lef \
+	  --out build/checks/pin_order/order.txt > build/checks/pin_order/fault.log; status=$$?; cat build/checks/pin_order/fault.log; \
+	  if [ $$status -eq 1 ] && grep -q '^MISS psum_in_data\[5\]' build/checks/pin_order/fault.log; \
+	  then echo "fault found as expected"; else echo "fault not found (exit $$status)"; exit 1; fi
 
 # Checks
 .PHONY: test ci ci-flow
