@@ -21,24 +21,16 @@ set_clock_groups -physically_exclusive -group {core_clk axi_clk} -group shift_cl
 # every mode.
 set scan_en_budget 4000
 
-# Repair the scan ends 40 ps beyond sign-off's 455 ps budget. A tile's
-# scan_out pin must reach the engine's pin within 700 - 455 - 27 = 218 ps,
-# less its skew to the top, and flat timing found up to 258 ps when the whole
-# path only had to meet the engine's budget.
-set scan_out_margin 40
-
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] engine_ports.sdc]
 
-# Time every port against the shift clock too, with the shift mode's
-# budgets, so that repair sees the shift mode's hold at the ports. In shift,
-# the AXI outputs missed hold by 30 ps at FF without it. As in the tile's
-# constraints, synthesis is kept from these delays.
+# Time the AXI outputs against the shift clock too, with the shift mode's
+# budget, so that repair sees their hold in shift. They come from the AXI
+# tree, which ends before the mean of all registers that the shift mode
+# counts from, and missed hold by 30 ps at FF without it. Synthesis is kept
+# from these delays, as in the tile's constraints.
 if {[info commands ::ord::get_db_block] ne ""} {
   set shift [port_reference shift_clk]
-  set inputs [delete_from_list [all_inputs] [get_ports {clk axi_aclk scan_en test_mode}]]
-  set_input_delay {*}$shift -max 4000 -add_delay $inputs
-  set_input_delay {*}$shift -min 0 -add_delay $inputs
-  set_output_delay {*}$shift -max 4000 -add_delay [all_outputs]
-  set_output_delay {*}$shift -min 0 -add_delay [all_outputs]
+  set_output_delay {*}$shift -max 4000 -add_delay [get_ports axi_* -filter "direction == output"]
+  set_output_delay {*}$shift -min 0 -add_delay [get_ports axi_* -filter "direction == output"]
 }

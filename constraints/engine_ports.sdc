@@ -53,13 +53,6 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # core tree.
 set axi_chains 1
 
-# The flow's SDC adds a margin to the scan_out budget (scan_out_margin), so
-# that repair keeps the wire from each tile's scan_out pin short enough for
-# the tile's own budget, which the tile's view does not show here.
-set scan_out_budget 455
-if {[info exists ::scan_out_margin]} {
-  set scan_out_budget [expr {455 + $::scan_out_margin}]
-}
 set chains [llength [get_ports scan_in*]]
 set core_in {}
 set core_out {}
@@ -72,9 +65,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_input_delay {*}$core -max 409 $core_in
 set_input_delay {*}$core -min 0 $core_in
-set_output_delay {*}$core -max $scan_out_budget $core_out
+set_output_delay {*}$core -max 455 $core_out
 set_output_delay {*}$core -min 0 $core_out
 set_input_delay {*}$axi -max 409 $axi_in
 set_input_delay {*}$axi -min 0 $axi_in
-set_output_delay {*}$axi -max $scan_out_budget $axi_out
+set_output_delay {*}$axi -max 455 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out

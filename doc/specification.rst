@@ -1065,8 +1065,8 @@ pin and every output comes from one. The paths that cross the engine within a
 port budget are the scan ends, which run by wire between the north pins and
 the tiles. Each chain end is timed against the clock of its own chain: the
 last AXI_SCAN_CHAINS chains against ``axi_clk``, all others against
-``core_clk``. The flow's constraints time ``scan_out`` 40 ps tighter than the
-budget, so that repair keeps each tile's wire within the sum below.
+``core_clk``. The flow's constraints also time the AXI outputs against the
+shift clock, so that repair sees their hold in shift.
 
 Tile ports
 ~~~~~~~~~~

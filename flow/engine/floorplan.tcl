@@ -223,14 +223,10 @@ place_edge_pins $south south
 
 # North edge. The scan ends of the west tiles lie over the west band, which
 # leads to their west edges, with the reset and the test mode, whose hold
-# logic sits in that corner. The clock and the scan enable lie over the
-# channel between the tile columns, which carries the east tiles' scan wires
-# north, and those tiles' scan ends lie just east of it. The top's own chains
-# end over the middle of the west tile column. With both sets of ends beside
-# the channel, the top's 140 pins and the channel's wires overflowed global
-# routing where the channel meets the north band, and with the east tiles'
-# ends west of the channel its wires still crowded the corner of u_tile_0_0.
-# The register block's port takes the east half.
+# logic sits in that corner. Those of the east tiles and of the top's own
+# chains lie either side of the clock and the scan enable, over the channel
+# between the tile columns, which carries their wires south. The register
+# block's port takes the east half.
 set chains_per_tile 0
 foreach mterm [$tile_master getMTerms] {
   if {[string match "scan_in*" [$mterm getName]]} {
@@ -253,9 +249,9 @@ for {set chain 0} {$chain < [bus_width scan_in]} {incr chain} {
 }
 set middle_x [expr {[tile_x 1] - $channel_x / 2}]
 set north [spread [concat rst_n test_mode $west_scan] [expr {$west_band / 2}] 0.144]
-lappend north [list clk [expr {$middle_x - 0.5}]] [list scan_en $middle_x]
-lappend north {*}[spread $east_scan [expr {$middle_x + 1.0 + [llength $east_scan] * 0.072}] 0.144]
-lappend north {*}[spread $top_scan [expr {[tile_x 0] + $tile_width / 2}] 0.144]
+lappend north {*}[spread $east_scan [expr {$middle_x - 1.0 - [llength $east_scan] * 0.048}] 0.096]
+lappend north [list clk $middle_x] [list scan_en [expr {$middle_x + 0.5}]]
+lappend north {*}[spread $top_scan [expr {$middle_x + 1.5 + [llength $top_scan] * 0.048}] 0.096]
 
 set axi {}
 foreach bterm [$block getBTerms] {
