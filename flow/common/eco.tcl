@@ -121,6 +121,17 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
     detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
       -verbose 1
     set markers [count_router_markers $::reports/eco.drc.rpt]
+
+    # A further call goes on from the last one's wires. On the engine the first
+    # call stopped with 17 violations where the channel between the tile
+    # columns meets the north band.
+    for {set call 2} {$markers > 0 && $call <= 4} {incr call} {
+      file delete -force $::reports/eco.drc.rpt
+      detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+        -verbose 1
+      set markers [count_router_markers $::reports/eco.drc.rpt]
+      puts "Detailed route call $call left $markers violations"
+    }
     extract_wires $::flow_dir/eco.spef
 
     set added [llength [lmap inst $changed { if {[dict exists $before [$inst getName]]} continue; set inst }]]
