@@ -38,6 +38,12 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      of 4, 216 MACs per cycle kept
 17   engine, bench, depthwise in 16      --        --        --         --        --   --          throughput_dw_01
      passes, 72 MACs per cycle
+18   engine, routed and extracted at     -4.8      -8        +8.3       0         0    --          flat_timing_02
+     69284d0 (flat timing, func)
+19   tile, routed, ECO stage in the      +2.3      0         +2.4       0         0    2,374.2     flat_timing_02
+     functional mode (release run)
+20   engine, routed, before the ECO      -48.8     -472      -1.2       0         0    6,555.7     flat_timing_02
+     stage (release run)
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -72,3 +78,15 @@ Run 13 is the tile with the monitor keep-out moved to the place that the
 thermal estimate gives, built like run 7 from commit ``df3ea6e`` with the new
 floorplan. Sign-off's timing and power checks alone ran on it: 13.9 ps of
 setup slack (func, SS), 6.0 ps of hold slack (func, FF) and 6.23 mW.
+
+Run 18 is the engine built from commit ``69284d0`` with the tiles' views
+written from their SPEF read back and the budgets counted from the top's own
+registers. Its figures are flat timing's (func, SS for setup, FF for hold),
+and the engine's timing by the views agreed with them within 1.9 ps on every
+listed path. Runs 19 and 20 come from ``make signoff`` on a clean checkout of
+commit ``6616295`` (the release run). Run 19 is timed in the functional mode
+at SS and FF after its ECO stage. Run 20 is timed with the flow SDC before
+the ECO stage, whose repair reached -4.3 ps by its own estimate and whose
+routing of the changed nets stopped with 17 violations, so the run built no
+engine GDS. Its area is the top's own cells before fill, without the tiles.
+
