@@ -99,11 +99,19 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
   report_corner_paths $::reports/eco_before slow 5
   report_corner_paths $::reports/eco_before fast 5
 
-  if {[timing_missed $hold_trigger]} {
+  # Repair in up to two rounds. Each keeps to cells of the same footprint, so
+  # that only the nets of new cells need routing again: with resized cells
+  # too, the router stopped with 17 violations where the channel between the
+  # tile columns meets the north band.
+  set added 0
+  set resized 0
+  set nets 0
+  set markers 0
+  for {set round 1} {$round <= 2 && [timing_missed $hold_trigger]} {incr round} {
     set before [cell_masters]
     remove_fillers
-    repair_timing -setup -skip_pin_swap -verbose
-    repair_timing -hold -hold_margin $hold_margin -verbose
+    repair_timing -setup -skip_pin_swap -match_cell_footprint -verbose
+    repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
     set changed [changed_cells $before]
     uplevel #0 $new_cells_script
@@ -114,32 +122,42 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
     check_placement -verbose
     global_connect
 
-    set nets [destroy_cell_wires $changed]
-    set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-    global_route -congestion_report_file $::reports/eco.congestion.rpt
-    file delete -force $::reports/eco.drc.rpt
-    detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-      -verbose 1
-    set markers [count_router_markers $::reports/eco.drc.rpt]
-
-    # A further call goes on from the last one's wires. On the engine the first
-    # call stopped with 17 violations where the channel between the tile
-    # columns meets the north band.
-    for {set call 2} {$markers > 0 && $call <= 4} {incr call} {
+    # Route again the nets of the cells that are new or have another footprint
+    set moved {}
+    foreach inst $changed {
+      set name [$inst getName]
+      if {![dict exists $before $name]
+          || [regsub {_(R|L|SL)$} [dict get $before $name] {}] ne [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]} {
+        lappend moved $inst
+      }
+    }
+    set round_nets [destroy_cell_wires $moved]
+    if {$round_nets > 0} {
+      set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+      global_route -congestion_report_file $::reports/eco.congestion.rpt
       file delete -force $::reports/eco.drc.rpt
       detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
         -verbose 1
       set markers [count_router_markers $::reports/eco.drc.rpt]
-      puts "Detailed route call $call left $markers violations"
+
+      # A further call goes on from the last one's wires
+      for {set call 2} {$markers > 0 && $call <= 4} {incr call} {
+        file delete -force $::reports/eco.drc.rpt
+        detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+          -verbose 1
+        set markers [count_router_markers $::reports/eco.drc.rpt]
+        puts "Detailed route call $call left $markers violations"
+      }
     }
     extract_wires $::flow_dir/eco.spef
-
-    set added [llength [lmap inst $changed { if {[dict exists $before [$inst getName]]} continue; set inst }]]
-    append_summary $summary "cells_added $added" "cells_resized [expr {[llength $changed] - $added}]" \
-      "nets_rerouted $nets" "router_markers $markers"
-  } else {
-    append_summary $summary "cells_added 0" "cells_resized 0" "nets_rerouted 0" "router_markers 0"
+    set round_added [llength [lmap inst $changed { if {[dict exists $before [$inst getName]]} continue; set inst }]]
+    incr added $round_added
+    incr resized [expr {[llength $changed] - $round_added}]
+    incr nets $round_nets
+    append_labelled_slack $summary round_$round
   }
+  append_summary $summary "cells_added $added" "cells_resized $resized" "nets_rerouted $nets" \
+    "router_markers $markers"
 
   append_labelled_slack $summary after
   report_corner_paths $::reports/eco_after slow 5
