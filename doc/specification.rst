@@ -833,8 +833,8 @@ margin of 2 to 3 um allows for the cells that each new layout moves.
 .. figure:: tile_layout_keepout.png
 
    The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
-   by ``make doc/tile_layout_keepout.png`` from the tile of the run record
-   Thermal keep-out.
+   by ``make doc/tile_layout_keepout.png`` from the tile of the release run
+   (run 19 of the table of runs).
 
 .. list-table:: Tile pins
    :header-rows: 1
