@@ -657,22 +657,20 @@ of open items, each with its figure:
      - 144
      - no depthwise layout can give more than 72
    * - flat timing of the engine with its eight tiles
-     - setup -38.5 ps (func, SS), hold -17.5 ps (func, FF), 21 of 88 tile
+     - setup -1.1 ps (func, SS), hold -8.8 ps (shift, FF), 11 of 88 tile
        budget rows missed
      - 0 ps and the tile's budgets
      - see below
 
-Flat timing (``make flat-timing``) of the layouts of the engine's whole
-sign-off run misses setup on 16 paths from tile scan flops to the engine's
-``scan_out`` ports, and hold on 41 endpoints from the engine's ``scan_in``
-ports into the first flops of ``u_tile_0_0``'s chains and from top flops to
-``scan_out``. The budget rows it misses are ``scan_in`` (up to 679 ps against
-660 ps), ``scan_out`` (up to 775 ps against 700 ps), ``psum_in_data`` of
-``u_tile_0_0`` (257 ps against 210 ps), and the hold of ``act_in`` and
-``act_out`` (up to -7.7 ps). It also read 536 ps at the weight input
-(``wgt_in``) of ``u_tile_0_0`` against its former budget of 210 ps, and both
-weight inputs now have 600 ps. Sign-off passes at each level because it times
-the tiles by their views. If you time the chip flat through the engine, expect
-these misses on the scan paths and on those pins.
+Flat timing (``make flat-timing``) of the engine of the release build, after
+its ECO stage (run record "Release build"), misses setup by 1.1 ps on one
+path from a bias register into ``u_tile_0_0``, and hold in shift by 8.8 ps at
+``scan_out[221]``, the end of the AXI domain's chain. The budget rows that it
+misses are ``psum_in_data`` of the north tiles (up to 508 ps against 210 ps),
+the scan ends of five tiles (``scan_out`` up to 743 ps against 700 ps,
+``scan_in`` up to 678 ps against 660 ps) and ``act_in`` of ``u_tile_1_0``
+(218 ps). The engine's timing by the tile views agrees with flat timing
+within 1.2 ps on the listed paths of every mode, so a chip timed with the
+views sees the same misses.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

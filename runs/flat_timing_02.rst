@@ -118,11 +118,23 @@ tile budget rows missed           21 of 88       16 of 88
 The views now agree with flat timing. What flat timing still finds, the
 engine's own run finds too: -5.6 ps on a tile's scan output at SS.
 
+The engine of the release build, after its ECO stage (run record "Release
+build"), gave the same picture: the listed paths agreed within 1.2 ps, and
+flat timing read -1.1 ps of setup at SS on one path from a bias register
+into ``u_tile_0_0``, +5.3 ps of hold in func at FF, and -8.8 ps of hold in
+shift at FF on ``scan_out[221]``, the end of the AXI domain's chain. The flow
+times the AXI outputs against the shift clock but not that chain end, whose
+register sits on the early AXI tree. 11 of the 88 budget rows missed.
+
 What stays open
 ---------------
 
-The budget rows that still miss fall into three groups, all on the
-engine's side of the boundary:
+On the engine of commit ``69284d0`` the budget rows that still missed fell
+into three groups, all on the engine's side of the boundary. On the release
+build 11 rows miss: the north tiles' ``psum_in`` (508 and 310 ps against
+210), the scan ends of five tiles (``scan_out`` up to 743 ps against 700,
+``scan_in`` up to 678 ps against 660) and ``u_tile_1_0``'s ``act_in``
+(218 ps).
 
 - The engine's tree clocks ``u_tile_0_0`` 40 to 50 ps later than the other
   tiles (373 ps at SS against 311 to 331 ps), and the rows around it follow:
