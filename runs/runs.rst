@@ -44,6 +44,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      functional mode (release run)
 20   engine, routed, before the ECO      -48.8     -472      -1.2       0         0    6,555.7     flat_timing_02
      stage (release run)
+21   engine, after the ECO stage of      +0.2      0         +4.7       0         0    6,562.0     release_run_01
+     4fed930 (sign-off)
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -89,4 +91,8 @@ at SS and FF after its ECO stage. Run 20 is timed with the flow SDC before
 the ECO stage, whose repair reached -4.3 ps by its own estimate and whose
 routing of the changed nets stopped with 17 violations, so the run built no
 engine GDS. Its area is the top's own cells before fill, without the tiles.
+Run 21 is that engine after the first round of the ECO stage of commit
+``4fed930``, run from the release run's routed database, with sign-off's
+figures (func, SS for setup, FF for hold) and its area. Its sign-off failed
+on the port skew of the clock check alone, with the goals open.
 

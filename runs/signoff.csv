@@ -1,21 +1,21 @@
 name,figure,value
 engine,bench_act_latency_cycles,4
 engine,bench_dense_macs_per_cycle,320
-engine,bench_depthwise_macs_per_cycle,60
-engine,bench_grouped_g8_macs_per_cycle,216
+engine,bench_depthwise_macs_per_cycle,72
+engine,bench_grouped_g8_macs_per_cycle,246
 engine,bench_grouped_macs_per_cycle,216
-engine,cell_area_um2,6300.35
+engine,cell_area_um2,6561.99
 engine,core_area_um2,54677.1
 engine,die_area_um2,55693.3
 engine,excepted_endpoints,0
 engine,exceptions,6
-engine,hold_slack_ns,0.006246
+engine,hold_slack_ns,0.004718
 engine,period_ns,0.90909
-engine,power_mw,71.8728
-engine,setup_slack_ns,0.013038
-engine,synth_cells,22027
+engine,power_mw,73.6151
+engine,setup_slack_ns,0.000159
+engine,synth_cells,22082
 engine,timed_endpoints,70568
-engine,wire_length_um,416697
+engine,wire_length_um,461160
 tile,bench_act_latency_cycles,4
 tile,bench_dense_macs_per_cycle,320
 tile,bench_depthwise_macs_per_cycle,72
