@@ -237,11 +237,13 @@ views. Every input goes to a register near its pin and every output comes
 from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
-With these budgets and the tiles timed by their views, the engine's whole
-sign-off run gave +13.0 ps of setup slack (func, SS) and +6.2 ps of hold slack
-(func, FF). In the same run the engine's clock tree had 323 ps
-of latency and 69.9 ps of skew at SS. Flat timing of the same layouts misses on
-the scan paths (see Open items).
+With these budgets and the tiles timed by their views, the engine's sign-off
+in the release build (run record "Release build") gave +0.2 ps of setup slack
+(func, SS) and +4.7 ps of hold slack (func, FF). In the same run the engine's
+clock tree had 365 ps of latency and 127.9 ps of skew at SS, and its port
+registers lay up to 54.1 ps from the mean, more than the 45.5 ps that the
+clock check allows, so the engine is not signed off. Flat timing of the same
+layout misses by a few ps more (see Open items).
 
 Clocks
 ------
@@ -490,8 +492,8 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 46 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read with the tile routed at the new place (run record Thermal
-keep-out), the estimate gives:
+is smallest. Read on the release build (run record "Release build"), the
+estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
    :header-rows: 1
@@ -501,17 +503,17 @@ keep-out), the estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (62.5, 28.5) um
+     - (59.5, 30.5) um
      - ``u_tile_3_0``
-     - 17.0 um
+     - 19.4 um
    * - 50 um
-     - (92.5, 72.5) um, in the channel under ``u_tile_2_0``
+     - (93.5, 75.5) um, at the south edge of ``u_tile_2_0``
      - ``u_tile_2_0``
-     - 16.3 um
+     - 13.7 um
    * - 100 um
-     - (105.5, 103.5) um
+     - (106.5, 104.5) um
      - ``u_tile_2_0``
-     - 17.6 um
+     - 18.9 um
 
 The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
@@ -575,21 +577,21 @@ followpins on M1 and M2. If the chip places the engine at another offset to
 its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
-On the workload (bench run workload, TT) the engine draws 71.9 mW, of which
-49.5 mW in the tiles (engine whole sign-off run). In the same run the engine's
-own static drop, from the bumps to the tiles' pins, was 1.32% (9.2 mV) against
-its share of 1.9%.
+On the workload (bench run workload, TT) the engine draws 73.6 mW (engine
+sign-off in the release build). In the same run the engine's own static
+drop, from the bumps to the tiles' pins, was 1.26% (8.8 mV) against its
+share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
 the workload's power. Each figure below is 1.25 times the sum of the engine's
 worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
-The table comes from ``make instance-drop`` on the engine's whole sign-off
-run after the tile's run had passed (the tiles' workload power, 6.19 mW each,
-counted in the engine's drop) and the tile's own drop of 0.126% (VDD) and
-0.132% (VSS). The worst is 1.36% (``u_tile_3_0``, VDD). Both runs had the
-keep-out at its former place.
+The table comes from ``make instance-drop`` on the engine's sign-off in the
+release build (the tiles' workload power counted in the engine's drop) and
+the tile's own drop of 0.114% (VDD) and 0.109% (VSS) from the tile's
+sign-off in the same build, 6.43 mW a tile. The worst is 1.38%
+(``u_tile_3_0``, VDD).
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -598,28 +600,28 @@ keep-out at its former place.
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - 1.01%
-     - 1.13%
+     - 1.02%
+     - 1.14%
    * - ``u_tile_0_1``
-     - 1.15%
-     - 1.01%
+     - 1.18%
+     - 1.02%
    * - ``u_tile_1_0``
-     - 1.21%
+     - 1.23%
      - 0.96%
    * - ``u_tile_1_1``
-     - 1.05%
-     - 1.13%
+     - 1.07%
+     - 1.14%
    * - ``u_tile_2_0``
-     - 1.04%
+     - 1.06%
      - 1.15%
    * - ``u_tile_2_1``
-     - 1.20%
+     - 1.22%
      - 1.05%
    * - ``u_tile_3_0``
-     - 1.36%
+     - 1.38%
      - 1.09%
    * - ``u_tile_3_1``
-     - 1.16%
+     - 1.18%
      - 1.29%
 
 Tile pin order
