@@ -24,13 +24,16 @@ set scan_en_budget 4000
 source [file join [file dirname [info script]] common.sdc]
 source [file join [file dirname [info script]] engine_ports.sdc]
 
-# Time the AXI outputs against the shift clock too, with the shift mode's
-# budget, so that repair sees their hold in shift. They come from the AXI
-# tree, which ends before the mean of all registers that the shift mode
-# counts from, and missed hold by 30 ps at FF without it. Synthesis is kept
-# from these delays, as in the tile's constraints.
+# Time the outputs of the AXI tree against the shift clock too, with the
+# shift mode's budget, so that repair sees their hold in shift: the AXI
+# outputs and the AXI chain's end, the last scan_out. The AXI tree ends
+# before the mean of all registers that the shift mode counts from, and the
+# AXI outputs missed hold by 30 ps at FF without it, the chain's end by
+# 8.8 ps. Synthesis is kept from these delays, as in the tile's constraints.
 if {[info commands ::ord::get_db_block] ne ""} {
   set shift [port_reference shift_clk]
-  set_output_delay {*}$shift -max 4000 -add_delay [get_ports axi_* -filter "direction == output"]
-  set_output_delay {*}$shift -min 0 -add_delay [get_ports axi_* -filter "direction == output"]
+  set axi_tree_outputs [get_ports axi_* -filter "direction == output"]
+  lappend axi_tree_outputs {*}[get_ports "scan_out\[[expr {[llength [get_ports scan_out*]] - 1}]\]"]
+  set_output_delay {*}$shift -max 4000 -add_delay $axi_tree_outputs
+  set_output_delay {*}$shift -min 0 -add_delay $axi_tree_outputs
 }

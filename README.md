@@ -86,7 +86,8 @@ figures, in `signoff/pending`):
   chain's `scan_out[221]`, and 11 of the 88 tile budget rows (the north
   tiles' `psum_in` at up to 508 ps against 210, the scan ends of five tiles,
   and `u_tile_1_0`'s `act_in`). Sign-off reads the same paths a few ps
-  better, so it passes them.
+  better, so it passes them. The flow's constraints now time that chain end
+  against the shift clock as well, which no layout run has used yet.
 - The engine's layout runs close to the router's limit where the channel
   between the tile columns meets the north band. In the release build the
   ECO stage that resized cells stopped with 17 router violations; the stage
