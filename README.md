@@ -99,7 +99,8 @@ figures, in `signoff/pending`):
   `psum_valid` is low, and a tap table write enable); the thermal check
   allows 20 um, since no place lies nearer all three estimated peaks; the
   monitor's wires have no route out of the abstract (M5 to M7 are
-  obstructed over the engine); CI took 20 minutes beside a sign-off run;
+  obstructed over the engine); CI (18 steps) passed at commit `5d9a4ed` in
+  18.5 minutes on a fresh clone, close to its 20-minute aim;
   the integration notes' per-instance drop table and power come from run 11.
 
 ## Using the repository
