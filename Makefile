@@ -45,7 +45,9 @@ TILE_SDC := constraints/tile_flow.sdc
 TILE_TIMING_SDC := constraints/tile_func.sdc
 CONSTRAINTS_tile := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/tile_*.sdc)
 
-FLOW_COMMON := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+# The flow files that a stage script sources, so that a stage is stamped with
+# the procedures it reads and no others
+stage_sources = $(sort $(shell sed -n 's|^ *source \(flow/[A-Za-z0-9_/]*\.tcl\).*|\1|p' $(1)))
 SETTINGS = $(TOOL_VERSIONS) threads=$(THREADS) seed=$(PLACE_SEED) libs=$(LIB_FILES) lefs=$(LEF_FILES) dont_use=$(DONT_USE)
 
 # Content stamps. A stamp is rewritten only when the hash of its inputs
@@ -84,7 +86,7 @@ endef
 # A later level adds its stages with the same call.
 define pnr_stage
 $(BUILD)/$(1)/$(2).sha: FORCE
-	$$(call stamp,flow/$(1)/$(2).tcl $(FLOW_COMMON) $(CONSTRAINTS_$(1)),$$(SETTINGS) sdc=$(4))
+	$$(call stamp,flow/$(1)/$(2).tcl $(call stage_sources,flow/$(1)/$(2).tcl) $(CONSTRAINTS_$(1)),$$(SETTINGS) sdc=$(4))
 
 $(BUILD)/$(1)/$(2).$(5): $(BUILD)/$(1)/$(2).sha $(3)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports

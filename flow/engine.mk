@@ -11,7 +11,7 @@ VIEW_LEF_CORNER := SS
 # and their views of a corner in VIEW_BLOCK_LIBS_LEVEL_CORNER.
 define level_view
 $(BUILD)/views/$(1)/$(2)_$(5).sha: FORCE $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5))
-	$$(call stamp,flow/views/views.tcl $(FLOW_COMMON) $(CONSTRAINTS_$(1)) $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5)),$$(SETTINGS) corner=$(5) corner_libs=$$(call corner_libs,$(5)) source=$(3) sdc=$(4))
+	$$(call stamp,flow/views/views.tcl $(call stage_sources,flow/views/views.tcl) $(CONSTRAINTS_$(1)) $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5)),$$(SETTINGS) corner=$(5) corner_libs=$$(call corner_libs,$(5)) source=$(3) sdc=$(4))
 
 $(BUILD)/views/$(1)/$(2)_$(5).lib: $(BUILD)/views/$(1)/$(2)_$(5).sha $(3)
 	@mkdir -p $(BUILD)/views/$(1)/logs $(BUILD)/views/$(1)/reports
@@ -79,7 +79,7 @@ synth-engine: $(BUILD)/engine/synth.v
 # One engine stage: STAGE, PREVIOUS CHECKPOINT, SDC, RESULT and any further
 # views it reads. Stamped like the tile's, with the region procedures, the
 # package that gives the chain counts and the tile's views added.
-ENGINE_FLOW_FILES := $(FLOW_COMMON) flow/engine/regions.tcl rtl/conv_pkg.sv
+ENGINE_FLOW_FILES = $(call stage_sources,flow/engine/$(1).tcl) rtl/conv_pkg.sv
 define engine_stage
 $(BUILD)/engine/$(1).sha: FORCE $(TILE_VIEWS) $(5)
 	$$(call stamp,flow/engine/$(1).tcl $(ENGINE_FLOW_FILES) $(CONSTRAINTS_engine) $(TILE_VIEWS) $(5),$$(SETTINGS) sdc=$(3))
@@ -172,7 +172,7 @@ ENGINE_IR_SUPPLY_V := 0.7
 ENGINE_IR_LIBS = $(call corner_libs,TT) $(BUILD)/views/tile/$(TILE_TOP)_TT.lib
 
 $(BUILD)/engine/ir.sha: FORCE $(TILE_LEF) $(BUILD)/views/tile/$(TILE_TOP)_TT.lib
-	$(call stamp,flow/engine/ir.tcl $(ENGINE_FLOW_FILES) $(CONSTRAINTS_engine) $(TILE_LEF) $(BUILD)/views/tile/$(TILE_TOP)_TT.lib,$(SETTINGS) sdc=$(ENGINE_TIMING_SDC) tile_mw=$(ENGINE_IR_TILE_POWER_MW) supply=$(ENGINE_IR_SUPPLY_V))
+	$(call stamp,flow/engine/ir.tcl $(call stage_sources,flow/engine/ir.tcl) rtl/conv_pkg.sv $(CONSTRAINTS_engine) $(TILE_LEF) $(BUILD)/views/tile/$(TILE_TOP)_TT.lib,$(SETTINGS) sdc=$(ENGINE_TIMING_SDC) tile_mw=$(ENGINE_IR_TILE_POWER_MW) supply=$(ENGINE_IR_SUPPLY_V))
 
 $(BUILD)/engine/ir.ok: $(BUILD)/engine/ir.sha $(BUILD)/engine/detail_place.odb
 	@mkdir -p $(BUILD)/engine/logs $(BUILD)/engine/reports
