@@ -284,7 +284,11 @@ if {$unplaced > 0} {
 # holds the sequencer, which decides each issue from the ingress's head
 # within the cycle, and the reset pipeline with the hold logic behind rst_n
 # and test_mode, which reaches the ready and credit registers at both ends of
-# the west band within a cycle.
+# the west band within a cycle. The weight loader's two input entries sit
+# there too, beside the weight pins: left to follow their loads, their 256
+# registers spread over 170 um of the north band, where the clock gate's
+# tree reached them up to 54 ps after the mean arrival at SS, over the
+# port registers' limit of 45 ps.
 set band_east [expr {$west_band - 0.54}]
 set north_floor [expr {[tile_y 0] + $tile_height + 0.54}]
 set south_ceiling [expr {[tile_y 3] - 0.54}]
@@ -296,7 +300,7 @@ lappend cuts $core_lly
 set middle_half 16.0
 
 define_region corner [list $core_llx $north_floor $band_east $core_ury] {
-  u_reset_pipeline.rst_q1 u_reset_pipeline.rst_q3 u_reset_pipeline.resetting_q u_layer_sequencer.
+  u_reset_pipeline.rst_q1 u_reset_pipeline.rst_q3 u_reset_pipeline.resetting_q u_layer_sequencer. u_weight_loader.g_entry
 }
 define_region north [list [expr {$band_east + 0.54}] $north_floor $core_urx $core_ury] {
   u_weight_loader. u_bias_bank. u_tap_table. u_axi_regs.
