@@ -86,6 +86,22 @@ proc destroy_cell_wires {cells} {
   return [dict size $nets]
 }
 
+# Remove the wires of every signal and clock net; the global routes stay
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
 # Time the routed level from its extracted wires, repair it where any corner
 # misses setup or misses hold by less than the trigger, and route the changed
 # nets again. The new cells are placed with every other cell held in place,
@@ -107,6 +123,7 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
   set resized 0
   set nets 0
   set markers 0
+  set full_routes 0
   for {set round 1} {$round <= 2 && [timing_missed $hold_trigger]} {incr round} {
     set before [cell_masters]
     remove_fillers
@@ -141,12 +158,26 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
       set markers [count_router_markers $::reports/eco.drc.rpt]
 
       # A further call goes on from the last one's wires
-      for {set call 2} {$markers > 0 && $call <= 4} {incr call} {
+      for {set call 2} {$markers > 0 && $call <= 3} {incr call} {
         file delete -force $::reports/eco.drc.rpt
         detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
           -verbose 1
         set markers [count_router_markers $::reports/eco.drc.rpt]
         puts "Detailed route call $call left $markers violations"
+      }
+
+      # Where violations remain, route every signal net again from the
+      # global routes. Further calls on the engine's routed database stayed at
+      # 17 to 28 violations where the channel between the tile columns meets
+      # the north band.
+      for {set whole 1} {$markers > 0 && $whole <= 2} {incr whole} {
+        set destroyed [destroy_signal_wires]
+        file delete -force $::reports/eco.drc.rpt
+        detailed_route -output_drc $::reports/eco.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+          -verbose 1
+        set markers [count_router_markers $::reports/eco.drc.rpt]
+        puts "Routing all $destroyed signal nets again left $markers violations"
+        incr full_routes
       }
     }
     extract_wires $::flow_dir/eco.spef
@@ -157,7 +188,7 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
     append_labelled_slack $summary round_$round
   }
   append_summary $summary "cells_added $added" "cells_resized $resized" "nets_rerouted $nets" \
-    "router_markers $markers"
+    "router_markers $markers" "full_routes $full_routes"
 
   append_labelled_slack $summary after
   report_corner_paths $::reports/eco_after slow 5
