@@ -12,10 +12,10 @@ proc append_labelled_slack {file label} {
   close $summary
 }
 
-# Whether any corner misses setup, or hold by less than the margin
-proc timing_missed {hold_margin} {
+# Whether any corner misses setup or hold by less than its margin
+proc timing_missed {setup_margin hold_margin} {
   foreach corner {slow fast} {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {
+    if {[worst_slack -max -corner $corner] < $setup_margin || [worst_slack -min -corner $corner] < $hold_margin} {
       return 1
     }
   }
@@ -103,11 +103,12 @@ proc destroy_signal_wires {} {
 }
 
 # Time the routed level from its extracted wires, repair it where any corner
-# misses setup or misses hold by less than the trigger, and route the changed
+# misses setup by less than the setup margin or hold by less than the
+# trigger, and route the changed
 # nets again. The new cells are placed with every other cell held in place,
 # after new_cells_script has run. The summary gives the slack before and
 # after and what changed.
-proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} {
+proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_cells_script} {
   set summary $::reports/eco.summary.rpt
   file delete -force $summary
   extract_wires $::flow_dir/eco_before.spef
@@ -124,10 +125,10 @@ proc repair_routed_timing {hold_trigger hold_margin top_layer new_cells_script} 
   set nets 0
   set markers 0
   set full_routes 0
-  for {set round 1} {$round <= 2 && [timing_missed $hold_trigger]} {incr round} {
+  for {set round 1} {$round <= 2 && [timing_missed $setup_margin $hold_trigger]} {incr round} {
     set before [cell_masters]
     remove_fillers
-    repair_timing -setup -skip_pin_swap -match_cell_footprint -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -match_cell_footprint -verbose
     repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
     set changed [changed_cells $before]

@@ -14,9 +14,11 @@ set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 
-# Repair an engine that misses setup or hold, the tiles by their views. New
-# cells join the band that they stand in.
-repair_routed_timing 0 5 M7 assign_by_location
+# Repair an engine that misses setup by less than 5 ps or hold, the tiles by
+# their views: flat timing of the release build read a tile input's setup
+# 1.3 ps worse than the engine's run, which left it at -1.1 ps. New cells join
+# the band that they stand in.
+repair_routed_timing 5 0 5 M7 assign_by_location
 
 check_supplies $reports/eco
 save_stage

@@ -15,7 +15,7 @@ set_propagated_clock [all_clocks]
 
 # Repair a tile that misses setup, or hold by less than 4 ps, since hold
 # inside the tile reads a few ps worse in flat timing of the engine
-repair_routed_timing 4 6 M6 {}
+repair_routed_timing 0 4 6 M6 {}
 
 check_supplies $reports/eco
 save_stage
