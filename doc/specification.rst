@@ -597,6 +597,13 @@ Every rising edge of ``axi_clk`` falls on a rising edge of ``core_clk``, every
 second one. The paths between the two clocks are timed as synchronous paths,
 with a window of one core period in each direction. The tile has ``clk`` only.
 
+The port budgets count from the mean clock arrival at the level's registers,
+so every register on a port path must be clocked within 45 ps (5% of the
+core period) of that mean at every corner. A register group behind one clock
+gate gets that only if it is placed as one cluster. For this reason the
+weight loader's input entries stand beside the weight pins rather than along
+the north band.
+
 .. list-table::
    :header-rows: 1
 
@@ -898,7 +905,11 @@ logic near the pins and the array edges it serves:
    * - north band
      - about 20 um tall
      - ``weight_loader``, ``bias_bank`` with each column's bias above its
-       column, ``layer_sequencer``, ``tap_table`` and ``axi_regs``
+       column, ``tap_table`` and ``axi_regs``
+   * - north-west corner
+     - the west band's width, the north band's height
+     - ``layer_sequencer``, the reset pipeline's pin registers, and the weight
+       loader's two input entries beside the weight pins
    * - south band
      - about 20 um tall
      - ``column_deskew`` and ``psum_egress``, each column's registers under the
