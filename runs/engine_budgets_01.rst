@@ -41,9 +41,15 @@ along the top edge of the tile that they feed, one fenced region per tile,
 with the north band's region around them. Placement filled the strips to
 30%, and global routing had no overflow, but detailed routing began with
 52,025 violations and had 99,126 after its second pass, against 10,412 and
-7,645 without the strips. The run was stopped. The pins of the north tiles'
-top edge (480 partial-sum and 320 weight pins each) leave no room for a
-register row right above them.
+7,645 without the strips. The run was stopped. A third trial, on 92f2e35,
+kept the row above the pins free and fenced each north tile's active and
+shadow bias registers in a block 5.4 um tall over that tile, 4.3 um above
+its pins (48% and 51% full). Global routing passed after the tree, but the
+repairs before detailed routing left an overflow of 3,217 and -224.6 ps, and
+detailed routing began with 62,537 violations and had 143,923 after its
+second pass. That run was stopped too. Two fenced blocks across the north
+band cut the band's routes between the tap table, the register block and the
+corner, where the sequencer's 64-bit select already crosses.
 
 What is left
 ------------
