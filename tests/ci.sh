@@ -9,30 +9,31 @@ out=build/ci
 mkdir -p "$out"
 source tests/steps.sh
 
-# Require a verdict line that the run is allowed to end on: VERDICTS, then the command
+# Run the sign-off command and require a verdict line that the run is allowed
+# to end on: VERDICTS, the name of the run's log, then the command's arguments
 signoff_step() {
   local verdicts=$1
-  shift
-  "$@" || return 1
+  local log=$2
+  shift 2
+  signoff run "$@" -j "$threads" > "$out/$log" 2>&1
+  local status=$?
+  cat "$out/$log"
+  [ "$status" -eq 0 ] || return 1
   local verdict
-  verdict=$(last_verdict)
+  verdict=$(last_verdict "$log")
   echo "verdict: ${verdict:-none}"
   [ -n "$verdict" ] && [[ " $verdicts " == *" $verdict "* ]]
-}
-
-signoff_run() {
-  signoff run "$@" -j "$threads" 2>&1 | tee "$out/last_signoff.log"
-  return "${PIPESTATUS[0]}"
 }
 
 # Locked limits
 step lock signoff lock
 
-# Sources, bench, mutants and coverage at both levels
-step tile_function signoff_step "OPEN PARTIAL" signoff_run signoff/tile.toml \
+# Sources, bench, mutants and coverage at both levels, side by side
+start tile_function signoff_step "OPEN PARTIAL" tile_function.signoff.log signoff/tile.toml \
   --only lock,design,bench,mutants,coverage --out build/ci/signoff_tile
-step engine_function signoff_step "OPEN PARTIAL" signoff_run signoff/engine.toml \
+step engine_function signoff_step "OPEN PARTIAL" engine_function.signoff.log signoff/engine.toml \
   --only lock,design,bench,mutants,coverage --out build/ci/signoff_engine
+step tile_function joined tile_function
 
 # Reference model
 step model python3 -m unittest discover -s tests/model -v
@@ -52,11 +53,11 @@ step tile_scan make check-scan-tile
 step tile_scan_fault make check-scan-tile-fault
 
 # Constraints and taps before routing
-step tile_early signoff_step "PARTIAL" signoff_run signoff/tile.toml \
+step tile_early signoff_step "PARTIAL" tile_early.signoff.log signoff/tile.toml \
   --early build/flow/tile/scan_stitch.def --out build/ci/early_tile
 step tile_views make views-tile
 step engine_synth make synth-engine
-step engine_early signoff_step "PARTIAL" signoff_run signoff/engine.toml \
+step engine_early signoff_step "PARTIAL" engine_early.signoff.log signoff/engine.toml \
   --early build/flow/engine/synth.v --out build/ci/early_engine
 
 finish_steps

@@ -22,9 +22,31 @@ step() {
   fi
 }
 
-# The verdict word of the last sign-off run
+# Start a step's command in the background: NAME, then the command. A later
+# step that runs "joined NAME" waits for it and counts it.
+start() {
+  local name=$1
+  shift
+  echo "== $name, started in the background"
+  rm -f "$out/$name.status"
+  ( "$@"; echo $? > "$out/$name.status" ) > "$out/$name.background.log" 2>&1 &
+}
+
+# Wait for a started command, print its output and return its status: NAME
+joined() {
+  local name=$1
+  wait
+  if [ ! -f "$out/$name.status" ]; then
+    echo "$name left no status"
+    return 1
+  fi
+  cat "$out/$name.background.log"
+  return "$(cat "$out/$name.status")"
+}
+
+# The verdict word of a sign-off run's log: its name in out, by default the last run's
 last_verdict() {
-  grep -E '^SIGNOFF ' "$out/last_signoff.log" | tail -n 1 | awk '{print $2}'
+  grep -E '^SIGNOFF ' "$out/${1:-last_signoff.log}" | tail -n 1 | awk '{print $2}'
 }
 
 # Print the totals and fail when a step failed
