@@ -1125,7 +1125,11 @@ past its tile's mean arrival meets an input that accepts data 10 ps before
 its own, as long as the engine's tree keeps neighbouring tiles within 35 ps.
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
-a few ps worse than the tile alone.
+a few ps worse than the tile alone. The engine's ECO stage repairs setup to
+30 ps. Its session loads both corners and so counts the port budgets from
+another register near the mean than sign-off does, up to 12 ps apart, and
+sign-off's extraction reads the long wires from the corner pins a few per cent
+slower.
 
 The receiving side has 909 − 27 − 210 = 672 ps from the ``psum_in_data`` pin to
 the ``psum_q`` data input. After the input buffer, about 630 ps remain for the
