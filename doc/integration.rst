@@ -96,8 +96,8 @@ The build checks every port of every file for that.
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` at commit 69284d0, on the routed engine and tile then in
-the build. Both sessions read the same func constraints without port drivers,
+``make views-engine`` of the release build (commit 0282e20, run record
+"Release build 2"). Both sessions read the same func constraints without port drivers,
 and the table gives the view's slack less the flat slack at each port, for the
 ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan ports. A
 positive figure means that the view is optimistic. At a port the difference of
@@ -117,50 +117,49 @@ tables, and build/flow/views/engine/compare/ports.tsv lists every port.
    * - SS
      - input setup
      - 544
-     - 0.63 (``scan_in[104]``)
-     - 0.01 (``axi_wdata[13]``)
+     - 0.49 (``scan_in[86]``)
+     - 0.01 (``wgt_data[39]``)
    * - SS
      - input hold
      - 544
-     - 0.01 (``scan_in[153]``)
-     - 0.85 (``scan_in[107]``)
+     - 0.00 (``act_data[64]``)
+     - 0.71 (``scan_in[60]``)
    * - SS
      - clock to output, late
      - 744
-     - -0.06 (``axi_rvalid``)
-     - 1.97 (``scan_out[32]``)
+     - -0.11 (``axi_rdata[8]``)
+     - 2.15 (``scan_out[108]``)
    * - SS
      - clock to output, early
      - 744
-     - 0.77 (``scan_out[15]``)
-     - 0.44 (``axi_awready``)
+     - 0.54 (``scan_out[37]``)
+     - 0.46 (``psum_data[254]``)
    * - FF
      - input setup
      - 544
-     - 0.67 (``scan_in[107]``)
+     - 0.66 (``scan_in[106]``)
      - 0.01 (``axi_araddr[7]``)
    * - FF
      - input hold
      - 544
-     - 0.01 (``wgt_data[109]``)
-     - 0.83 (``scan_in[113]``)
+     - 0.01 (``wgt_data[26]``)
+     - 0.82 (``scan_in[106]``)
    * - FF
      - clock to output, late
      - 744
-     - -0.04 (``scan_out[191]``)
-     - 1.57 (``scan_out[112]``)
+     - -0.03 (``axi_rdata[4]``)
+     - 1.63 (``scan_out[108]``)
    * - FF
      - clock to output, early
      - 744
-     - 0.53 (``scan_out[99]``)
-     - 0.29 (``psum_data[165]``)
+     - 0.64 (``scan_out[62]``)
+     - 0.46 (``axi_bvalid``)
 
 No view is optimistic by more than 1 ps, but the views are optimistic at the
-scan ports. 152 scan inputs at each corner are optimistic by up to 0.67 ps in
-setup, and 70 scan outputs at SS and 106 at FF by up to 0.77 ps in their early
-clock-to-output arc, which their hold checks use. Elsewhere no port is
-optimistic by more than 0.01 ps. Keep 1 ps of margin on the scan ports when you
-time them by the views.
+scan ports: the scan inputs by up to 0.66 ps in setup, and the scan outputs by
+up to 0.64 ps in their early clock-to-output arc, which their hold checks use.
+Elsewhere no port is optimistic by more than 0.01 ps. Keep 1 ps of margin on
+the scan ports when you time them by the views.
 
 ``make views-engine-faults`` plants one fault in each check: the abstract with
 one opening closed on M2, the func constraints at SS with the setup budget of
@@ -238,12 +237,13 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in the release build (run record "Release build") gave +0.2 ps of setup slack
-(func, SS) and +4.7 ps of hold slack (func, FF). In the same run the engine's
-clock tree had 365 ps of latency and 127.9 ps of skew at SS, and its port
-registers lay up to 54.1 ps from the mean, more than the 45.5 ps that the
-clock check allows, so the engine is not signed off. Flat timing of the same
-layout misses by a few ps more (see Open items).
+in the release build (run record "Release build 2") gave +12.9 ps of setup
+slack (func, SS) and +5.5 ps of hold slack (func, FF). In the same run the
+engine's clock tree had 329 ps of latency and 83.6 ps of skew at SS, and its
+port registers lay within 33.0 ps of the mean, inside the 45.5 ps that the
+clock check allows. Flat timing of the same layout meets setup and hold in
+every mode at SS and FF (+8.9 ps and +6.4 ps), but nine tile budget rows are
+missed (see Open items).
 
 Clocks
 ------
@@ -492,7 +492,7 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 46 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on the release build (run record "Release build"), the
+is smallest. Read on the release build (run record "Release build 2"), the
 estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
@@ -511,15 +511,17 @@ estimate gives:
      - ``u_tile_2_0``
      - 13.7 um
    * - 100 um
-     - (106.5, 104.5) um
+     - (105.5, 103.5) um
      - ``u_tile_2_0``
-     - 18.9 um
+     - 17.6 um
 
 The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
 peak, not a temperature, and at 25 um it places the peak nearer
 ``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
-within 20 um of the spot at each length.
+within 20 um of the spot at each length. On the release build it finds a place
+1 um to the west that would bring the worst distance from 19.4 to 18.5 um,
+which is not worth a new tile layout.
 
 The monitor's wires have no way out of the keep-out yet. The abstract
 obstructs M5 to M7 over the whole engine and M1 to M4 everywhere except over
@@ -577,10 +579,10 @@ followpins on M1 and M2. If the chip places the engine at another offset to
 its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
-On the workload (bench run workload, TT) the engine draws 73.6 mW (engine
-sign-off in the release build). In the same run the engine's own static
-drop, from the bumps to the tiles' pins, was 1.26% (8.8 mV) against its
-share of 1.9%.
+On the workload (bench run workload, TT) the engine draws 73.7 mW (engine
+sign-off in the release build, run record "Release build 2"). In the same run
+the engine's own static drop, from the bumps to the tiles' pins, was 1.24%
+(8.7 mV) against its share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
 the workload's power. Each figure below is 1.25 times the sum of the engine's
@@ -588,10 +590,10 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-release build (the tiles' workload power counted in the engine's drop) and
-the tile's own drop of 0.114% (VDD) and 0.109% (VSS) from the tile's
-sign-off in the same build, 6.43 mW a tile. The worst is 1.38%
-(``u_tile_3_0``, VDD).
+release build (run record "Release build 2", the tiles' workload power
+counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
+0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
+worst is 1.38% (``u_tile_3_0``, VDD).
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -600,14 +602,14 @@ sign-off in the same build, 6.43 mW a tile. The worst is 1.38%
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - 1.02%
-     - 1.14%
+     - 1.04%
+     - 1.11%
    * - ``u_tile_0_1``
-     - 1.18%
-     - 1.02%
+     - 1.17%
+     - 1.01%
    * - ``u_tile_1_0``
-     - 1.23%
-     - 0.96%
+     - 1.24%
+     - 0.95%
    * - ``u_tile_1_1``
      - 1.07%
      - 1.14%
@@ -615,14 +617,14 @@ sign-off in the same build, 6.43 mW a tile. The worst is 1.38%
      - 1.06%
      - 1.15%
    * - ``u_tile_2_1``
-     - 1.22%
+     - 1.23%
      - 1.05%
    * - ``u_tile_3_0``
      - 1.38%
      - 1.09%
    * - ``u_tile_3_1``
      - 1.18%
-     - 1.29%
+     - 1.30%
 
 Tile pin order
 --------------
@@ -636,8 +638,9 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. These items stand open in the project's list
-of open items, each with its figure:
+The engine is not signed off. Its sign-off in the release build gave SIGNOFF
+OPEN with every check passed and three throughput goals open. These items
+stand open in the project's list of open items, each with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -658,21 +661,52 @@ of open items, each with its figure:
      - 72 MACs per cycle (bench run depthwise)
      - 144
      - no depthwise layout can give more than 72
-   * - flat timing of the engine with its eight tiles
-     - setup -1.1 ps (func, SS), hold -8.8 ps (shift, FF), 11 of 88 tile
-       budget rows missed
-     - 0 ps and the tile's budgets
+   * - tile budgets in flat timing of the engine with its eight tiles
+     - 9 of 88 rows missed
+     - every row
      - see below
 
-Flat timing (``make flat-timing``) of the engine of the release build, after
-its ECO stage (run record "Release build"), misses setup by 1.1 ps on one
-path from a bias register into ``u_tile_0_0``, and hold in shift by 8.8 ps at
-``scan_out[221]``, the end of the AXI domain's chain. The budget rows that it
-misses are ``psum_in_data`` of the north tiles (up to 508 ps against 210 ps),
-the scan ends of five tiles (``scan_out`` up to 743 ps against 700 ps,
-``scan_in`` up to 678 ps against 660 ps) and ``act_in`` of ``u_tile_1_0``
-(218 ps). The engine's timing by the tile views agrees with flat timing
-within 1.2 ps on the listed paths of every mode, so a chip timed with the
-views sees the same misses.
+Flat timing (``make flat-timing``) of the engine of the release build (run
+record "Release build 2") meets setup and hold in every mode at SS and FF,
+with +8.9 ps of setup and +6.4 ps of hold at the worst. It misses nine of the
+88 tile budget rows at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - pins
+     - arrival
+     - budget
+   * - ``u_tile_0_0``
+     - ``psum_in_data``
+     - 402.4 ps
+     - 210 ps
+   * - ``u_tile_0_1``
+     - ``psum_in_data``
+     - 350.3 ps
+     - 210 ps
+   * - ``u_tile_0_0``, ``u_tile_1_0``
+     - ``act_in_swap``
+     - 211.8 ps, 212.7 ps
+     - 210 ps
+   * - ``u_tile_3_0``
+     - ``scan_in``
+     - 660.7 ps
+     - 660 ps
+   * - ``u_tile_2_0``, ``u_tile_2_1``, ``u_tile_3_0``, ``u_tile_3_1``
+     - ``scan_out``
+     - 712.4 to 721.8 ps
+     - 700 ps
+
+The north tiles' partial-sum inputs come from bias registers that stand up to
+120 um from their pins. The scan ends of the south tiles run about 230 um by
+wire between the north pins and the tile, more than the budgets leave for the
+wire. Fenced regions that brought the bias registers over their columns did
+not route (run record "Engine against the tile budgets"). Every miss is a
+budget row only: the paths themselves meet timing in flat timing and by the
+views, which agree within 1.9 ps on the listed paths of every mode. A chip
+that times the engine by its views sees no violation, but the tile instances
+rely on more than their budgets at these pins.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

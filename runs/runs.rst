@@ -46,6 +46,18 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      stage (release run)
 21   engine, after the ECO stage of      +0.2      0         +4.7       0         0    6,562.0     release_run_01
      4fed930 (sign-off)
+22   engine, input entries in the        -3.6      -4        +5.7       0         0    6,462.1     engine_port_skew_01
+     corner, trial (sign-off)
+23   engine, routed against the tile     -65.4     -5,316    +0.8       0         0    --          engine_budgets_01
+     budget views, trial
+24   engine, bias strips over the        --        --        --         0         --   --          engine_budgets_01
+     tile pins, trial (stopped)
+25   engine, fenced bias blocks, trial   -224.6    --        --         3,217     --   --          engine_budgets_01
+     (global route, stopped)
+26   engine, release build at 9cd35eb    -14.5     -15       +5.6       0         0    6,461.9     release_run_02
+     (sign-off)
+27   engine, release build at 0282e20    +12.9     0         +5.5       0         0    6,463.1     release_run_02
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  ===  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -95,4 +107,15 @@ Run 21 is that engine after the first round of the ECO stage of commit
 ``4fed930``, run from the release run's routed database, with sign-off's
 figures (func, SS for setup, FF for hold) and its area. Its sign-off failed
 on the port skew of the clock check alone, with the goals open.
+
+Run 22 is a trial of the floorplan with the weight loader's input entries in
+the north-west corner, taken through the ECO stage and signed off: the clock
+check passed, and setup failed by 3.6 ps on an input path. Runs 23 to 25 are
+trials against the tile budgets, stopped where they show their cause: run 23
+is timed with the tile's budget views after detailed routing, and runs 24 and
+25 did not route (the router had 99,126 and 143,923 violations when they
+were stopped).
+Runs 26 and 27 are the two ``make signoff`` builds of run record "Release
+build 2", with sign-off's figures. Run 27 is the release build: the tile
+SIGNOFF PASS and the engine SIGNOFF OPEN, with the throughput goals open.
 

@@ -14,40 +14,40 @@ the integration notes and the design review are in `doc/`.
 
 *The routed engine of the release build (224.2 x 248.4 um): eight tiles, the
 west band with the ingress, crossbar and skew registers, the north band with
-the loader, bias bank, sequencer and register block, and the south band with
-the deskew and egress. Drawn by `make doc/engine_layout.png`.*
+the loader, bias bank, tap table and register block (the sequencer and the
+weight loader's input entries in its north-west corner), and the south band
+with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
-**Status: not signed off.** The figures come from the release build, a
-fresh clone of commit `6616295` on which `make signoff` ran (run record
-"Release build"). The tile gave SIGNOFF PASS in that build. The engine's ECO
-stage stopped there with router violations, so the engine was finished from
-the same build's routed database with the ECO stage of commit `4fed930` and
-then signed off with the same command. It gave SIGNOFF FAIL on the clock
-check's port skew alone (the weight loader's input registers lie 54.1 ps
-from the mean at SS, against 45.5 ps), with the throughput goals open and 26
-checks passed. Release 1.0 is not made, because the engine is not signed off,
-was not built in one go from one commit, and flat timing across the levels
-still misses. `runs/runs.rst` has the table of runs, `runs/release_run_01.rst`
-the report lines and `runs/flat_timing_02.rst` the closure of the views
-against flat timing.
+**Status: the tile is signed off, the engine is not.** The figures come from
+the release build, `make signoff` on a fresh clone of commit `0282e20`, run
+in one go in 99 minutes (run record "Release build 2"). The tile gave
+SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
+throughput goals that its list of open items holds stayed open. Flat timing
+of the engine with its eight tiles meets setup and hold in every mode, but
+misses 9 of the 88 tile budget rows, so the project's own flat timing check
+fails. This build is release 1.0 (tag `v1.0` on `0282e20`), made with those
+items open. `runs/runs.rst` has the table of runs, `runs/release_run_02.rst`
+the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, tile | 909 ps, every mode, SS and FF | setup +10.7 ps (SS), hold +8.7 ps (FF) | tile sign-off |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +0.2 ps (SS), hold +4.7 ps (FF); port registers 54.1 ps from the mean against 45.5 ps (FAIL) | engine sign-off |
-| views against flat timing | the same slack within a few ps | within 1.2 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
-| flat timing, engine with eight tiles | 909 ps and the tile budgets | setup -1.1 ps (SS), hold -8.8 ps (shift, FF), 11 of 88 budget rows missed (open) | `make flat-timing` |
+| core clock, tile | 909 ps, every mode, SS and FF | setup +6.0 ps (SS), hold +8.7 ps (FF) | tile sign-off |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +12.9 ps (SS), hold +5.5 ps (FF) | engine sign-off |
+| port registers from the mean clock arrival, engine | 45.5 ps | 33.0 ps | engine sign-off |
+| flat timing, engine with eight tiles | 909 ps | setup +8.9 ps (SS), hold +6.4 ps (FF), every mode | `make flat-timing` |
+| tile budgets in flat timing | 88 rows | 79 met, 9 missed (open) | `make flat-timing` |
+| views against flat timing | the same slack within a few ps | within 1.9 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 216, bound 240 (open) | bench run grouped_g4 |
 | grouped 3x3, g = 8 | 256 MACs/cycle | 246, bound 288 (open) | bench run grouped_g8 |
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
 | static drop, tile's own | 0.5% | 0.11% | tile sign-off |
-| static drop, engine | 1.9% | 1.26% (8.8 mV) | engine sign-off |
+| static drop, engine | 1.9% | 1.24% (8.7 mV) | engine sign-off |
 | static drop per tile instance at 1.25x | 3% | at most 1.38% (`u_tile_3_0`, VDD) | `make instance-drop` |
-| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 19.4 um of the estimated peak at 25, 50 and 100 um of spreading (`u_tile_3_0` at 25 um, `u_tile_2_0` at 50 and 100 um) | `make thermal` (an estimate) |
+| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 19.4 um of the estimated peak at 25, 50 and 100 um of spreading | `make thermal` (an estimate) |
 | outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 55,693 um2 | sign-off |
-| SLVT share, tile / engine | 32% | 7.9% / 8.4% | `make slvt-share` |
+| SLVT share, tile / engine | 32% | 7.9% / 8.0% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 
 The RTL is frozen at commit `b302e2d`: later RTL changes need a reason from a
@@ -55,53 +55,47 @@ report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the RTL and its bench, which pass with mutants (the tile's check now
+Closed: the RTL and its bench, which pass with mutants (the tile's check
 catches all 30, the engine's 29 of 30), coverage and gate-level runs at both
-levels; the tile from RTL to GDS with SIGNOFF PASS; the engine from RTL to
-GDS with every check of its sign-off run but the port skew of the clock check, and the goals; the agreement of the engine's timing by the tile views
-with flat timing; the ECO stage at both levels; the monitor keep-out at the
-place that the thermal estimate gives at three spreading lengths; the
-four-state reset check, the scan shift simulation of both levels, the
-floorplan and scan check and the SLVT share on the final layouts;
-equivalence of the flow's netlists with the RTL; the tile pin order, checked
-against the tile's abstract. The hand-off views are built by
-`make views-tile` and `make views-engine`; the engine's were last built at
-commit `69284d0` and not on the release build.
+levels; both levels from RTL to GDS in one `make signoff`, with every check
+of both sign-off runs passed; flat setup and hold across the levels in every
+mode; the agreement of the engine's timing by the tile views with flat
+timing; the ECO stage at both levels; the monitor keep-out at the place that
+the thermal estimate gives at three spreading lengths; the four-state reset
+check, the scan shift simulation of both levels, the floorplan and scan
+check and the SLVT share on the final layouts; equivalence of the flow's
+netlists with the RTL; the tile pin order, checked against the tile's
+abstract; the hand-off views of both levels (`make views-tile`,
+`make views-engine`), built in the release build.
 
 Open (the throughput goals and flat timing are also listed, with their
 figures, in `signoff/pending`):
 
-- The engine's clock check: 92 of the 1,147 port registers lie more than 5%
-  of the period from the mean clock arrival at SS, the worst the weight
-  loader's input buffer at 54.1 ps. The check passed in run 11; the spread
-  of the new tree has not been analysed yet, and a bound on the port
-  registers' skew in the tree builder's options is the next step to try.
-  This failure is not in `signoff/pending`, so the engine's verdict stays
-  FAIL.
 - The grouped and depthwise throughput goals: g = 4 at 216 (bound 240, not
   proven out of reach), g = 8 at 246 (bound 288), depthwise at 72 against a
-  proven bound of 75, below the required 144.
-- Flat timing across the levels: -1.1 ps of setup at SS on one path from a
-  bias register into `u_tile_0_0`, -8.8 ps of hold in shift at FF at the AXI
-  chain's `scan_out[221]`, and 11 of the 88 tile budget rows (the north
-  tiles' `psum_in` at up to 508 ps against 210, the scan ends of five tiles,
-  and `u_tile_1_0`'s `act_in`). Sign-off reads the same paths a few ps
-  better, so it passes them. The flow's constraints now time that chain end
-  against the shift clock as well, which no layout run has used yet.
-- The engine's layout runs close to the router's limit where the channel
-  between the tile columns meets the north band. In the release build the
-  ECO stage that resized cells stopped with 17 router violations; the stage
-  of commit `4fed930` keeps to cells of the same footprint, and its first
-  round routed clean on that database, its second round did not (28
-  violations), so the first round's result was taken.
+  proven bound of 75, below the required 144. They keep the engine's verdict
+  at SIGNOFF OPEN.
+- Nine tile budget rows in flat timing: the north tiles' `psum_in` at up to
+  402 ps against 210 ps, because the bias registers stand up to 120 um from
+  their pins, and fenced regions that moved them over their columns did not
+  route; the scan ends of the south tiles (`scan_out` up to 722 ps against
+  700 ps, one `scan_in` at 661 ps against 660 ps), because they run about
+  230 um by wire from the north pins, where the plan feeds them from a
+  register stage beside each tile row that the RTL does not have; and
+  `act_in_swap` of two tiles at 212 and 213 ps against 210 ps. The paths
+  themselves meet timing (run record "Engine against the tile budgets").
+- The engine's ECO stage repairs setup to 30 ps, because sign-off counts the
+  port budgets from another register near the mean than the flow does and
+  reads long wires a few per cent slower. With 10 ps, sign-off of the first
+  build of "Release build 2" failed by 14.5 ps on `rst_n`.
 - Weaknesses: the engine's mutants check leaves two survivors (a product
   valid of `u_tile_3_0` stuck at 1, seen only in `psum_data` while
   `psum_valid` is low, and a tap table write enable); the thermal check
   allows 20 um, since no place lies nearer all three estimated peaks; the
   monitor's wires have no route out of the abstract (M5 to M7 are
-  obstructed over the engine); CI (18 steps) passed at commit `5d9a4ed` in
-  18.5 minutes on a fresh clone, close to its 20-minute aim;
-  the integration notes' per-instance drop table and power come from run 11.
+  obstructed over the engine); CI (18 steps) passed at commit `9dad9a5` in
+  19.5 minutes on a fresh clone beside a sign-off run, close to its
+  20-minute aim.
 
 ## Using the repository
 
