@@ -52,12 +52,13 @@ step floorplan_fault make check-floorplan-fault
 step tile_scan make check-scan-tile
 step tile_scan_fault make check-scan-tile-fault
 
-# Constraints and taps before routing
-step tile_early signoff_step "PARTIAL" tile_early.signoff.log signoff/tile.toml \
+# Constraints and taps before routing, the tile's beside the engine's steps
+start tile_early signoff_step "PARTIAL" tile_early.signoff.log signoff/tile.toml \
   --early build/flow/tile/scan_stitch.def --out build/ci/early_tile
 step tile_views make views-tile
 step engine_synth make synth-engine
 step engine_early signoff_step "PARTIAL" engine_early.signoff.log signoff/engine.toml \
   --early build/flow/engine/synth.v --out build/ci/early_engine
+step tile_early joined tile_early
 
 finish_steps
