@@ -93,9 +93,10 @@ figures, in `signoff/pending`):
   `psum_valid` is low, and a tap table write enable); the thermal check
   allows 20 um, since no place lies nearer all three estimated peaks; the
   monitor's wires have no route out of the abstract (M5 to M7 are
-  obstructed over the engine); CI (18 steps) passed at commit `9dad9a5` in
-  19.5 minutes on a fresh clone beside a sign-off run, close to its
-  20-minute aim.
+  obstructed over the engine); CI (18 steps) passed at commit `a707f3c` in
+  17.9 minutes on a fresh clone of an otherwise idle machine, close to its
+  20-minute aim, 9.5 minutes of it in the engine's bench, mutants and
+  coverage.
 
 ## Using the repository
 
