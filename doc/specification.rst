@@ -926,6 +926,16 @@ logic near the pins and the array edges it serves:
      - the last column's valid and swap bits from ``u_tile_3_1`` to the south
        band
 
+Each band is a placement region that holds its units' cells. Each register
+of the top that drives a tile's input pin directly is placed before global
+placement beside that pin: each active bias register in the rows of the north
+band just above the pin it feeds, with the column's clock gate above them,
+and each row register of the west band that drives an activation pin of a
+west tile at the band's east edge, level with its pin. Global placement then
+spreads the other cells around them. Left to global placement, the bias
+registers stood up to 120 um from their pins, and fenced regions over the
+pins did not route.
+
 The outline is (2W + 35) by (4H + 70) um, which is about 235 x 270 um at the
 plan's tile size. The first synthesis makes it smaller, and the figure is an
 estimate until the tile is sized.
