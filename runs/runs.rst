@@ -8,57 +8,73 @@ hold slack under ideal clocks. Overflow is that of a global route of the
 placed tile, and a dash marks a figure that the stage does not give. Area is
 the cell area without taps.
 
-===  ==================================  ========  ========  =========  ========  ===  ==========  =================
-Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
-===  ==================================  ========  ========  =========  ========  ===  ==========  =================
-1    tile, synthesis, COLS 8             +2        --        --         --        --   1,470.0     tile_synth_01
-2    tile, detailed placement, COLS 10   -112.0    -3,267    -9.4       --        --   2,132.6     tile_place_01
-3    tile, placement, synthesis at 92%   -32.6     -190      -10.5      --        --   2,154.6     tile_place_01
-4    tile, placement, synthesis at 85%   -17.2     -24       -10.5      --        --   2,229.7     tile_place_01
-5    tile, placement, evenly spaced      -27.1     -330      -10.6      0         --   2,213.3     tile_pdn_01
+===  ==================================  ========  ========  =========  ========  =====  ==========  =================
+Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)  Record
+===  ==================================  ========  ========  =========  ========  =====  ==========  =================
+1    tile, synthesis, COLS 8             +2        --        --         --        --     1,470.0     tile_synth_01
+2    tile, detailed placement, COLS 10   -112.0    -3,267    -9.4       --        --     2,132.6     tile_place_01
+3    tile, placement, synthesis at 92%   -32.6     -190      -10.5      --        --     2,154.6     tile_place_01
+4    tile, placement, synthesis at 85%   -17.2     -24       -10.5      --        --     2,229.7     tile_place_01
+5    tile, placement, evenly spaced      -27.1     -330      -10.6      0         --     2,213.3     tile_pdn_01
      grid, 19 chains
-6    tile, clock tree, port buffers      +1.2      0         +6.5       --        --   2,315.9     tile_route_01
-7    tile, routed and extracted          +9.8      0         +6.5       0         0    2,330.8     tile_route_01
-8    engine, placement, lane read at     -73.8     -323      -9.2       10%       --   5,748.8     engine_route_01
+6    tile, clock tree, port buffers      +1.2      0         +6.5       --        --     2,315.9     tile_route_01
+7    tile, routed and extracted          +9.8      0         +6.5       0         0      2,330.8     tile_route_01
+8    engine, placement, lane read at     -73.8     -323      -9.2       10%       --     5,748.8     engine_route_01
      mid-height (global route)
-9    engine, placement, lane read        +45.4     0         -9.3       0         --   5,083.4     engine_route_01
+9    engine, placement, lane read        +45.4     0         -9.3       0         --     5,083.4     engine_route_01
      beside the table (global route)
-10   engine, routed and extracted        +41.2     0         +8.1       0         0    6,221.7     engine_route_01
-11   engine, routed, handshake outputs   +13.0     0         +6.2       0         0    6,300.4     engine_route_01
+10   engine, routed and extracted        +41.2     0         +8.1       0         0      6,221.7     engine_route_01
+11   engine, routed, handshake outputs   +13.0     0         +6.2       0         0      6,300.4     engine_route_01
      gated by test_mode (sign-off)
-12   engine, routed, late stages on      -537.6    -3,219    +6.4       0         0    6,300.4     flow_refactor_01
+12   engine, routed, late stages on      -537.6    -3,219    +6.4       0         0      6,300.4     flow_refactor_01
      shared procedures (flow SDC)
-13   tile, routed, monitor keep-out at   +9.5      0         +6.1       0         0    2,338.2     thermal_keepout_01
+13   tile, routed, monitor keep-out at   +9.5      0         +6.1       0         0      2,338.2     thermal_keepout_01
      the thermal estimate's place
-14   tile, RTL mutants check, 30 of 30   --        --        --         --        --   --          tile_mutants_02
+14   tile, RTL mutants check, 30 of 30   --        --        --         --        --     --          tile_mutants_02
      and 20 of 20 caught
-15   engine, bench, groups of 8 in 14    --        --        --         --        --   --          throughput_g8_01
+15   engine, bench, groups of 8 in 14    --        --        --         --        --     --          throughput_g8_01
      passes, 246 MACs per cycle
-16   engine, layout trials for groups    --        --        --         --        --   --          throughput_g4_01
+16   engine, layout trials for groups    --        --        --         --        --     --          throughput_g4_01
      of 4, 216 MACs per cycle kept
-17   engine, bench, depthwise in 16      --        --        --         --        --   --          throughput_dw_01
+17   engine, bench, depthwise in 16      --        --        --         --        --     --          throughput_dw_01
      passes, 72 MACs per cycle
-18   engine, routed and extracted at     -4.8      -8        +8.3       0         0    --          flat_timing_02
+18   engine, routed and extracted at     -4.8      -8        +8.3       0         0      --          flat_timing_02
      69284d0 (flat timing, func)
-19   tile, routed, ECO stage in the      +2.3      0         +2.4       0         0    2,374.2     flat_timing_02
+19   tile, routed, ECO stage in the      +2.3      0         +2.4       0         0      2,374.2     flat_timing_02
      functional mode (release run)
-20   engine, routed, before the ECO      -48.8     -472      -1.2       0         0    6,555.7     flat_timing_02
+20   engine, routed, before the ECO      -48.8     -472      -1.2       0         0      6,555.7     flat_timing_02
      stage (release run)
-21   engine, after the ECO stage of      +0.2      0         +4.7       0         0    6,562.0     release_run_01
+21   engine, after the ECO stage of      +0.2      0         +4.7       0         0      6,562.0     release_run_01
      4fed930 (sign-off)
-22   engine, input entries in the        -3.6      -4        +5.7       0         0    6,462.1     engine_port_skew_01
+22   engine, input entries in the        -3.6      -4        +5.7       0         0      6,462.1     engine_port_skew_01
      corner, trial (sign-off)
-23   engine, routed against the tile     -65.4     -5,316    +0.8       0         0    --          engine_budgets_01
+23   engine, routed against the tile     -65.4     -5,316    +0.8       0         0      --          engine_budgets_01
      budget views, trial
-24   engine, bias strips over the        --        --        --         0         --   --          engine_budgets_01
+24   engine, bias strips over the        --        --        --         0         --     --          engine_budgets_01
      tile pins, trial (stopped)
-25   engine, fenced bias blocks, trial   -224.6    --        --         3,217     --   --          engine_budgets_01
+25   engine, fenced bias blocks, trial   -224.6    --        --         3,217     --     --          engine_budgets_01
      (global route, stopped)
-26   engine, release build at 9cd35eb    -14.5     -15       +5.6       0         0    6,461.9     release_run_02
+26   engine, release build at 9cd35eb    -14.5     -15       +5.6       0         0      6,461.9     release_run_02
      (sign-off)
-27   engine, release build at 0282e20    +12.9     0         +5.5       0         0    6,463.1     release_run_02
+27   engine, release build at 0282e20    +12.9     0         +5.5       0         0      6,463.1     release_run_02
      (sign-off)
-===  ==================================  ========  ========  =========  ========  ===  ==========  =================
+28   engine, trial A: scan stages in     -6.3      -6        +4.1       0         2,067  --          engine_budgets_02
+     and out beside the tile rows
+29   engine, trial B: as A, bias         +6.2      0         +5.0       0         88     --          engine_budgets_02
+     registers held over their pins
+30   engine, trial C: as B, scan input   -82.7     -774      +1.1       0         4,201  --          engine_budgets_02
+     hold buffers with their stages
+31   engine, trial D: bias registers     +0.8      0         +6.7       0         0      --          engine_budgets_02
+     held over their pins
+32   engine, trial E: output stages      -8.7      -20       +5.0       0         200    --          engine_budgets_02
+     near the pins, as B
+33   engine, trial G: output stages      -56.8     -996      -19.6      0         --     --          engine_budgets_02
+     beside the tile rows, as B
+34   engine, trial H: bias and west      +2.6      0         +5.1       0         0      --          engine_budgets_02
+     row registers held at their pins
+35   engine, trial I: as H, with their   +17.3     0         +5.0       0         0      --          engine_budgets_02
+     inverters held too
+===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
 placed cells and 618 taps at 60.5% utilization, 8.7% SLVT cells, 19 scan
@@ -119,3 +135,11 @@ Runs 26 and 27 are the two ``make signoff`` builds of run record "Release
 build 2", with sign-off's figures. Run 27 is the release build: the tile
 SIGNOFF PASS and the engine SIGNOFF OPEN, with the throughput goals open.
 
+
+Runs 28 to 35 are trials of the engine's flow against the tile budget rows
+of flat timing, from commit ``79c83f8`` with the changes that run record
+"Registers beside the tile pins" names. Their slack is the route stage's
+after its repair (flow SDC, global routing's wire estimate, SS for setup and
+FF for hold), and DRC is what detailed routing left; trial G's routing
+failed and its count was not kept. Runs 31, 34 and 35 routed clean, and flat
+timing of their finished layouts missed 6, 2 and 5 of the 88 rows.
