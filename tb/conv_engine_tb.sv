@@ -307,9 +307,16 @@ module conv_engine_tb;
   // Port rules
   // ---------------------------------------------------------------------------
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   longint core_e0;
   longint core_ek;
   bit core_low;
+  int core_resets;
+  longint psum_drained [N];
+  logic [PSUM_W-1:0] psum_before;
+  longint psum_held;
+  longint psum_held_after_reset;
   longint axi_a0;
   longint axi_ak;
   bit axi_low;
@@ -326,6 +333,10 @@ module conv_engine_tb;
     core_e0 = -100;
     core_ek = -100;
     core_low = 1'b0;
+    core_resets = 0;
+    foreach (psum_drained[c]) psum_drained[c] = NEVER;
+    psum_held = 0;
+    psum_held_after_reset = 0;
     axi_a0 = -100;
     axi_ak = -100;
     axi_low = 1'b0;
@@ -341,11 +352,33 @@ module conv_engine_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (!core_low) core_e0 = cycle;
+      if (!core_low) begin
+        core_e0 = cycle;
+        core_resets++;
+        for (int c = 0; c < N; c++) psum_drained[c] = cycle + 3 + N - c;
+      end
       core_ek = cycle;
     end
     core_low = !rst_n;
     if (!rst_n || test_mode) disturbed = cycle;
+    if (test_mode || scan_en) foreach (psum_drained[c]) psum_drained[c] = NEVER;
+
+    // Partial sums held between slots. The tiles' valid bits are cleared at
+    // E3, so the partial sum of cell (15, c) loads at E3 at the latest, and
+    // the deskew and egress carry it to psum_data N - c edges later. Column c
+    // may change with psum_valid low only up to that edge, because a bubble
+    // or a cleared valid bit keeps that register's clock gated.
+    if (armed && !psum_valid) begin
+      for (int c = 0; c < N; c++) begin
+        if (cycle - 1 <= psum_drained[c]) continue;
+        if (psum_data[24 * c +: 24] !== psum_before[24 * c +: 24])
+          fail($sformatf("psum_data column %0d changed with psum_valid low, %0d edges after E0 of a core reset",
+                         c, cycle - 1 - core_e0));
+        psum_held++;
+        if (cycle - 1 <= psum_drained[c] + 64) psum_held_after_reset++;
+      end
+    end
+    psum_before = psum_data;
 
     // Ready and valid low from E1 to E(k+4)
     if (armed && cycle > core_e0 && cycle <= core_ek + 4) begin
@@ -1787,6 +1820,8 @@ module conv_engine_tb;
     m.wgt_q.push_back('1);
     wait_cycles(100);
     if (m.wgt_q.size() != 1) fail("the engine took a weight beat with no layer loading");
+    note($sformatf("psum_data held with psum_valid low in %0d column cycles, %0d of them just after the drain of %0d core resets",
+                   psum_held, psum_held_after_reset, core_resets));
   endtask
 
   initial begin
