@@ -942,10 +942,10 @@ module conv_engine_tb;
     read_busy = 1'b0;
   endtask
 
-  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, int aw_delay = 0, int w_delay = 0);
     logic [1:0] resp;
     longint effect;
-    axi_write(addr, data, 4'hF, resp, effect);
+    axi_write(addr, data, 4'hF, resp, effect, aw_delay, w_delay);
     m.last_effect = effect;
     if (resp !== OKAY) fail($sformatf("write 0x%03h = 0x%08h: response %b", addr, data, resp));
     else m.table_write(int'(addr), data);
@@ -965,6 +965,14 @@ module conv_engine_tb;
     write_reg(12'h100 + 12'(16 * entry), lanes[31:0]);
     write_reg(12'h104 + 12'(16 * entry), lanes[63:32]);
     write_reg(12'h108 + 12'(16 * entry), {16'h0, mask});
+  endtask
+
+  task automatic expect_table(string what);
+    for (int e = 0; e < 16; e++) begin
+      expect_reg(12'h100 + 12'(16 * e), m.table_low[e], 32'hFFFFFFFF, {"TAP_LANES_LO ", what});
+      expect_reg(12'h104 + 12'(16 * e), m.table_high[e], 32'hFFFFFFFF, {"TAP_LANES_HI ", what});
+      expect_reg(12'h108 + 12'(16 * e), {16'h0, m.table_mask[e]}, 32'hFFFFFFFF, {"TAP_MASK ", what});
+    end
   endtask
 
   task automatic configure(int passes, int slots, int schedule);
@@ -1558,6 +1566,8 @@ module conv_engine_tb;
     longint effect;
     longint accepted;
     logic [11:0] unmapped [10];
+    logic [63:0] lanes;
+    int base;
     int layer;
     int other;
     bit ok;
@@ -1595,12 +1605,8 @@ module conv_engine_tb;
       axi_write(12'h10C + 12'(16 * e), $urandom, 4'hF, resp, effect);
       if (resp !== OKAY) fail($sformatf("reserved word of entry %0d: response %b", e, resp));
     end
-    for (int e = 0; e < 16; e++) begin
-      expect_reg(12'h100 + 12'(16 * e), m.table_low[e], 32'hFFFFFFFF, "TAP_LANES_LO");
-      expect_reg(12'h104 + 12'(16 * e), m.table_high[e], 32'hFFFFFFFF, "TAP_LANES_HI");
-      expect_reg(12'h108 + 12'(16 * e), {16'h0, m.table_mask[e]}, 32'hFFFFFFFF, "TAP_MASK");
-      expect_reg(12'h10C + 12'(16 * e), 0, 32'hFFFFFFFF, "reserved word");
-    end
+    expect_table("read back");
+    for (int e = 0; e < 16; e++) expect_reg(12'h10C + 12'(16 * e), 0, 32'hFFFFFFFF, "reserved word");
 
     note("fields and the tap schedule table read back");
 
@@ -1744,6 +1750,35 @@ module conv_engine_tb;
     wait_idle();
 
     note("table write before a load taken by that load");
+
+    // Every table word refuses a write with a strobe clear
+    for (int e = 0; e < 16; e++) begin
+      for (int word = 0; word < 3; word++) begin
+        axi_write(12'h100 + 12'(16 * e + 4 * word), $urandom, 4'((3 * e + word) % 15), resp, effect);
+        if (resp !== SLVERR)
+          fail($sformatf("table entry %0d word %0d with strobes %04b: response %b", e, word,
+                         4'((3 * e + word) % 15), resp));
+      end
+    end
+    expect_table("after writes with a strobe clear");
+
+    // Table writes whose data lead or trail their address, then a layer
+    // with one pass on every entry, so that each upper lane word steers
+    // rows 8 to 15 of one pass
+    for (int e = 0; e < 16; e++) begin
+      lanes = m.random_lanes();
+      write_reg(12'h100 + 12'(16 * e), lanes[31:0], 0, 2);
+      write_reg(12'h104 + 12'(16 * e), lanes[63:32], 1, 0);
+      write_reg(12'h108 + 12'(16 * e), 32'hFFFF, 2, 0);
+    end
+    expect_table("after writes with the data ahead of the address or behind it");
+    base = int'($urandom_range(15));
+    configure(16, 6, m.schedule_word(base, 16, 16));
+    layer = m.random_layer(16, 6, m.schedule_word(base, 16, 16), 0);
+    start_ok(layer);
+    wait_idle();
+
+    note($sformatf("table words refused with a strobe clear, written in both phase orders, and used from entry %0d", base));
 
     // Start while the core is in reset
     fork
