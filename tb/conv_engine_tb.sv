@@ -312,7 +312,6 @@ module conv_engine_tb;
   longint core_e0;
   longint core_ek;
   bit core_low;
-  int core_resets;
   longint psum_drained [N];
   logic [PSUM_W-1:0] psum_before;
   longint psum_held;
@@ -333,7 +332,6 @@ module conv_engine_tb;
     core_e0 = -100;
     core_ek = -100;
     core_low = 1'b0;
-    core_resets = 0;
     foreach (psum_drained[c]) psum_drained[c] = NEVER;
     psum_held = 0;
     psum_held_after_reset = 0;
@@ -354,7 +352,6 @@ module conv_engine_tb;
     if (!rst_n) begin
       if (!core_low) begin
         core_e0 = cycle;
-        core_resets++;
         for (int c = 0; c < N; c++) psum_drained[c] = cycle + 3 + N - c;
       end
       core_ek = cycle;
@@ -1855,8 +1852,8 @@ module conv_engine_tb;
     m.wgt_q.push_back('1);
     wait_cycles(100);
     if (m.wgt_q.size() != 1) fail("the engine took a weight beat with no layer loading");
-    note($sformatf("psum_data held with psum_valid low in %0d column cycles, %0d of them just after the drain of %0d core resets",
-                   psum_held, psum_held_after_reset, core_resets));
+    note($sformatf("psum_data held in %0d column cycles with psum_valid low, %0d of them just after a core reset's drain",
+                   psum_held, psum_held_after_reset));
   endtask
 
   initial begin
