@@ -74,6 +74,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      row registers held at their pins
 35   engine, trial I: as H, with their   +17.3     0         +5.0       0         0      --          engine_budgets_02
      inverters held too
+36   engine, RTL mutants check, 30 of    --        --        --         --        --     --          engine_mutants_01
+     30 and 20 of 20 caught
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
