@@ -55,18 +55,18 @@ report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the RTL and its bench, which pass with mutants (the tile's check
-catches all 30, the engine's 29 of 30), coverage and gate-level runs at both
-levels; both levels from RTL to GDS in one `make signoff`, with every check
-of both sign-off runs passed; flat setup and hold across the levels in every
-mode; the agreement of the engine's timing by the tile views with flat
-timing; the ECO stage at both levels; the monitor keep-out at the place that
-the thermal estimate gives at three spreading lengths; the four-state reset
-check, the scan shift simulation of both levels, the floorplan and scan
-check and the SLVT share on the final layouts; equivalence of the flow's
-netlists with the RTL; the tile pin order, checked against the tile's
-abstract; the hand-off views of both levels (`make views-tile`,
-`make views-engine`), built in the release build.
+Closed: the RTL and its bench, which pass with mutants (each level's check
+catches all 30), coverage and gate-level runs at both levels; both levels
+from RTL to GDS in one `make signoff`, with every check of both sign-off
+runs passed; flat setup and hold across the levels in every mode; the
+agreement of the engine's timing by the tile views with flat timing; the ECO
+stage at both levels; the monitor keep-out at the place that the thermal
+estimate gives at three spreading lengths; the four-state reset check, the
+scan shift simulation of both levels, the floorplan and scan check and the
+SLVT share on the final layouts; equivalence of the flow's netlists with the
+RTL; the tile pin order, checked against the tile's abstract; the hand-off
+views of both levels (`make views-tile`, `make views-engine`), built in the
+release build.
 
 Open (the throughput goals and flat timing are also listed, with their
 figures, in `signoff/pending`):
@@ -88,15 +88,14 @@ figures, in `signoff/pending`):
   port budgets from another register near the mean than the flow does and
   reads long wires a few per cent slower. With 10 ps, sign-off of the first
   build of "Release build 2" failed by 14.5 ps on `rst_n`.
-- Weaknesses: the engine's mutants check leaves two survivors (a product
-  valid of `u_tile_3_0` stuck at 1, seen only in `psum_data` while
-  `psum_valid` is low, and a tap table write enable); the thermal check
-  allows 20 um, since no place lies nearer all three estimated peaks; the
-  monitor's wires have no route out of the abstract (M5 to M7 are
-  obstructed over the engine); CI (18 steps) passed at commit `a707f3c` in
-  17.9 minutes on a fresh clone of an otherwise idle machine, close to its
-  20-minute aim, 9.5 minutes of it in the engine's bench, mutants and
-  coverage.
+- Weaknesses: the bench's hold rule for `psum_data` and its tap table checks
+  (run record "Engine mutant survivors") have not yet run on the netlists or
+  under coverage; the thermal check allows 20 um, since no place lies nearer
+  all three estimated peaks; the monitor's wires have no route out of the
+  abstract (M5 to M7 are obstructed over the engine); CI (18 steps) passed
+  at commit `a707f3c` in 17.9 minutes on a fresh clone of an otherwise idle
+  machine, close to its 20-minute aim, 9.5 minutes of it in the engine's
+  bench, mutants and coverage.
 
 ## Using the repository
 
