@@ -128,12 +128,90 @@ proc place_rows_at_pins {} {
   return $moved
 }
 
+# A buffer or inverter between a row register and its activation pin that
+# also feeds other cells gets a copy for those cells, so that the one beside
+# the pin drives the pin alone. Flat timing found the valid mark of array
+# row 7 at 313.6 ps after u_tile_1_0's mean clock arrival against 210 ps: its
+# inverter also fed the reset gate of row 8's mark register, 34 um south
+# across the lane register's region, and placement had put it beside that
+# gate. Holding it at the pin instead made it drive the long wire (370.3 ps).
+# This runs after global placement, so that the placement of every other cell
+# stays as it was: the copy takes the cell's place and region, and the cell
+# moves to the row above its register and into its region, where detailed
+# placement legalizes it.
+proc split_pin_drivers {registers} {
+  set block [ord::get_db_block]
+  set row [dbu 0.27]
+  set copies 0
+  foreach reg $registers {
+    set qn [$reg findITerm QN]
+    if {$qn eq "NULL" || [$qn getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$qn getNet] getITerms] {
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$load isOutputSignal] || !([string match BUF* [$master getName]] || [string match INV* [$master getName]])} {
+        continue
+      }
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+      }
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set pins {}
+      set others {}
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend pins $iterm
+        } else {
+          lappend others $iterm
+        }
+      }
+      if {![llength $pins] || ![llength $others]} {
+        continue
+      }
+      set name "pin_split_$copies"
+      set copy [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_y"]
+      [$copy findITerm [[$load getMTerm] getName]] connect [$load getNet]
+      [$copy findITerm [[$output getMTerm] getName]] connect $net
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set region [$inst getRegion]
+      if {$region ne "NULL"} {
+        $region removeInst $inst
+        $region addInst $copy
+      }
+      if {[$reg getRegion] ne "NULL"} {
+        [$reg getRegion] addInst $inst
+      }
+      lassign [$inst getLocation] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lassign [$reg getLocation] x y
+      $inst setLocation $x [expr {$y + $row}]
+      puts "  [$inst getName] drives [[[lindex $pins 0] getInst] getName]/[[[lindex $pins 0] getMTerm] getName] alone, $name its [llength $others] other loads"
+      incr copies
+    }
+  }
+  global_connect
+  puts "Copied $copies drivers of activation pins for their other loads"
+}
+
 # Spread each region's cells over its band, weighting the nets of late paths,
 # with the registers beside the tile pins held in place. Placement changes no
 # cells here: its buffers, which join no region, filled the lane register's
 # region twice over, so buffers are left to the repairs after the chains are
 # stitched. Detailed placement legalizes the held registers later.
-set pin_registers [concat [place_bias_over_pins] [place_rows_at_pins]]
+set bias_registers [place_bias_over_pins]
+set row_registers [place_rows_at_pins]
+set pin_registers [concat $bias_registers $row_registers]
 foreach inst $pin_registers {
   $inst setPlacementStatus FIRM
 }
@@ -142,6 +220,7 @@ global_placement -timing_driven -routability_driven -keep_resize_below_overflow 
 foreach inst $pin_registers {
   $inst setPlacementStatus PLACED
 }
+split_pin_drivers $row_registers
 write_region_report $reports/global_place.regions.rpt
 
 estimate_parasitics -placement
