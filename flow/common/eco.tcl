@@ -102,6 +102,20 @@ proc destroy_signal_wires {} {
   return $count
 }
 
+# Count the signal and clock nets of two or more pins that have no wire
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Time the routed level from its extracted wires, repair it where any corner
 # misses setup by less than the setup margin or hold by less than the
 # trigger, and route the changed
@@ -150,7 +164,13 @@ proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_c
       }
     }
     set round_nets [destroy_cell_wires $moved]
-    if {$round_nets > 0} {
+
+    # A repair that takes its changes back can still leave their nets
+    # without wires (seen on the engine in a second round that changed no
+    # cell), so those are routed again too
+    set unwired [unwired_nets]
+    puts "Round $round: $round_nets nets of changed cells, $unwired nets without wires"
+    if {$unwired > 0} {
       set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
       global_route -congestion_report_file $::reports/eco.congestion.rpt
       file delete -force $::reports/eco.drc.rpt
@@ -185,7 +205,7 @@ proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_c
     set round_added [llength [lmap inst $changed { if {[dict exists $before [$inst getName]]} continue; set inst }]]
     incr added $round_added
     incr resized [expr {[llength $changed] - $round_added}]
-    incr nets $round_nets
+    incr nets $unwired
     append_labelled_slack $summary round_$round
   }
   append_summary $summary "cells_added $added" "cells_resized $resized" "nets_rerouted $nets" \
