@@ -53,9 +53,21 @@ global_connect
 file delete -force $reports/route.drc.rpt
 detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1
+set markers [count_router_markers $reports/route.drc.rpt]
+
+# Route again from the wires left, with another seed for the router's
+# choices, while violations remain. The place where the channel between the
+# tile columns meets the north band ended one build with 29 violations after
+# the router's own 20 rounds, and the same call again only counts them.
+for {set seed 1} {$markers > 0 && $seed <= 2} {incr seed} {
+  file delete -force $reports/route.drc.rpt
+  detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -or_seed $seed -verbose 1
+  set markers [count_router_markers $reports/route.drc.rpt]
+  puts "Detailed route with seed $seed left $markers violations"
+}
 report_supplies $reports/route
 save_stage
-set markers [count_router_markers $reports/route.drc.rpt]
 
 # Time the routed engine from extracted wires
 extract_wires $flow_dir/route.spef
