@@ -934,7 +934,13 @@ and each row register of the west band that drives an activation pin of a
 west tile at the band's east edge, level with its pin. Global placement then
 spreads the other cells around them. Left to global placement, the bias
 registers stood up to 120 um from their pins, and fenced regions over the
-pins did not route.
+pins did not route. After global placement, an inverter or buffer between a
+row register and its pin that also feeds other cells is copied: the copy
+takes its place and its other loads, and the original moves beside its
+register, so that it drives the pin alone. The valid mark of array row 7
+otherwise reached its pin 313.6 ps after the tile's mean clock arrival
+(budget 210 ps), because its inverter stood beside the reset gate of row 8's
+mark register, 34 um away.
 
 The outline is (2W + 35) by (4H + 70) um, which is about 235 x 270 um at the
 plan's tile size. The first synthesis makes it smaller, and the figure is an
@@ -1189,8 +1195,14 @@ budgets add up within the period in every mode:
      - 10 ns
 
 The tile's scan_out budget of 700 ps covers the top wire, the engine's 455 ps
-and the 27 ps of uncertainty, so the wire may take 218 ps, less any lead of
-the tile's mean arrival over the top's. In func and capture the scan inputs'
+and the 27 ps of uncertainty, so the wire may take 218 ps, less the time by
+which the tile's mean clock arrival trails the top's. The tile's timing view
+gives its real clock-to-output, up to 20 ps inside this budget, so the
+engine's own timing sees more slack on these wires than the budget leaves.
+Behind the clock tree, the engine's flow therefore times the tiles' scan
+outputs against 515 ps instead of 455 ps. Without that, repair had sized the
+repeaters of the longest wire (``u_tile_3_0``, about 230 um) for area, and
+flat timing read its row at 712.9 ps. In func and capture the scan inputs'
 only loads are scan flops, whose checks on SI the library makes only while SE
 is 1, so the ``scan_in`` row bounds an arrival that no register checks in
 those modes.
