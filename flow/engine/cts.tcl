@@ -23,6 +23,50 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 assign_by_location
 detailed_placement
 
+# Put a clock buffer before each tile clock pin that the tree reaches more
+# than 15 ps before the tiles' median, by the late arrival at the slow
+# corner. With the skew bound at 20 ps the tree
+# still clocked u_tile_3_0 31 ps before the median, and flat timing found its
+# partial-sum outputs to the column deskew registers below it holding 11 ps
+# short of the tile's 25 ps hold budget at SS.
+proc align_tile_clocks {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [get_pins u_tile_*/clk] {
+    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  set sorted [lsort -real -index 1 $arrivals]
+  set count [llength $sorted]
+  set median [expr {([lindex $sorted [expr {($count - 1) / 2}] 1] + [lindex $sorted [expr {$count / 2}] 1]) / 2.0}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set added {}
+  foreach entry $sorted {
+    lassign $entry name arrival
+    set lead [expr {$median - $arrival}]
+    puts [format "Clock of %s at %.1f ps, %.1f ps before the tiles' median" $name $arrival $lead]
+    if {$lead <= 15} {
+      continue
+    }
+    set tile [string range $name 0 end-4]
+    set iterm [[$block findInst $tile] findITerm clk]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master "${tile}_clock_delay"]
+    set delayed [odb::dbNet_create $block "${tile}_clock_delayed"]
+    $delayed setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {[$box xMin] - [dbu 1.0]}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  }
+  global_connect
+  puts "Delayed the clocks of [llength $added] tiles"
+  return $added
+}
+
 # Build both trees. The tiles' clock pins are sinks, and the tree counts the
 # insertion delay that their timing view gives, so that a tile's registers are
 # clocked with the top's. The tool include bounds the skew and lets a tree end
@@ -31,6 +75,11 @@ detailed_placement
 build_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength [align_tile_clocks]]} {
+  assign_by_location
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew > $reports/cts.skew_tree.rpt
 write_summary $reports/cts.summary_tree.rpt clock_tree
 
