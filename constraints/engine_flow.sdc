@@ -38,22 +38,24 @@ if {[info commands ::ord::get_db_block] ne ""} {
   set_output_delay {*}$shift -min 0 -add_delay $axi_tree_outputs
 }
 
-# Behind the tree, time the tiles' scan outputs 60 ps tighter than
-# their port budget. Each runs by wire from a tile's scan_out pin to the
-# north edge, up to 230 um, and flat timing holds that wire to what the
-# tile's 700 ps output budget leaves: the engine's 455 ps, the uncertainty
-# and the skew allowance, about 218 ps (the specification's scan-end sums).
-# The tile's timing view gives the tile's real clock-to-output, up to 20 ps
-# inside its budget, and the view reference counts from the top's mean, so
-# the engine's own timing saw about 48 ps of slack where flat timing read
-# u_tile_3_0's scan_out 12.9 ps over its budget, and repair had sized that
-# wire's repeaters for area. Sign-off times these ports with the budget
-# alone.
+# Behind the tree, time the tiles' scan outputs 60 ps and their scan inputs
+# 40 ps tighter than their port budgets. Each chain end runs by wire between
+# a tile's scan pin and the north edge, up to 230 um, and flat timing holds
+# that wire to what the tile's budget leaves: about 218 ps out and 251 ps in
+# (the specification's scan-end sums). The tile's timing view gives the
+# tile's real timing, which lies inside its budgets, so the engine's own
+# timing saw slack where flat timing read u_tile_3_0's scan_out 12.9 ps and
+# u_tile_1_0's scan_in 7.2 ps over their budgets, and repair had sized the
+# repeaters of these wires for area. Sign-off times these ports with the
+# budgets alone.
 if {[info exists ::clock_tree_built] && [info commands ::ord::get_db_block] ne ""} {
   set tile_chains [expr {8 * [llength [get_pins u_tile_0_0/scan_out*]]}]
+  set tile_scan_inputs {}
   set tile_scan_outputs {}
   for {set chain 0} {$chain < $tile_chains} {incr chain} {
+    lappend tile_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend tile_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
   }
+  set_input_delay {*}[port_reference core_clk] -max [expr {409 + 40}] $tile_scan_inputs
   set_output_delay {*}[port_reference core_clk] -max [expr {455 + 60}] $tile_scan_outputs
 }
