@@ -1139,6 +1139,12 @@ All eight instances are one layout, so each tile must accept data from a
 neighbour that is clocked earlier than itself. An output that holds 25 ps
 past its tile's mean arrival meets an input that accepts data 10 ps before
 its own, as long as the engine's tree keeps neighbouring tiles within 35 ps.
+The engine's tree is built with a skew bound of 20 ps, and the tree builder
+balances each tile's clock pin with the insertion delay of the tile's view.
+That still left some tiles' registers clocked about 30 ps before the others,
+so after the tree a buffer is put before the clock pin of every tile that the
+tree reaches more than 15 ps before the tiles' median. In the release build
+the tiles' mean arrivals then lie within 23 ps of each other at SS.
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
 a few ps worse than the tile alone. The engine's ECO stage repairs setup to
@@ -1200,9 +1206,10 @@ which the tile's mean clock arrival trails the top's. The tile's timing view
 gives its real clock-to-output, up to 20 ps inside this budget, so the
 engine's own timing sees more slack on these wires than the budget leaves.
 Behind the clock tree, the engine's flow therefore times the tiles' scan
-outputs against 515 ps instead of 455 ps. Without that, repair had sized the
-repeaters of the longest wire (``u_tile_3_0``, about 230 um) for area, and
-flat timing read its row at 712.9 ps. In func and capture the scan inputs'
+outputs against 515 ps instead of 455 ps and their scan inputs against
+449 ps instead of 409 ps. Without that, repair had sized the repeaters of
+these wires for area, and flat timing read the longest (``u_tile_3_0``,
+about 230 um) at 712.9 ps against 700 ps. In func and capture the scan inputs'
 only loads are scan flops, whose checks on SI the library makes only while SE
 is 1, so the ``scan_in`` row bounds an arrival that no register checks in
 those modes.

@@ -76,6 +76,14 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      inverters held too
 36   engine, RTL mutants check, 30 of    --        --        --         --        --     --          engine_mutants_01
      30 and 20 of 20 caught
+37   engine, release build at 68b7ced    +45.6     0         +1.5       0         0      6,270.2     release_run_03
+     (sign-off)
+38   engine, trial J: driver copies,     --        --        --         0         0      --          engine_budgets_03
+     scan outputs timed tighter
+39   engine, trial K: as J, tree skew    --        --        --         0         0      --          engine_budgets_03
+     bound 20 ps
+40   engine, trial L: as K, tile clock   -6.4      -27       +2.9       0         0      --          engine_budgets_03
+     delays, scan inputs tighter
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -145,3 +153,10 @@ after its repair (flow SDC, global routing's wire estimate, SS for setup and
 FF for hold), and DRC is what detailed routing left; trial G's routing
 failed and its count was not kept. Runs 31, 34 and 35 routed clean, and flat
 timing of their finished layouts missed 6, 2 and 5 of the 88 rows.
+
+Run 37 is the ``make signoff`` build of run record "Release build 3", with
+sign-off's figures. Runs 38 to 40 are the trials of run record "Clock
+alignment and the last budget rows", on commit ``68b7ced`` with the changes
+named there. Run 40's slack is the route stage's after its repair, as for
+runs 28 to 35; the route stage's figures of runs 38 and 39 were not kept.
+Flat timing of their finished layouts missed 5, 4 and none of the 88 rows.
