@@ -118,11 +118,11 @@ proc unwired_nets {} {
 
 # Time the routed level from its extracted wires, repair it where any corner
 # misses setup by less than the setup margin or hold by less than the
-# trigger, and route the changed
+# trigger, after drv_script in each round, and route the changed
 # nets again. The new cells are placed with every other cell held in place,
 # after new_cells_script has run. The summary gives the slack before and
 # after and what changed.
-proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_cells_script} {
+proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_cells_script {drv_script {}}} {
   set summary $::reports/eco.summary.rpt
   file delete -force $summary
   extract_wires $::flow_dir/eco_before.spef
@@ -142,6 +142,7 @@ proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_c
   for {set round 1} {$round <= 2 && [timing_missed $setup_margin $hold_trigger]} {incr round} {
     set before [cell_masters]
     remove_fillers
+    uplevel #0 $drv_script
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -match_cell_footprint -verbose
     repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 
