@@ -237,13 +237,12 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in the release build (run record "Release build 2") gave +12.9 ps of setup
-slack (func, SS) and +5.5 ps of hold slack (func, FF). In the same run the
-engine's clock tree had 329 ps of latency and 83.6 ps of skew at SS, and its
-port registers lay within 33.0 ps of the mean, inside the 45.5 ps that the
-clock check allows. Flat timing of the same layout meets setup and hold in
-every mode at SS and FF (+8.9 ps and +6.4 ps), but nine tile budget rows are
-missed (see Open items).
+in the latest release build (run record "Release build 4") gave +25.6 ps of
+setup slack (func, SS) and +3.9 ps of hold slack (func, FF). In the same run
+the engine's clock tree had 403 ps of latency and 133 ps of skew at SS, and
+its port registers lay within 24.3 ps of the mean, inside the 45.5 ps that
+the clock check allows. Flat timing of the same layout meets setup and hold
+in every mode at SS and FF (+8.9 ps and +5.0 ps) and every tile budget row.
 
 Clocks
 ------
@@ -579,10 +578,10 @@ followpins on M1 and M2. If the chip places the engine at another offset to
 its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
-On the workload (bench run workload, TT) the engine draws 73.7 mW (engine
-sign-off in the release build, run record "Release build 2"). In the same run
-the engine's own static drop, from the bumps to the tiles' pins, was 1.24%
-(8.7 mV) against its share of 1.9%.
+On the workload (bench run workload, TT) the engine draws 73.5 mW (engine
+sign-off in the latest release build, run record "Release build 4"). In the
+same run the engine's own static drop, from the bumps to the tiles' pins, was
+1.16% (8.1 mV) against its share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
 the workload's power. Each figure below is 1.25 times the sum of the engine's
@@ -590,7 +589,7 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-release build (run record "Release build 2", the tiles' workload power
+latest release build (run record "Release build 4", the tiles' workload power
 counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
 0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
 worst is 1.38% (``u_tile_3_0``, VDD).
@@ -603,10 +602,10 @@ worst is 1.38% (``u_tile_3_0``, VDD).
      - VSS
    * - ``u_tile_0_0``
      - 1.04%
-     - 1.11%
+     - 1.12%
    * - ``u_tile_0_1``
-     - 1.17%
-     - 1.01%
+     - 1.16%
+     - 1.00%
    * - ``u_tile_1_0``
      - 1.24%
      - 0.95%
@@ -621,9 +620,9 @@ worst is 1.38% (``u_tile_3_0``, VDD).
      - 1.05%
    * - ``u_tile_3_0``
      - 1.38%
-     - 1.09%
+     - 1.08%
    * - ``u_tile_3_1``
-     - 1.18%
+     - 1.19%
      - 1.30%
 
 Tile pin order
@@ -638,9 +637,10 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. Its sign-off in the release build gave SIGNOFF
-OPEN with every check passed and three throughput goals open. These items
-stand open in the project's list of open items, each with its figure:
+The engine is not signed off. Its sign-off in the latest release build gave
+SIGNOFF FAIL on one check, with every other check passed and three
+throughput goals open. These items stand open in the project's list of open
+items, each with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -661,52 +661,20 @@ stand open in the project's list of open items, each with its figure:
      - 72 MACs per cycle (bench run depthwise)
      - 144
      - no depthwise layout can give more than 72
-   * - tile budgets in flat timing of the engine with its eight tiles
-     - 9 of 88 rows missed
-     - every row
-     - see below
+   * - slew at the pins
+     - 415 ps at ``wire48826/A`` (SS), one pin
+     - 320 ps
+     - detailed routing took a longer way on a net of the scan enable's tree
 
-Flat timing (``make flat-timing``) of the engine of the release build (run
-record "Release build 2") meets setup and hold in every mode at SS and FF,
-with +8.9 ps of setup and +6.4 ps of hold at the worst. It misses nine of the
-88 tile budget rows at SS:
-
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - pins
-     - arrival
-     - budget
-   * - ``u_tile_0_0``
-     - ``psum_in_data``
-     - 402.4 ps
-     - 210 ps
-   * - ``u_tile_0_1``
-     - ``psum_in_data``
-     - 350.3 ps
-     - 210 ps
-   * - ``u_tile_0_0``, ``u_tile_1_0``
-     - ``act_in_swap``
-     - 211.8 ps, 212.7 ps
-     - 210 ps
-   * - ``u_tile_3_0``
-     - ``scan_in``
-     - 660.7 ps
-     - 660 ps
-   * - ``u_tile_2_0``, ``u_tile_2_1``, ``u_tile_3_0``, ``u_tile_3_1``
-     - ``scan_out``
-     - 712.4 to 721.8 ps
-     - 700 ps
-
-The north tiles' partial-sum inputs come from bias registers that stand up to
-120 um from their pins. The scan ends of the south tiles run about 230 um by
-wire between the north pins and the tile, more than the budgets leave for the
-wire. Fenced regions that brought the bias registers over their columns did
-not route (run record "Engine against the tile budgets"). Every miss is a
-budget row only: the paths themselves meet timing in flat timing and by the
-views, which agree within 1.9 ps on the listed paths of every mode. A chip
-that times the engine by its views sees no violation, but the tile instances
-rely on more than their budgets at these pins.
+The ECO stage now gives the driver of every pin over its slew limit the
+largest buffer of its threshold. On the engine of the release build it sized
+that one driver, and the sign-off command's timing and electrical checks then
+passed, but a full sign-off of the commit that carries it has not run yet
+(run record "Release build 4"). Flat timing (``make flat-timing``) of the
+release build meets setup and hold in every mode at SS and FF and all 88 tile
+budget rows, the closest by 12.6 ps. These rows depend on the tiles being
+clocked together: the engine's flow puts a buffer before the clock pin of
+each tile that its tree reaches more than 15 ps before the others (three in
+the release build), so if you rebuild the engine, run flat timing again.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

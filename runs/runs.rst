@@ -84,6 +84,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      bound 20 ps
 40   engine, trial L: as K, tile clock   -6.4      -27       +2.9       0         0      --          engine_budgets_03
      delays, scan inputs tighter
+41   engine, release build at bf4d5c2    +25.6     0         +3.9       0         0      6,179.1     release_run_04
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -160,3 +162,6 @@ alignment and the last budget rows", on commit ``68b7ced`` with the changes
 named there. Run 40's slack is the route stage's after its repair, as for
 runs 28 to 35; the route stage's figures of runs 38 and 39 were not kept.
 Flat timing of their finished layouts missed 5, 4 and none of the 88 rows.
+
+Run 41 is the ``make signoff`` build of run record "Release build 4", with
+sign-off's figures. Its engine failed sign-off's slew check on one pin.

@@ -19,23 +19,30 @@ weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
 **Status: the tile is signed off, the engine is not.** The figures come from
-the release build, `make signoff` on a fresh clone of commit `0282e20`, run
-in one go in 99 minutes (run record "Release build 2"). The tile gave
-SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
-throughput goals that its list of open items holds stayed open. Flat timing
-of the engine with its eight tiles meets setup and hold in every mode, but
-misses 9 of the 88 tile budget rows, so the project's own flat timing check
-fails. This build is release 1.0 (tag `v1.0` on `0282e20`), made with those
-items open. `runs/runs.rst` has the table of runs, `runs/release_run_02.rst`
-the report lines.
+the latest release build, `make signoff` on a fresh clone of commit `bf4d5c2`,
+run in one go in 110 minutes (run record "Release build 4"). The tile gave
+SIGNOFF PASS. The engine gave SIGNOFF FAIL on one check: a single pin of the
+scan enable's tree over its slew limit (415 ps against 320 ps at SS), which
+detailed routing left. Every other check passed, and the three throughput
+goals that its list of open items holds stayed open. Every project check
+passed, among them flat timing of the engine with its eight tiles, which now
+meets all 88 tile budget rows. Commit `044599a` adds the ECO stage's fix for
+that pin, and the sign-off command's timing, clock and electrical checks
+passed on the engine rebuilt with it, but no full `make signoff` of that
+commit has run yet. The build before, of commit `68b7ced` (run record "Release build 3"),
+gave the engine SIGNOFF OPEN with only the goals open, but missed two tile
+budget rows. Release 1.0 (tag `v1.0` on `0282e20`) predates both.
+`runs/runs.rst` has the table of runs, `runs/release_run_04.rst` the report
+lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, tile | 909 ps, every mode, SS and FF | setup +6.0 ps (SS), hold +8.7 ps (FF) | tile sign-off |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +12.9 ps (SS), hold +5.5 ps (FF) | engine sign-off |
-| port registers from the mean clock arrival, engine | 45.5 ps | 33.0 ps | engine sign-off |
-| flat timing, engine with eight tiles | 909 ps | setup +8.9 ps (SS), hold +6.4 ps (FF), every mode | `make flat-timing` |
-| tile budgets in flat timing | 88 rows | 79 met, 9 missed (open) | `make flat-timing` |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +25.6 ps (SS), hold +3.9 ps (FF) | engine sign-off |
+| slew, engine | 320 ps | 415 ps at one pin (`wire48826/A`, SS), failed | engine sign-off |
+| port registers from the mean clock arrival, engine | 45.5 ps | 24.3 ps | engine sign-off |
+| flat timing, engine with eight tiles | 909 ps | setup +8.9 ps (SS), hold +5.0 ps (FF), every mode | `make flat-timing` |
+| tile budgets in flat timing | 88 rows | 88 met, the closest by 12.6 ps | `make flat-timing` |
 | views against flat timing | the same slack within a few ps | within 1.9 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 216, bound 240 (open) | bench run grouped_g4 |
@@ -43,11 +50,11 @@ the report lines.
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
 | static drop, tile's own | 0.5% | 0.11% | tile sign-off |
-| static drop, engine | 1.9% | 1.24% (8.7 mV) | engine sign-off |
+| static drop, engine | 1.9% | 1.16% (8.1 mV) | engine sign-off |
 | static drop per tile instance at 1.25x | 3% | at most 1.38% (`u_tile_3_0`, VDD) | `make instance-drop` |
-| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 19.4 um of the estimated peak at 25, 50 and 100 um of spreading | `make thermal` (an estimate) |
+| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 18.4 um of the estimated peak at 25, 50 and 100 um of spreading | `make thermal` (an estimate) |
 | outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 55,693 um2 | sign-off |
-| SLVT share, tile / engine | 32% | 7.9% / 8.0% | `make slvt-share` |
+| SLVT share, tile / engine | 32% | 7.9% / 8.3% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 
 The RTL is frozen at commit `b302e2d`: later RTL changes need a reason from a
@@ -57,8 +64,8 @@ report, a review or a failing test.
 
 Closed: the RTL and its bench, which pass with mutants (each level's check
 catches all 30), coverage and gate-level runs at both levels; both levels
-from RTL to GDS in one `make signoff`, with every check of both sign-off
-runs passed; flat setup and hold across the levels in every mode; the
+from RTL to GDS in one `make signoff`; flat timing of the engine with its
+eight tiles, setup and hold in every mode and all 88 tile budget rows; the
 agreement of the engine's timing by the tile views with flat timing; the ECO
 stage at both levels; the monitor keep-out at the place that the thermal
 estimate gives at three spreading lengths; the four-state reset check, the
@@ -68,34 +75,41 @@ RTL; the tile pin order, checked against the tile's abstract; the hand-off
 views of both levels (`make views-tile`, `make views-engine`), built in the
 release build.
 
-Open (the throughput goals and flat timing are also listed, with their
+Open (the throughput goals and the slew check are also listed, with their
 figures, in `signoff/pending`):
 
+- The engine's slew check failed in release build 4 on one pin of the scan
+  enable's tree (415 ps against 320 ps at SS), where detailed routing took a
+  longer way than global routing had planned. The ECO stage now sizes the
+  driver of every pin over its slew limit, with the test controls' constants
+  lifted for that check (one cell on that build, commit `044599a`). The
+  sign-off command's `electrical`, `slack`, `clocks`, `routing` and
+  `parasitics` checks passed on the engine rebuilt with it (setup +25.7 ps,
+  hold +4.0 ps), and flat timing met all 88 rows again, but a full
+  `make signoff` of that commit is still to run.
 - The grouped and depthwise throughput goals: g = 4 at 216 (bound 240, not
   proven out of reach), g = 8 at 246 (bound 288), depthwise at 72 against a
   proven bound of 75, below the required 144. They keep the engine's verdict
-  at SIGNOFF OPEN.
-- Nine tile budget rows in flat timing: the north tiles' `psum_in` at up to
-  402 ps against 210 ps, because the bias registers stand up to 120 um from
-  their pins, and fenced regions that moved them over their columns did not
-  route; the scan ends of the south tiles (`scan_out` up to 722 ps against
-  700 ps, one `scan_in` at 661 ps against 660 ps), because they run about
-  230 um by wire from the north pins, where the plan feeds them from a
-  register stage beside each tile row that the RTL does not have; and
-  `act_in_swap` of two tiles at 212 and 213 ps against 210 ps. The paths
-  themselves meet timing (run record "Engine against the tile budgets").
+  at SIGNOFF OPEN at best.
 - The engine's ECO stage repairs setup to 30 ps, because sign-off counts the
   port budgets from another register near the mean than the flow does and
   reads long wires a few per cent slower. With 10 ps, sign-off of the first
   build of "Release build 2" failed by 14.5 ps on `rst_n`.
-- Weaknesses: the bench's hold rule for `psum_data` and its tap table checks
-  (run record "Engine mutant survivors") have not yet run on the netlists or
-  under coverage; the thermal check allows 20 um, since no place lies nearer
-  all three estimated peaks; the monitor's wires have no route out of the
-  abstract (M5 to M7 are obstructed over the engine); CI (18 steps) passed
-  at commit `a707f3c` in 17.9 minutes on a fresh clone of an otherwise idle
-  machine, close to its 20-minute aim, 9.5 minutes of it in the engine's
-  bench, mutants and coverage.
+- Weaknesses: the last tile budget rows are met by steps that depend on the
+  clock tree that is built (a buffer before each tile clock pin that the
+  tree reaches over 15 ps early, three in the release build), and each
+  change to the engine's netlist moved the tree by 10 to 30 ps in the trials
+  (run record "Clock alignment and the last budget rows"), so a later build
+  can miss a row that has 12.6 ps now; the engine's flow times the tiles'
+  scan ends 60 ps (outputs) and 40 ps (inputs) tighter than sign-off does, so
+  its own timing figures on those ports differ from sign-off's by that much;
+  the tile's flow timing of each mode reads setup at -3.3 ps on
+  `wgt_out_data[54]`, where sign-off reads +20.7 ps, because the flow
+  session counts the output budget from another reference register; the
+  thermal check allows 20 um, since no place lies nearer all three estimated
+  peaks; the monitor's wires have no route out of the abstract (M5 to M7 are
+  obstructed over the engine). CI (18 steps) passed at commit `2860597` in
+  14.8 minutes on a fresh clone, beside the release build.
 
 ## Using the repository
 
