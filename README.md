@@ -101,15 +101,17 @@ figures, in `signoff/pending`):
   change to the engine's netlist moved the tree by 10 to 30 ps in the trials
   (run record "Clock alignment and the last budget rows"), so a later build
   can miss a row that has 12.6 ps now; the engine's flow times the tiles'
-  scan ends 60 ps (outputs) and 40 ps (inputs) tighter than sign-off does, so
-  its own timing figures on those ports differ from sign-off's by that much;
+  scan ends 60 ps (outputs) and 40 ps (inputs) tighter than sign-off does
+  after its clock tree, so the route stage's slack on those ports differs
+  from sign-off's by that much;
   the tile's flow timing of each mode reads setup at -3.3 ps on
   `wgt_out_data[54]`, where sign-off reads +20.7 ps, because the flow
   session counts the output budget from another reference register; the
   thermal check allows 20 um, since no place lies nearer all three estimated
   peaks; the monitor's wires have no route out of the abstract (M5 to M7 are
-  obstructed over the engine). CI (18 steps) passed at commit `2860597` in
-  14.8 minutes on a fresh clone, beside the release build.
+  obstructed over the engine). CI (18 steps) passed at commit `d9ab766` in
+  13.2 minutes on a fresh clone of an otherwise idle machine, and at
+  `2860597` in 14.8 minutes beside the release build.
 
 ## Using the repository
 
