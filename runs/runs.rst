@@ -86,6 +86,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      delays, scan inputs tighter
 41   engine, release build at bf4d5c2    +25.6     0         +3.9       0         0      6,179.1     release_run_04
      (sign-off)
+42   tile of run 41, ports timed by the  -6.7      -28       +3.6       --        --     --          port_reference_01
+     layout tool with sign-off's wires
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -165,3 +167,8 @@ Flat timing of their finished layouts missed 5, 4 and none of the 88 rows.
 
 Run 41 is the ``make signoff`` build of run record "Release build 4", with
 sign-off's figures. Its engine failed sign-off's slew check on one pin.
+
+Run 42 timed the tile of run 41 in the layout tool with sign-off's extracted
+parasitics (setup at SS, hold at FF). Sign-off read the same tile at +20.7 ps
+and +8.7 ps, because its timer reads the clock arrival at the port budgets'
+reference register the other way round.

@@ -1,0 +1,91 @@
+Tile port timing in the flow and in sign-off
+============================================
+
+The tile's final timing of each mode (``make modes-tile``) reads setup at
+-3.3 ps on ``wgt_out_data[54]`` at SS, where sign-off of the same layout
+reads +20.7 ps. The port budgets of both sessions are counted from the
+register nearest the mean clock arrival (``-reference_pin``), and the two
+sessions picked different registers, so the difference had been put down to
+that choice. It is not the cause.
+
+Cause
+-----
+
+The layout tool and the sign-off command's timer read a reference pin's clock
+arrival in opposite ways. For a setup check at an output, sign-off's timer
+takes the reference register's late clock arrival and gives no reconvergence
+credit. The layout tool takes its early arrival, as for any capturing clock
+path under the ±5% derate, and gives back the common part of the two trees.
+For hold it is the other way round. The tile's clock reaches its registers
+about 186 ps after the clock pin, with early and late arrivals 34 ps apart at
+SS, so the layout tool reads every output budget about 27 ps tighter at SS
+and 11 to 14 ps tighter at FF, for setup and for hold alike. Inputs agree
+within 0.3 ps, since the reference then sits on the launching side in both
+readings.
+
+The two reports of ``wgt_out_data[54]`` (func, SS), capture side::
+
+   sign-off's timer
+   1112.5 ^ g_row[1].g_col[5].u_cell.psum_q[19]$_DFF_P_/CLK
+      0.0 1085.5   clock reconvergence pessimism
+                     20.7   slack (MET)
+   layout tool
+    169.4 1078.5   clock network delay (propagated)
+     11.0 1062.5   clock reconvergence pessimism
+                     -6.7   slack (VIOLATED)
+
+The register chosen makes almost no difference. In one layout-tool session,
+both registers have a late arrival of 203.0 and 203.4 ps and an early one of
+169.4 ps.
+
+Run
+---
+
+Both timers read the tile of release build 4 (commit ``bf4d5c2``) with the
+functional SDC, one corner's libraries and sign-off's extracted parasitics of
+that corner. Sign-off's timer read its own copy of the database and the
+layout tool read the flow's final database. Each reported the worst path
+through every port. The table gives the worst slack of each port group
+(ps).
+
+==============  =====  ==========  ===========  ===========  ==========
+ports           check  corner      sign-off     layout tool  difference
+==============  =====  ==========  ===========  ===========  ==========
+wgt_out_data    setup  SS          +20.7        -6.7         -27.4
+psum_out_data   setup  SS          +24.2        -3.2         -27.4
+act_out_data    setup  SS          +25.0        -2.4         -27.4
+act_out_swap    setup  SS          +25.7        -1.7         -27.4
+act_out_valid   setup  SS          +27.7        +0.3         -27.4
+scan_out        setup  SS          +30.2        +7.2         -23.0
+wgt_out_data    hold   FF          +17.7        +3.6         -14.1
+psum_out_data   hold   FF          +18.5        +4.4         -14.1
+act_out_data    hold   FF          +20.5        +9.0         -11.5
+scan_out        hold   FF          +23.3        +9.3         -14.1
+every input     both   SS and FF   --           --           +0.1 to +0.3
+==============  =====  ==========  ===========  ===========  ==========
+
+By the layout tool's reading, 11 outputs miss their 715 ps budget at SS, by
+up to 6.7 ps. Every output meets its hold budget, the closest by 3.6 ps.
+
+Trial
+-----
+
+The tile's ECO stage was run again with a setup margin of 10 ps instead of 0,
+so that it repairs the outputs to the layout tool's reading. Its repair ran
+and was taken back ("timed in full, it ended worse than it began"), because
+the same-footprint sizes that it may use left the paths between their setup
+and hold budgets no room, and the tile came out unchanged. The change was not
+kept.
+
+What this leaves
+----------------
+
+Sign-off signs the tile's output budgets off in its own reading, which is
+about 27 ps looser at SS than the layout tool's. Flat timing of the engine
+with its tiles (``make flat-timing``) times the paths between the tiles and
+the top as register-to-register paths in the layout tool, and only the
+engine's own ports count from a reference register. It found every path met,
+so the engine does not depend on the looser reading at the tile's ports. A
+tile timed alone by a timer that reads the reference as the layout tool does
+misses its output budgets by up to 6.7 ps. The engine's ports were not
+compared in this way.

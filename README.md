@@ -105,8 +105,13 @@ figures, in `signoff/pending`):
   after its clock tree, so the route stage's slack on those ports differs
   from sign-off's by that much;
   the tile's flow timing of each mode reads setup at -3.3 ps on
-  `wgt_out_data[54]`, where sign-off reads +20.7 ps, because the flow
-  session counts the output budget from another reference register; the
+  `wgt_out_data[54]`, where sign-off reads +20.7 ps, because the layout tool
+  times the register that the port budgets count from at its early clock
+  arrival for setup (late for hold) and sign-off's timer the other way
+  round, so the layout tool reads every tile output about 27 ps tighter at
+  SS and 11 to 14 ps at FF, and 11 outputs miss their budget by up to 6.7 ps
+  in its reading (run record "Tile port timing in the flow and in
+  sign-off"); the
   thermal check allows 20 um, since no place lies nearer all three estimated
   peaks; the monitor's wires have no route out of the abstract (M5 to M7 are
   obstructed over the engine). CI (18 steps) passed at commit `d9ab766` in
