@@ -1037,7 +1037,12 @@ with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. A budget counts
 from the mean clock arrival at the level's own registers: at the engine the
 top's registers, since the tiles are read by their views, and at the tile its
 registers. Flat timing of the engine with its tiles counts the engine's
-budgets from the same top registers. Every input is driven by
+budgets from the same top registers. Note that the layout tool times that
+register at its early clock arrival where an output's setup is checked and at
+its late one for hold, while sign-off's timer does the reverse. The layout
+tool therefore reads the tile's outputs about 27 ps tighter at SS and 11 to
+14 ps tighter at FF than sign-off does, and the inputs alike (run record "Tile
+port timing in the flow and in sign-off"). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The engine's ports have a
 hold budget of 0 ps in each direction. The tile's hold budgets are given
 below.
