@@ -87,5 +87,14 @@ the top as register-to-register paths in the layout tool, and only the
 engine's own ports count from a reference register. It found every path met,
 so the engine does not depend on the looser reading at the tile's ports. A
 tile timed alone by a timer that reads the reference as the layout tool does
-misses its output budgets by up to 6.7 ps. The engine's ports were not
-compared in this way.
+misses its output budgets by up to 6.7 ps.
+
+The engine's ports were compared in the same way in the functional mode at
+SS, on the engine of the same build with its tiles by their views. Its
+outputs read up to 47.3 ps tighter in the layout tool (``psum_data``,
+``act_ready``, ``psum_valid`` and ``scan_out``, whose clock comes later out of
+the engine's longer tree), and its inputs within 0.8 ps. Every engine port
+meets its budget in both readings, the closest output by +48.1 ps
+(``scan_out``, layout tool), and the worst path of the engine (+25.6 ps,
+from ``rst_n``) is the same in both. The engine was not compared at FF or in
+the test modes.
