@@ -93,7 +93,9 @@ The engine's ports were compared in the same way in the functional mode at
 SS, on the engine of the same build with its tiles by their views. Its
 outputs read up to 47.3 ps tighter in the layout tool (``psum_data``,
 ``act_ready``, ``psum_valid`` and ``scan_out``, whose clock comes later out of
-the engine's longer tree), and its inputs within 0.8 ps. Every engine port
+the engine's longer tree). The worst paths from most inputs agree within
+0.8 ps. Those from ``act_valid``, ``axi_araddr`` and ``wgt_valid`` read up to
+19.7 ps tighter, and their paths were not traced. Every engine port
 meets its budget in both readings, the closest output by +48.1 ps
 (``scan_out``, layout tool), and the worst path of the engine (+25.6 ps,
 from ``rst_n``) is the same in both. The engine was not compared at FF or in
