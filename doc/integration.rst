@@ -92,7 +92,12 @@ each reference register and its arrival. The numbers cannot carry the timer's
 credit for the clock path that the reference register shares with the others,
 so a file times a port up to 39 ps at SS, 27 ps at TT and 21 ps at FF (47, 22
 and 22 ps in shift) tighter than the engine's own constraints, never looser.
-The build checks every port of every file for that.
+The build checks every port of every file for that. Note that the layout
+tool and sign-off's timer read the reference register's clock arrival in
+opposite ways, so the layout tool reads the engine's outputs up to 47 ps
+tighter at SS than sign-off does, and the tile's about 27 ps. Every engine
+port meets its budget in both readings (run record "Tile port timing in the
+flow and in sign-off").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
@@ -237,8 +242,8 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in the latest release build (run record "Release build 4") gave +25.6 ps of
-setup slack (func, SS) and +3.9 ps of hold slack (func, FF). In the same run
+in the latest release build (run record "Release build 5") gave +25.7 ps of
+setup slack (func, SS) and +4.0 ps of hold slack (func, FF). In the same run
 the engine's clock tree had 403 ps of latency and 133 ps of skew at SS, and
 its port registers lay within 24.3 ps of the mean, inside the 45.5 ps that
 the clock check allows. Flat timing of the same layout meets setup and hold
@@ -579,7 +584,7 @@ its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
 On the workload (bench run workload, TT) the engine draws 73.5 mW (engine
-sign-off in the latest release build, run record "Release build 4"). In the
+sign-off in the latest release build, run record "Release build 5"). In the
 same run the engine's own static drop, from the bumps to the tiles' pins, was
 1.16% (8.1 mV) against its share of 1.9%.
 
@@ -589,7 +594,7 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-latest release build (run record "Release build 4", the tiles' workload power
+latest release build (run record "Release build 5", the tiles' workload power
 counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
 0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
 worst is 1.38% (``u_tile_3_0``, VDD).
@@ -638,9 +643,8 @@ Open items
 ----------
 
 The engine is not signed off. Its sign-off in the latest release build gave
-SIGNOFF FAIL on one check, with every other check passed and three
-throughput goals open. These items stand open in the project's list of open
-items, each with its figure:
+SIGNOFF OPEN, with every check passed and three throughput goals open. These
+items stand open in the project's list of open items, each with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -661,18 +665,10 @@ items, each with its figure:
      - 72 MACs per cycle (bench run depthwise)
      - 144
      - no depthwise layout can give more than 72
-   * - slew at the pins
-     - 415 ps at ``wire48826/A`` (SS), one pin
-     - 320 ps
-     - detailed routing took a longer way on a net of the scan enable's tree
 
-The ECO stage now gives the driver of every pin over its slew limit the
-largest buffer of its threshold. On the engine of the release build it sized
-that one driver, and the sign-off command's timing and electrical checks then
-passed, but a full sign-off of the commit that carries it has not run yet
-(run record "Release build 4"). Flat timing (``make flat-timing``) of the
-release build meets setup and hold in every mode at SS and FF and all 88 tile
-budget rows, the closest by 12.6 ps. These rows depend on the tiles being
+Flat timing (``make flat-timing``) of the release build meets setup and hold
+in every mode at SS and FF and all 88 tile budget rows, the closest by
+12.6 ps (run record "Release build 5"). These rows depend on the tiles being
 clocked together: the engine's flow puts a buffer before the clock pin of
 each tile that its tree reaches more than 15 ps before the others (three in
 the release build), so if you rebuild the engine, run flat timing again.

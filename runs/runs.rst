@@ -88,6 +88,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      (sign-off)
 42   tile of run 41, ports timed by the  -6.7      -28       +3.6       --        --     --          port_reference_01
      layout tool with sign-off's wires
+43   engine, release build at 4ffb548    +25.7     0         +4.0       0         0      6,179.3     release_run_05
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -172,3 +174,7 @@ Run 42 timed the tile of run 41 in the layout tool with sign-off's extracted
 parasitics (setup at SS, hold at FF). Sign-off read the same tile at +20.7 ps
 and +8.7 ps, because its timer reads the clock arrival at the port budgets'
 reference register the other way round.
+
+Run 43 is the ``make signoff`` build of run record "Release build 5", with
+sign-off's figures. The tile gave SIGNOFF PASS and the engine SIGNOFF OPEN
+with only the throughput goals open.

@@ -4,18 +4,18 @@ engine,bench_dense_macs_per_cycle,320
 engine,bench_depthwise_macs_per_cycle,72
 engine,bench_grouped_g8_macs_per_cycle,246
 engine,bench_grouped_macs_per_cycle,216
-engine,cell_area_um2,6179.08
+engine,cell_area_um2,6179.27
 engine,core_area_um2,54677.1
 engine,die_area_um2,55693.3
 engine,excepted_endpoints,0
 engine,exceptions,6
-engine,hold_slack_ns,0.003894
+engine,hold_slack_ns,0.003991
 engine,period_ns,0.90909
-engine,power_mw,73.5026
-engine,setup_slack_ns,0.025588
+engine,power_mw,73.5021
+engine,setup_slack_ns,0.02568
 engine,synth_cells,22067
 engine,timed_endpoints,70568
-engine,wire_length_um,412379
+engine,wire_length_um,412417
 tile,bench_act_latency_cycles,4
 tile,bench_dense_macs_per_cycle,320
 tile,bench_depthwise_macs_per_cycle,72

@@ -18,28 +18,22 @@ the loader, bias bank, tap table and register block (the sequencer and the
 weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
-**Status: the tile is signed off, the engine is not.** The figures come from
-the latest release build, `make signoff` on a fresh clone of commit `bf4d5c2`,
-run in one go in 110 minutes (run record "Release build 4"). The tile gave
-SIGNOFF PASS. The engine gave SIGNOFF FAIL on one check: a single pin of the
-scan enable's tree over its slew limit (415 ps against 320 ps at SS), which
-detailed routing left. Every other check passed, and the three throughput
-goals that its list of open items holds stayed open. Every project check
-passed, among them flat timing of the engine with its eight tiles, which now
-meets all 88 tile budget rows. Commit `044599a` adds the ECO stage's fix for
-that pin, and the sign-off command's timing, clock and electrical checks
-passed on the engine rebuilt with it, but no full `make signoff` of that
-commit has run yet. The build before, of commit `68b7ced` (run record "Release build 3"),
-gave the engine SIGNOFF OPEN with only the goals open, but missed two tile
-budget rows. Release 1.0 (tag `v1.0` on `0282e20`) predates both.
-`runs/runs.rst` has the table of runs, `runs/release_run_04.rst` the report
-lines.
+**Status: the tile is signed off; the engine passes every check and stays
+open on its throughput goals alone.** The figures come from the latest
+release build, `make signoff` on a fresh clone of commit `4ffb548`, run in
+one go in 116 minutes (run record "Release build 5"). The tile gave SIGNOFF
+PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
+throughput goals that its list of open items holds stayed open. Every project
+check passed, among them flat timing of the engine with its eight tiles,
+which meets all 88 tile budget rows. The release build is tagged `v1.1`.
+Release 1.0 (tag `v1.0` on `0282e20`) predates it. `runs/runs.rst` has the
+table of runs, `runs/release_run_05.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, tile | 909 ps, every mode, SS and FF | setup +6.0 ps (SS), hold +8.7 ps (FF) | tile sign-off |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +25.6 ps (SS), hold +3.9 ps (FF) | engine sign-off |
-| slew, engine | 320 ps | 415 ps at one pin (`wire48826/A`, SS), failed | engine sign-off |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +25.7 ps (SS), hold +4.0 ps (FF) | engine sign-off |
+| slew, engine | 320 ps | 219.9 ps (`load_slew50069/A`, SS) | engine sign-off |
 | port registers from the mean clock arrival, engine | 45.5 ps | 24.3 ps | engine sign-off |
 | flat timing, engine with eight tiles | 909 ps | setup +8.9 ps (SS), hold +5.0 ps (FF), every mode | `make flat-timing` |
 | tile budgets in flat timing | 88 rows | 88 met, the closest by 12.6 ps | `make flat-timing` |
@@ -65,7 +59,9 @@ report, a review or a failing test.
 Closed: the RTL and its bench, which pass with mutants (each level's check
 catches all 30), coverage and gate-level runs at both levels; both levels
 from RTL to GDS in one `make signoff`; flat timing of the engine with its
-eight tiles, setup and hold in every mode and all 88 tile budget rows; the
+eight tiles, setup and hold in every mode and all 88 tile budget rows; every
+check of the sign-off command at both levels in one `make signoff` of one
+commit; the
 agreement of the engine's timing by the tile views with flat timing; the ECO
 stage at both levels; the monitor keep-out at the place that the thermal
 estimate gives at three spreading lengths; the four-state reset check, the
@@ -75,18 +71,9 @@ RTL; the tile pin order, checked against the tile's abstract; the hand-off
 views of both levels (`make views-tile`, `make views-engine`), built in the
 release build.
 
-Open (the throughput goals and the slew check are also listed, with their
-figures, in `signoff/pending`):
+Open (the throughput goals are also listed, with their figures, in
+`signoff/pending`):
 
-- The engine's slew check failed in release build 4 on one pin of the scan
-  enable's tree (415 ps against 320 ps at SS), where detailed routing took a
-  longer way than global routing had planned. The ECO stage now sizes the
-  driver of every pin over its slew limit, with the test controls' constants
-  lifted for that check (one cell on that build, commit `044599a`). The
-  sign-off command's `electrical`, `slack`, `clocks`, `routing` and
-  `parasitics` checks passed on the engine rebuilt with it (setup +25.7 ps,
-  hold +4.0 ps), and flat timing met all 88 rows again, but a full
-  `make signoff` of that commit is still to run.
 - The grouped and depthwise throughput goals: g = 4 at 216 (bound 240, not
   proven out of reach), g = 8 at 246 (bound 288), depthwise at 72 against a
   proven bound of 75, below the required 144. They keep the engine's verdict
@@ -95,28 +82,29 @@ figures, in `signoff/pending`):
   port budgets from another register near the mean than the flow does and
   reads long wires a few per cent slower. With 10 ps, sign-off of the first
   build of "Release build 2" failed by 14.5 ps on `rst_n`.
-- Weaknesses: the last tile budget rows are met by steps that depend on the
-  clock tree that is built (a buffer before each tile clock pin that the
-  tree reaches over 15 ps early, three in the release build), and each
-  change to the engine's netlist moved the tree by 10 to 30 ps in the trials
-  (run record "Clock alignment and the last budget rows"), so a later build
-  can miss a row that has 12.6 ps now; the engine's flow times the tiles'
-  scan ends 60 ps (outputs) and 40 ps (inputs) tighter than sign-off does
-  after its clock tree, so the route stage's slack on those ports differs
-  from sign-off's by that much;
-  the tile's flow timing of each mode reads setup at -3.3 ps on
-  `wgt_out_data[54]`, where sign-off reads +20.7 ps, because the layout tool
-  times the register that the port budgets count from at its early clock
-  arrival for setup (late for hold) and sign-off's timer the other way
-  round, so the layout tool reads every tile output about 27 ps tighter at
-  SS and 11 to 14 ps at FF, and 11 outputs miss their budget by up to 6.7 ps
-  in its reading (run record "Tile port timing in the flow and in
-  sign-off"); the
-  thermal check allows 20 um, since no place lies nearer all three estimated
-  peaks; the monitor's wires have no route out of the abstract (M5 to M7 are
-  obstructed over the engine). CI (18 steps) passed at commit `d9ab766` in
-  13.2 minutes on a fresh clone of an otherwise idle machine, and at
-  `2860597` in 14.8 minutes beside the release build.
+- The last tile budget rows are met by steps that depend on the clock tree
+  that is built (a buffer before each tile clock pin that the tree reaches
+  over 15 ps early, three in the release build). Each change to the
+  engine's netlist moved the tree by 10 to 30 ps in the trials (run record
+  "Clock alignment and the last budget rows"), so a later build can miss a
+  row that has 12.6 ps now.
+- The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
+  (inputs) tighter than sign-off does after its clock tree, so the route
+  stage's slack on those ports differs from sign-off's by that much.
+- The layout tool times the register that the port budgets count from at
+  its early clock arrival for setup (late for hold), and sign-off's timer
+  the other way round. The layout tool therefore reads every tile output
+  about 27 ps tighter at SS and 11 to 14 ps at FF, and the tile's flow
+  timing of each mode reads setup at -3.3 ps on `wgt_out_data[54]` where
+  sign-off reads +20.7 ps. In the layout tool's reading 11 tile outputs miss
+  their budget by up to 6.7 ps, while every engine port meets its budget in
+  both readings (run record "Tile port timing in the flow and in
+  sign-off").
+- The thermal check allows 20 um, since no place lies nearer all three
+  estimated peaks. The monitor's wires have no route out of the abstract (M5
+  to M7 are obstructed over the engine).
+- CI (18 steps) passed at commit `d9ab766` in 13.2 minutes on a fresh clone
+  of an otherwise idle machine.
 
 ## Using the repository
 
@@ -137,7 +125,9 @@ and each sign-off mode's final timing, runs the sign-off command on the tile
 and then the engine (recording their figures in `runs/signoff.csv`), and runs
 the project's own checks, among them flat timing and the agreement of the
 engine's timing by the tile views with it (`make flat-timing`,
-`make view-agreement`). Other targets: `make test` (the bench alone),
+`make view-agreement`). A sign-off step counts as passed only on SIGNOFF
+PASS, so while the engine's goals are open the target ends with
+`16 passed, 1 failed` and a non-zero status. Other targets: `make test` (the bench alone),
 `make place-tile`, `make gds-tile`, `make views-tile`, `make modes-tile`,
 `make place-engine`, `make eco-engine`, `make gds-engine`, `make views-engine`,
 `make modes-engine` and `make doc/conv_tile_pin_order.txt`. Every stage keeps
