@@ -201,21 +201,106 @@ def product_relaxation(lines, capacity, positions, outputs=8, seconds=60, thread
     return solver.StatusName(solver.Solve(model))
 
 
+def channel_program(lines, capacity, seconds, threads=4, columns_each=None, group=4):
+    """One group with rows named per channel, every term solved exactly.
+
+    Pass p holds at most capacity[p] = (rows, columns). A row is (i, iy, ix)
+    and a column (o, dy, dx) with the taps it adds. Every term of the group's
+    output locations is made exactly once, every column adds at least one
+    and at most ROWS terms, and columns_each, when given, fixes the columns of
+    every output location. Returns the status and, when solved, the passes.
+    """
+    model = cp_model.CpModel()
+    grid = positions_of(lines)
+    passes = range(len(capacity))
+    row = {(p, i) + q: model.NewBoolVar("") for p in passes for i in range(group) for q in grid}
+    column = {(p, o, dy, dx): model.NewBoolVar("") for p in passes for o in range(group)
+              for dy in range(lines) for dx in OFFSETS}
+    makers = {}
+    added = {key: [] for key in column}
+    for (p, o, dy, dx), present in column.items():
+        for i in range(group):
+            for iy, ix in grid:
+                tap = tap_of(iy, ix, dy, dx)
+                if tap is None:
+                    continue
+                made = model.NewBoolVar("")
+                model.AddImplication(made, row[p, i, iy, ix])
+                model.AddImplication(made, present)
+                makers.setdefault((o, dy, i) + tap, []).append(made)
+                added[p, o, dy, dx].append(((i,) + tap, made))
+    for choices in makers.values():
+        model.AddExactlyOne(choices)
+    for key, terms in added.items():
+        model.Add(sum(made for _, made in terms) <= ROWS)
+        model.Add(sum(made for _, made in terms) >= column[key])
+    for p, (rows, columns) in enumerate(capacity):
+        model.Add(sum(row[p, i, iy, ix] for i in range(group) for iy, ix in grid) <= rows)
+        model.Add(sum(column[key] for key in column if key[0] == p) <= columns)
+    if columns_each is not None:
+        for o in range(group):
+            for dy in range(lines):
+                model.Add(sum(column[p, o, dy, dx] for p in passes for dx in OFFSETS)
+                          == columns_each)
+
+    solver = cp_model.CpSolver()
+    solver.parameters.max_time_in_seconds = seconds
+    solver.parameters.num_workers = threads
+    solver.parameters.random_seed = SEED
+    status = solver.StatusName(solver.Solve(model))
+    if status not in ("OPTIMAL", "FEASIBLE"):
+        return status, None
+    found = []
+    for p in passes:
+        rows = sorted([i, iy, ix] for (q, i, iy, ix), var in row.items()
+                      if q == p and solver.Value(var))
+        columns = []
+        for (q, o, dy, dx), present in column.items():
+            if q == p and solver.Value(present):
+                taps = sorted(list(term) for term, made in added[q, o, dy, dx]
+                              if solver.Value(made))
+                columns.append([o, dy, dx, taps])
+        found.append({"rows": rows, "columns": columns})
+    return status, found
+
+
+def plans_text(layout):
+    lines = [f'  "{name}": {json.dumps(layout[name])},'
+             for name in ("group", "lines", "columns", "positions")]
+    lines.append('  "plans": {')
+    for dy_index, (dy, plans) in enumerate(layout["plans"].items()):
+        lines.append(f'   "{dy}": [')
+        for index, plan in enumerate(plans):
+            comma = "," if index < len(plans) - 1 else ""
+            lines.append(f"    {json.dumps(plan)}{comma}")
+        lines.append("   ]" + ("," if dy_index < len(layout["plans"]) - 1 else ""))
+    lines.append("  }")
+    return lines
+
+
+def passes_text(layout):
+    lines = [f'  "{name}": {json.dumps(layout[name])},' for name in ("group", "lines", "columns")]
+    lines.append('  "passes": [')
+    for index, entry in enumerate(layout["passes"]):
+        lines.append(f'   {{"shared": {json.dumps(entry["shared"])}, '
+                     f'"rows": {json.dumps(entry["rows"])}, "columns": [')
+        for k, column in enumerate(entry["columns"]):
+            comma = "," if k < len(entry["columns"]) - 1 else ""
+            lines.append(f"    {json.dumps(column)}{comma}")
+        lines.append("   ]}" + ("," if index < len(layout["passes"]) - 1 else ""))
+    lines.append("  ]")
+    return lines
+
+
 def write_layouts(layouts):
     # One plan a line, to keep the file readable in a diff
     lines = [LAYOUTS_HEADER, "{"]
     for key_index, (key, layout) in enumerate(layouts.items()):
         lines.append(f' "{key}": {{')
-        for name in ("group", "lines", "columns", "positions"):
-            lines.append(f'  "{name}": {json.dumps(layout[name])},')
-        lines.append('  "plans": {')
-        for dy_index, (dy, plans) in enumerate(layout["plans"].items()):
-            lines.append(f'   "{dy}": [')
-            for index, plan in enumerate(plans):
-                comma = "," if index < len(plans) - 1 else ""
-                lines.append(f"    {json.dumps(plan)}{comma}")
-            lines.append("   ]" + ("," if dy_index < len(layout["plans"]) - 1 else ""))
-        lines.append("  }")
+        if "passes" in layout:
+            lines += passes_text(layout)
+        else:
+            lines += plans_text(layout)
         lines.append(" }" + ("," if key_index < len(layouts) - 1 else ""))
     lines.append("}")
     text = "\n".join(lines) + "\n"
@@ -235,6 +320,37 @@ def g8_layout():
     print(f"  found after {steps} steps: {rows}")
     return {"group": 8, "lines": 3, "columns": engine.n, "positions": rows,
             "plans": {str(dy): plans[dy] for dy in sorted(plans)}}
+
+
+# Three passes of one group of 4 and its quarter of a pass that all four
+# groups share, which gives 5 lines in 13 passes
+G4_CAPACITY = [(ROWS, 20)] * 3 + [(ROWS // 4, 5)]
+
+
+def g4_layout(seconds):
+    """Rows named per channel for one group of 4 over five lines."""
+    engine = Engine()
+    print(f"group of 4, 5 lines, passes of (rows, columns) {G4_CAPACITY}, last one shared")
+    sys.stdout.flush()
+    begin = time.time()
+    status, found = channel_program(5, G4_CAPACITY, seconds)
+    print(f"  channel program: {status} in {time.time() - begin:.1f} s")
+    if found is None:
+        raise SearchUndecided(f"group of 4: {status} after {seconds} s")
+
+    # Give each location's bias to its first column of dx = -1
+    given = set()
+    passes = []
+    for index, entry in enumerate(found):
+        for column in entry["columns"]:
+            o, dy, dx, _ = column
+            bias = dx == -1 and (o, dy) not in given
+            if bias:
+                given.add((o, dy))
+            column.append(bias)
+        passes.append({"shared": index == len(found) - 1, "rows": entry["rows"],
+                       "columns": entry["columns"]})
+    return {"group": 4, "lines": 5, "columns": engine.n, "passes": passes}
 
 
 # Product-row cases that the relaxation rules out for a group of 8, as
@@ -280,18 +396,51 @@ def g4_trials(seconds, iterations):
         sys.stdout.flush()
 
 
+# Rounds of one group of 4 with rows named per channel, as (lines, (rows,
+# columns) of each pass, columns of every output location or None). A pass of
+# fewer than 16 rows is the group's share of a pass that groups split.
+G4_CHANNEL_TRIALS = [
+    (5, [(ROWS, 20)] * 3, 3),
+    (5, G4_CAPACITY, None),
+    (2, [(ROWS, 20), (4, 5)], None),
+    (4, [(ROWS, 20)] * 2 + [(8, 10)], None),
+    (6, [(ROWS, 20)] * 3 + [(12, 15)], None),
+]
+
+
+def g4_channel_trials(seconds, threads):
+    """Exact program for each round of a group of 4; a time-out stays undecided."""
+    undecided = 0
+    for lines, capacity, columns_each in G4_CHANNEL_TRIALS:
+        print(f"group of 4, {lines} lines, passes {capacity}"
+              + (f", {columns_each} columns a location" if columns_each else ""))
+        sys.stdout.flush()
+        begin = time.time()
+        status, _ = channel_program(lines, capacity, seconds, threads, columns_each)
+        verdict = {"OPTIMAL": "FOUND", "FEASIBLE": "FOUND", "INFEASIBLE": "INFEASIBLE"}
+        print(f"  {verdict.get(status, 'UNDECIDED')} ({status}) in {time.time() - begin:.1f} s")
+        undecided += status not in verdict
+    return undecided
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--write", action="store_true", help="search and write the layouts")
     parser.add_argument("--prove", action="store_true", help="run the product-row relaxations")
     parser.add_argument("--g4", action="store_true", help="try the rounds of a group of 4")
+    parser.add_argument("--channels", action="store_true",
+                        help="try the rounds of a group of 4 with rows named per channel")
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--steps", type=int, default=ITERATIONS)
+    parser.add_argument("--threads", type=int, default=4, choices=(1, 2, 3, 4))
     args = parser.parse_args()
     if args.write:
-        write_layouts({"8": g8_layout()})
+        write_layouts({"8": g8_layout(), "4": g4_layout(args.seconds)})
     if args.g4:
         g4_trials(args.seconds, args.steps)
+    if args.channels and g4_channel_trials(args.seconds, args.threads):
+        print("UNDECIDED: some rounds were neither found nor proven infeasible")
+        return 1
     if args.prove and prove(args.seconds):
         print("some relaxations were not proven infeasible")
         return 1

@@ -314,6 +314,8 @@ def stored_schedule(group_size, engine):
     groups = groups_of(group_size)
     if any(len(group) != layout["group"] for group in groups):
         return None
+    if "passes" in layout:
+        return channel_schedule(layout, groups)
     passes = []
     for group in groups:
         columns = {index: [] for index in range(len(layout["positions"]))}
@@ -330,6 +332,30 @@ def stored_schedule(group_size, engine):
             rows = [(i, iy, ix) for iy, ix in positions for i in group]
             passes.append((rows, columns[index]))
     return Schedule(group_size, layout["lines"], passes, "stored")
+
+
+def channel_schedule(layout, groups):
+    """Passes named per channel, each one a group's own or shared by all groups.
+
+    A group's own pass repeats for every group, and a shared pass holds the
+    rows and columns of every group at once. Channel indices in the file are
+    relative to the group.
+    """
+    def placed(entry, group):
+        rows = [(group[i], iy, ix) for i, iy, ix in entry["rows"]]
+        columns = [(group[o], dy, dx, frozenset((group[i], ky, kx) for i, ky, kx in taps), bias)
+                   for o, dy, dx, taps, bias in entry["columns"]]
+        return rows, columns
+
+    passes = []
+    for group in groups:
+        passes += [placed(entry, group) for entry in layout["passes"] if not entry["shared"]]
+    for entry in layout["passes"]:
+        if entry["shared"]:
+            parts = [placed(entry, group) for group in groups]
+            passes.append(([row for rows, _ in parts for row in rows],
+                           [column for _, columns in parts for column in columns]))
+    return Schedule(layout["group"], layout["lines"], passes, "stored")
 
 
 @functools.lru_cache(maxsize=None)

@@ -10,7 +10,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 from conv_model import CHANNELS, ROWS, Accumulator, Engine, direct_conv, psum_pass  # noqa: E402
 from gen_cases import lane_values  # noqa: E402
-from layout_search import plan_program, product_relaxation  # noqa: E402
+from layout_search import channel_program, plan_program, product_relaxation  # noqa: E402
 from schedule import (Layer, Schedule, ScheduleError, depthwise_slot_bound,  # noqa: E402
                       line_layout, read_layouts, stored_schedule, tap_of)
 
@@ -63,6 +63,18 @@ class LayoutTest(unittest.TestCase):
               f"{schedule.macs_per_cycle():.1f} MACs per cycle")
         self.assertEqual((schedule.length, schedule.lines), (14, 3))
         out, expected = accumulate(schedule, self.engine, 12)
+        self.assertTrue(np.array_equal(out, expected))
+
+    def test_stored_g4(self):
+        schedule = stored_schedule(4, self.engine)
+        schedule.check(self.engine)
+        print(f"group of 4: {schedule.length} passes, {schedule.lines} lines, "
+              f"{schedule.macs_per_cycle():.1f} MACs per cycle")
+        self.assertEqual((schedule.length, schedule.lines), (13, 5))
+        # The last pass holds rows of all four groups
+        rows, _ = schedule.passes[-1]
+        self.assertEqual({i // 4 for i, _, _ in rows}, {0, 1, 2, 3})
+        out, expected = accumulate(schedule, self.engine, 13)
         self.assertTrue(np.array_equal(out, expected))
 
     def test_stored_plans_fit(self):
@@ -138,6 +150,12 @@ class BoundTest(unittest.TestCase):
         status = product_relaxation(2, [20] * 5, [2] * 5, seconds=20)
         print(f"2 lines, 5 passes: {status}")
         self.assertIn(status, ("OPTIMAL", "FEASIBLE"))
+
+    def test_channel_program(self):
+        # Two lines of a group of 4 do not fit one pass and a quarter of another
+        status, _ = channel_program(2, [(ROWS, 20), (4, 5)], 20, threads=2)
+        print(f"group of 4, 2 lines, 1.25 passes: {status}")
+        self.assertEqual(status, "INFEASIBLE")
 
 
 if __name__ == "__main__":
