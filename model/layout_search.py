@@ -9,7 +9,7 @@ import time
 
 from ortools.sat.python import cp_model
 
-from conv_model import ROOT, ROWS, Engine
+from conv_model import CHANNELS, ROOT, ROWS, Engine
 from schedule import LAYOUTS, LAYOUTS_HEADER, OFFSETS, TAPS, tap_of
 
 # Rows of a product layout: every channel of the group at the same positions
@@ -201,25 +201,30 @@ def product_relaxation(lines, capacity, positions, outputs=8, seconds=60, thread
     return solver.StatusName(solver.Solve(model))
 
 
-def channel_program(lines, capacity, seconds, threads=4, columns_each=None, group=4):
+def channel_program(lines, capacity, seconds, threads=4, columns_each=None, group=4, total=None,
+                    line_rows=None):
     """One group with rows named per channel, every term solved exactly.
 
-    Pass p holds at most capacity[p] = (rows, columns). A row is (i, iy, ix)
-    and a column (o, dy, dx) with the taps it adds. Every term of the group's
-    output locations is made exactly once, every column adds at least one
-    and at most ROWS terms, and columns_each, when given, fixes the columns of
-    every output location. Returns the status and, when solved, the passes.
+    Pass p holds at most capacity[p] = (rows, columns), and total, when
+    given, bounds the rows and columns of all passes together. A row is
+    (i, iy, ix) and a column (o, dy, dx) with the taps it adds. Every term of
+    the group's output locations is made exactly once, every column adds at
+    least one and at most ROWS terms, and columns_each, when given, fixes the
+    columns of every output location. line_rows, when given, fixes the rows
+    of every channel on each input line over all passes. Returns the status
+    and, when solved, the passes.
     """
     model = cp_model.CpModel()
     grid = positions_of(lines)
     passes = range(len(capacity))
-    row = {(p, i) + q: model.NewBoolVar("") for p in passes for i in range(group) for q in grid}
-    column = {(p, o, dy, dx): model.NewBoolVar("") for p in passes for o in range(group)
+    channels = range(group)
+    row = {(p, i) + q: model.NewBoolVar("") for p in passes for i in channels for q in grid}
+    column = {(p, o, dy, dx): model.NewBoolVar("") for p in passes for o in channels
               for dy in range(lines) for dx in OFFSETS}
     makers = {}
     added = {key: [] for key in column}
     for (p, o, dy, dx), present in column.items():
-        for i in range(group):
+        for i in channels:
             for iy, ix in grid:
                 tap = tap_of(iy, ix, dy, dx)
                 if tap is None:
@@ -235,10 +240,23 @@ def channel_program(lines, capacity, seconds, threads=4, columns_each=None, grou
         model.Add(sum(made for _, made in terms) <= ROWS)
         model.Add(sum(made for _, made in terms) >= column[key])
     for p, (rows, columns) in enumerate(capacity):
-        model.Add(sum(row[p, i, iy, ix] for i in range(group) for iy, ix in grid) <= rows)
+        model.Add(sum(row[p, i, iy, ix] for i in channels for iy, ix in grid) <= rows)
         model.Add(sum(column[key] for key in column if key[0] == p) <= columns)
+    if total is not None:
+        model.Add(sum(row.values()) <= total[0])
+        model.Add(sum(column.values()) <= total[1])
+
+        # Order passes of equal size by their rows, busiest first
+        for p in passes[:-1]:
+            if capacity[p] == capacity[p + 1]:
+                model.Add(sum(var for key, var in row.items() if key[0] == p)
+                          >= sum(var for key, var in row.items() if key[0] == p + 1))
+    if line_rows is not None:
+        for i in channels:
+            for iy, count in enumerate(line_rows):
+                model.Add(sum(row[p, i, iy, ix] for p in passes for ix in (-1, 0, 1)) == count)
     if columns_each is not None:
-        for o in range(group):
+        for o in channels:
             for dy in range(lines):
                 model.Add(sum(column[p, o, dy, dx] for p in passes for dx in OFFSETS)
                           == columns_each)
@@ -419,7 +437,97 @@ def g4_channel_trials(seconds, threads):
         status, _ = channel_program(lines, capacity, seconds, threads, columns_each)
         verdict = {"OPTIMAL": "FOUND", "FEASIBLE": "FOUND", "INFEASIBLE": "INFEASIBLE"}
         print(f"  {verdict.get(status, 'UNDECIDED')} ({status}) in {time.time() - begin:.1f} s")
+        sys.stdout.flush()
         undecided += status not in verdict
+    return undecided
+
+
+# Rounds above the best layout found and up to the bound, as (lines, passes)
+ROUNDS = {4: [(2, 5), (4, 10), (5, 12), (6, 15)],
+          8: [(1, 4), (2, 8), (2, 9), (3, 12), (3, 13), (4, 16)]}
+
+
+def line_terms(lines, group):
+    """Terms of one input channel whose input lies on each line of the round."""
+    return [group * 3 * sum(0 <= iy - dy <= 2 for dy in range(lines)) for iy in range(lines + 2)]
+
+
+def side_terms(lines, group):
+    """Most terms that a row at pixel offset -1 or 1 can make in a round."""
+    return max(group * sum(tap_of(iy, ix, dy, -1) is not None for dy in range(lines))
+               for iy in range(lines + 2) for ix in (-1, 1))
+
+
+def round_proof(lines, passes, seconds, threads, group):
+    """Rule out a round by counting rows, then passes, then exactly.
+
+    A row makes at most one term in each of the N columns of its pass, so a
+    channel needs ceil(terms / N) rows on each input line. For groups of 4,
+    when the round has exactly that many rows, each of the two rows of an
+    inner line (36 terms) makes at least 16 terms, so it lies at pixel offset 0 and its pass
+    holds at least 16 columns of its group. Call such a pass a home pass of
+    the group. Homes of two groups never share a pass, and the two rows of
+    an inner line lie in two homes. The single row of line 0 makes 12 terms,
+    so its pass holds the 12 columns of line offset 0 of every channel of
+    the group. No home of another group can hold them, and no home of a
+    group with two homes either, beside the 16 columns of its last inner
+    line. Line S + 1 and the first inner line behave alike, so a group with
+    two homes has two more passes of its own.
+    """
+    engine = Engine()
+    n = engine.n
+    groups = CHANNELS // group
+    terms = line_terms(lines, group)
+    least = [-(-count // n) for count in terms]
+    needed, held = CHANNELS * sum(least), ROWS * passes
+    print(f"{lines} lines in {passes} passes: terms a line {terms}, rows a line {least}, "
+          f"{needed} rows for {held}")
+    if needed > held:
+        return "INFEASIBLE", "row count"
+    if needed < held:
+        return "UNDECIDED", f"{held - needed} rows to spare, no count applies"
+
+    # Check each step of the pass count
+    inner = [iy for iy, count in enumerate(terms) if count == 9 * group and least[iy] == 2]
+    fewest_uses = 9 * group - n
+    edge_columns = 3 * group
+    steps = [lines >= 4 and inner == list(range(2, lines)),
+             fewest_uses > side_terms(lines, group),
+             fewest_uses + edge_columns > n,
+             2 * edge_columns > n,
+             2 * fewest_uses > n]
+    print(f"  inner lines {inner}, their rows make at least {fewest_uses} terms, rows at "
+          f"pixel offset 1 at most {side_terms(lines, group)}, steps {steps}")
+    if not all(steps):
+        return "UNDECIDED", "the pass count does not apply"
+    fewest_passes = min(4 * two + 3 * (groups - two) for two in range(groups + 1))
+    print(f"  homes and edge passes need at least {fewest_passes} passes")
+    if fewest_passes > passes:
+        return "INFEASIBLE", "pass count"
+
+    # Solve one group exactly with its rows a line fixed
+    columns = n * passes - 3 * group * lines * (groups - 1)
+    columns_each = 3 if columns == 3 * group * lines else None
+    print(f"  one group, rows a line {least}, at most {columns} columns, "
+          f"{columns_each} columns a location, {passes} passes")
+    sys.stdout.flush()
+    begin = time.time()
+    status, _ = channel_program(lines, [(ROWS, n)] * passes, seconds, threads, columns_each,
+                                group, (group * sum(least), columns), least)
+    print(f"  channel program: {status} in {time.time() - begin:.1f} s")
+    if status == "INFEASIBLE":
+        return status, "exact program"
+    return "UNDECIDED", f"exact program {status}"
+
+
+def round_proofs(group, seconds, threads):
+    undecided = 0
+    for lines, passes in ROUNDS[group]:
+        print(f"group of {group}, {CHANNELS * 9 * group * lines / passes:.1f} MACs per cycle")
+        status, reason = round_proof(lines, passes, seconds, threads, group)
+        print(f"  {status} ({reason})")
+        sys.stdout.flush()
+        undecided += status != "INFEASIBLE"
     return undecided
 
 
@@ -428,8 +536,10 @@ def main():
     parser.add_argument("--write", action="store_true", help="search and write the layouts")
     parser.add_argument("--prove", action="store_true", help="run the product-row relaxations")
     parser.add_argument("--g4", action="store_true", help="try the rounds of a group of 4")
+    parser.add_argument("--rounds", type=int, choices=(4, 8),
+                        help="rule out the rounds above the best layout of this group size")
     parser.add_argument("--channels", action="store_true",
-                        help="try the rounds of a group of 4 with rows named per channel")
+                        help="try rounds of a group of 4 with rows named per channel")
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--steps", type=int, default=ITERATIONS)
     parser.add_argument("--threads", type=int, default=4, choices=(1, 2, 3, 4))
@@ -440,6 +550,9 @@ def main():
         g4_trials(args.seconds, args.steps)
     if args.channels and g4_channel_trials(args.seconds, args.threads):
         print("UNDECIDED: some rounds were neither found nor proven infeasible")
+        return 1
+    if args.rounds and round_proofs(args.rounds, args.seconds, args.threads):
+        print("UNDECIDED: some rounds were not ruled out")
         return 1
     if args.prove and prove(args.seconds):
         print("some relaxations were not proven infeasible")

@@ -10,7 +10,8 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 
 from conv_model import CHANNELS, ROWS, Accumulator, Engine, direct_conv, psum_pass  # noqa: E402
 from gen_cases import lane_values  # noqa: E402
-from layout_search import channel_program, plan_program, product_relaxation  # noqa: E402
+from layout_search import (ROUNDS, channel_program, plan_program,  # noqa: E402
+                           product_relaxation, round_proof)
 from schedule import (Layer, Schedule, ScheduleError, depthwise_slot_bound,  # noqa: E402
                       line_layout, read_layouts, stored_schedule, tap_of)
 
@@ -150,6 +151,14 @@ class BoundTest(unittest.TestCase):
         status = product_relaxation(2, [20] * 5, [2] * 5, seconds=20)
         print(f"2 lines, 5 passes: {status}")
         self.assertIn(status, ("OPTIMAL", "FEASIBLE"))
+
+    def test_round_counts(self):
+        # Counts rule out the rounds of groups of 8 above 246.9 and two of groups of 4
+        for lines, passes in ROUNDS[8]:
+            self.assertEqual(round_proof(lines, passes, 1, 1, 8), ("INFEASIBLE", "row count"))
+        self.assertEqual(round_proof(2, 5, 1, 1, 4), ("INFEASIBLE", "row count"))
+        self.assertEqual(round_proof(4, 10, 1, 1, 4), ("INFEASIBLE", "pass count"))
+        self.assertEqual(round_proof(6, 15, 1, 1, 4)[0], "UNDECIDED")
 
     def test_channel_program(self):
         # Two lines of a group of 4 do not fit one pass and a quarter of another
