@@ -512,32 +512,43 @@ fits in N columns. It finds 7 passes a group for S = 3, which gives a round of
 14 passes and 246.9 MACs per cycle. The search writes the rows and plans to
 ``model/layouts.txt``, and the schedule search reads them from there.
 
-With such rows the target of 256 needs S = 2 in 9 passes or S = 3 in 13. A
-relaxation of the program that counts the output channels of each column
-instead of naming them has no solution for S = 2 in 4 passes a group, nor in
-4 passes and a fifth pass shared with the other group, nor for S = 3 in 6
-passes a group. Every real layout solves the relaxation, so none of these
-exists. S = 3 in 6 passes a group and a shared 13th pass was left undecided,
-and rows that differ between the channels of a group were not searched.
+No layout of groups of 8 gives more than 246.9. A row makes at most one term
+in each of the 20 columns of its pass, and a channel has 24, 48 or 72 terms
+with their input on a line that meets one, two or three output lines of the
+round. It therefore needs 2, 3 or 4 rows there, 4S + 2 rows for S lines, and
+the 16 channels fit in P passes of 16 rows only for P ≥ 4S + 2. Within 16
+passes S/P is at most 3/14, which is 246.9 (run record "Group-of-8 rounds
+above 246.9"). The count holds for any rows, so no layout on this array meets
+the target of 256 for groups of 8.
 
 Groups of 4
 ^^^^^^^^^^^
 
 For g = 4 the packed search keeps 8 passes over 3 lines (216 MACs per cycle).
-The bound of 240 needs S = 5 in exactly 12 passes, with 20 columns in every
-pass and every output location in exactly 3 of them (36 terms in columns of
-at most 16). The only figure between 216 and 240 is 230.4 (S/P = 2/5), which
-needs passes shared between groups. A round of 5, 10 or 15 passes of one group
-each leaves some group ⌊P/4⌋ passes, too few for the 12·S columns that its
-output locations need. The layout search tried both with product rows (four positions
-a pass for the four channels of a group) and no layout was found. For S = 5 in
-3 passes a group it came no closer than 4 columns over, with all rows at
-pixel offset 0 on input lines 0 to 3, 1 to 4 and 3 to 6, and the relaxation
-was still undecided after 900 s. For 230.4 the relaxation rules out S = 4 in 2
-passes a group with half of a shared pass, and S = 2 in 1 pass a group with a
-quarter of a shared pass. Other shares of the shared passes, S = 6 in 15
-passes and rows that differ between channels were not tried, so neither 230.4
-nor 240 is proven out of reach.
+A round runs at 576·S/P, and within 16 passes the figures above 216 are 221.5
+(S = 5 in 13 passes), 230.4 (S/P = 2/5) and the bound of 240 (S = 5 in 12).
+
+The layout search also solves one group with rows named per channel, in an
+exact program over the rows, the columns and the column that makes each term.
+It lays five lines of a group out in three passes of its own and a quarter of
+a pass (4 rows, 5 columns) that all four groups share. The round takes 13
+passes and runs at 221.5 MACs per cycle. The program happens to put every
+channel of the group at the same positions: pixel offset 0 on input lines 0
+to 3, 1 to 4 and 3 to 6, and in the shared pass line 5 at offset −1, whose four
+columns add the last kernel row of kernel column 0 for line offset 3. The
+layout search writes it to ``model/layouts.txt``, and the schedule search
+reads it from there.
+
+No round reaches 240, and 230.4 is out of reach for S = 2 and 4. A row makes
+at most one term in each of the 20 columns of its pass, and a channel has 12,
+24 or 36 terms with their input on a line, so it needs 2S + 2 rows for S
+lines. S = 2 in 5 passes has too few rows. S = 4 in 10 passes and S = 5 in 12
+have exactly enough, so each row of an inner line makes at least 16 terms
+and its pass holds at least 16 columns of its group. A count of the passes
+that these rows and the rows of the edge lines need rules out S = 4, and an
+exact program over one group with its rows on each line fixed rules out
+S = 5 (run record "Group-of-4 layouts with rows named per channel"). S = 6 in
+15 passes has 16 rows to spare and stays undecided.
 
 .. list-table:: MACs per cycle at N = 20
    :header-rows: 1
@@ -552,12 +563,12 @@ nor 240 is proven out of reach.
      - 320 (bench run workload)
    * - grouped 3 x 3, g = 8
      - 256
-     - 288
+     - 288 (246.9 with 16 passes)
      - 246.9, bench 246 (bench run grouped_g8)
    * - grouped 3 x 3, g = 4
      - 256
-     - 240
-     - 216 (bench run grouped_g4)
+     - 240, out of reach
+     - 221.5, bench 216 on the layout of 8 passes (bench run grouped_g4)
    * - depthwise 3 x 3, g = 1
      - 144
      - 75 (72 with 16 passes)
@@ -570,7 +581,7 @@ has 16 input and 20 output channels, so every cell is busy, and a dense 3 x 3
 layer of 16 channels reaches 288 in the search. The g = 4 and depthwise
 targets lie above their bounds, so an array with one weight per cell, one
 activation per row and one partial sum per column cannot meet them. The g = 8
-target lies below its bound but above every layout found. The locked goals keep
+target lies below its bound but above every layout of at most 16 passes. The locked goals keep
 the required figures, and each miss stands in signoff/pending with its measured
 figure and bound as the reason.
 

@@ -86,6 +86,10 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      delays, scan inputs tighter
 41   engine, release build at bf4d5c2    +25.6     0         +3.9       0         0      6,179.1     release_run_04
      (sign-off)
+42   engine, layout search for groups    --        --        --         --        --     --          throughput_g4_02
+     of 4, 13 passes, 221.5 MACs/cycle
+43   engine, row count for groups of     --        --        --         --        --     --          throughput_g8_02
+     8, 246.9 MACs/cycle is the most
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
