@@ -90,6 +90,10 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      layout tool with sign-off's wires
 43   engine, release build at 4ffb548    +25.7     0         +4.0       0         0      6,179.3     release_run_05
      (sign-off)
+44   engine, layout search for groups    --        --        --         --        --     --          throughput_g4_02
+     of 4, 13 passes, 221.5 MACs/cycle
+45   engine, row count for groups of     --        --        --         --        --     --          throughput_g8_02
+     8, 246.9 MACs/cycle is the most
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
