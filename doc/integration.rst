@@ -386,10 +386,11 @@ partial-sum slot.
      - 288
      - 246 (bench run grouped_g8)
    * - grouped 3 x 3, g = 4
-     - 8 passes over 3 output lines
+     - 13 passes over 5 output lines, 3 for each group and one shared by all
+       four (221.5 in the search)
      - 256
-     - 240
-     - 216 (bench run grouped_g4)
+     - 240, out of reach
+     - 221 (bench run grouped_g4)
    * - depthwise 3 x 3, g = 1
      - 16 passes over 8 output lines, one channel a pass
      - 144
@@ -402,10 +403,12 @@ activation per row and one partial sum per column can give at that group size
 comes from an exhaustive count of the distinct products that a pass can make
 in one slot, and since a round holds at most 16 passes (the depth of the tap
 schedule table), no depthwise layout gives more than 72 (run record Depthwise
-layout and bound). No layout above 216 for g = 4 or above 246.9 for g = 8 was
-found, and neither the g = 4 bound nor the required 256 for g = 8 has been
-shown out of reach (run records Group-of-4 layout trials and Group-of-8 layout
-search). The g = 4, g = 8 and depthwise rates miss the required figures and
+layout and bound). For g = 8, a count of the rows that each channel
+needs shows that no round of at most 16 passes gives more than 246.9, so the
+required 256 is out of reach. For g = 4, the same count and an exact program
+show that no layout reaches the bound of 240; the best layout gives 221.5, and
+230.4 (6 lines in 15 passes) is undecided (run records Group-of-8 rounds above
+246.9 and Group-of-4 layouts with rows named per channel). The g = 4, g = 8 and depthwise rates miss the required figures and
 stand open (see Open items).
 
 The bench's layers have lines of 80 pixels, so each pass has 80 slots. A pass
@@ -654,13 +657,14 @@ items stand open in the project's list of open items, each with its figure:
      - required
      - reason
    * - grouped 3 x 3, g = 4
-     - 216 MACs per cycle (bench run grouped_g4)
+     - 221 MACs per cycle (bench run grouped_g4)
      - 256
-     - the bound is 240, and no layout above 216 was found
+     - the bound is 240 and no layout reaches it; the best layout gives 221.5
    * - grouped 3 x 3, g = 8
      - 246 MACs per cycle (bench run grouped_g8)
      - 256
-     - the best layout found gives 246.9 against a bound of 288
+     - no round of at most 16 passes gives more than 246.9, which the layout
+       gives
    * - depthwise 3 x 3
      - 72 MACs per cycle (bench run depthwise)
      - 144

@@ -568,7 +568,7 @@ S = 5 (run record "Group-of-4 layouts with rows named per channel"). S = 6 in
    * - grouped 3 x 3, g = 4
      - 256
      - 240, out of reach
-     - 221.5, bench 216 on the layout of 8 passes (bench run grouped_g4)
+     - 221.5, bench 221 (bench run grouped_g4)
    * - depthwise 3 x 3, g = 1
      - 144
      - 75 (72 with 16 passes)

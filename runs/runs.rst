@@ -182,3 +182,8 @@ reference register the other way round.
 Run 43 is the ``make signoff`` build of run record "Release build 5", with
 sign-off's figures. The tile gave SIGNOFF PASS and the engine SIGNOFF OPEN
 with only the throughput goals open.
+
+Runs 44 and 45 are runs of the layout search, not of the flow. Run 44 laid
+groups of 4 out in 13 passes over 5 lines (221.5 MACs per cycle; bench run
+grouped_g4 measures 221 on it) and ruled out 240; run 45 showed by a row count
+that no round of groups of 8 within 16 passes gives more than 246.9.

@@ -48,7 +48,7 @@ channel program     13      5      221.5
 after the schedule check (every term once, every bias once in a column of
 dx = −1). The model tests check the stored layout term by term and accumulate
 a small layer through its lane map against the direct convolution. The bench
-was not run on it, so the measured figure stays 216.
+ran on it afterwards (section Bench run).
 
 Rounds above 221.5
 ------------------
@@ -138,12 +138,24 @@ figure            lines   passes  method            status
 The schedule search gives 221.5 for groups of 4, and 240 is out of reach for
 any rows.
 
+Bench run
+---------
+
+``python3 model/gen_cases.py`` then wrote the case files again from the
+schedule search (commit 4c59812), and ``tb/run_bench.sh`` ran the twelve bench
+runs on the frozen RTL. All twelve passed, and bench run grouped_g4 printed::
+
+   FIGURE grouped_macs_per_cycle 221
+   grouped_g4       0.57 s  BENCH PASS
+
+The bench prints whole MACs per cycle, so 221.5 reads 221. The generator draws
+every case from one random stream, so the data of the other cases changed
+with it; their figures (320, 246, 72) did not.
+
 What was not checked
 --------------------
 
-The bench did not run the new layout. Its case file is made by
-``python3 model/gen_cases.py`` from the schedule search, and was not written
-again. S = 6 in 15 passes (230.4) is undecided: with 16 rows to spare the
+S = 6 in 15 passes (230.4) is undecided: with 16 rows to spare the
 count does not apply, and no shared pass was solved. A program over the whole
 round of four groups for S = 4 in 10 passes, written for this trial and not
 kept, reached its limit of 900 s without an answer before the pass count

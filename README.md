@@ -39,8 +39,8 @@ table of runs, `runs/release_run_05.rst` the report lines.
 | tile budgets in flat timing | 88 rows | 88 met, the closest by 12.6 ps | `make flat-timing` |
 | views against flat timing | the same slack within a few ps | within 1.9 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
-| grouped 3x3, g = 4 | 256 MACs/cycle | 216, bound 240 (open) | bench run grouped_g4 |
-| grouped 3x3, g = 8 | 256 MACs/cycle | 246, bound 288 (open) | bench run grouped_g8 |
+| grouped 3x3, g = 4 | 256 MACs/cycle | 221, bound 240, out of reach (open) | bench run grouped_g4 |
+| grouped 3x3, g = 8 | 256 MACs/cycle | 246, at most 246.9 within 16 passes (open) | bench run grouped_g8 |
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
 | static drop, tile's own | 0.5% | 0.11% | tile sign-off |
@@ -74,10 +74,15 @@ release build.
 Open (the throughput goals are also listed, with their figures, in
 `signoff/pending`):
 
-- The grouped and depthwise throughput goals: g = 4 at 216 (bound 240, not
-  proven out of reach), g = 8 at 246 (bound 288), depthwise at 72 against a
-  proven bound of 75, below the required 144. They keep the engine's verdict
-  at SIGNOFF OPEN at best.
+- The grouped and depthwise throughput goals, each below its required
+  figure with no layout on this array able to reach it: g = 4 at 221 (the
+  layout gives 221.5; the coverage bound of 240 is out of reach, and 230.4
+  with 6 lines in 15 passes is undecided), g = 8 at 246 (no round of at most
+  16 passes gives more than 246.9), depthwise at 72 (proven bound 75, 72
+  within 16 passes), against 256, 256 and 144. They keep the engine's
+  verdict at SIGNOFF OPEN at best (run records "Group-of-4 layouts with rows
+  named per channel", "Group-of-8 rounds above 246.9", "Depthwise layout and
+  bound").
 - The engine's ECO stage repairs setup to 30 ps, because sign-off counts the
   port budgets from another register near the mean than the flow does and
   reads long wires a few per cent slower. With 10 ps, sign-off of the first
