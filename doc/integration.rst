@@ -242,7 +242,7 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in the latest release build (run record "Release build 5") gave +25.7 ps of
+in the latest release build (run record "Release build 6") gave +25.7 ps of
 setup slack (func, SS) and +4.0 ps of hold slack (func, FF). In the same run
 the engine's clock tree had 403 ps of latency and 133 ps of skew at SS, and
 its port registers lay within 24.3 ps of the mean, inside the 45.5 ps that
@@ -587,7 +587,7 @@ its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
 On the workload (bench run workload, TT) the engine draws 73.5 mW (engine
-sign-off in the latest release build, run record "Release build 5"). In the
+sign-off in the latest release build, run record "Release build 6"). In the
 same run the engine's own static drop, from the bumps to the tiles' pins, was
 1.16% (8.1 mV) against its share of 1.9%.
 
@@ -597,7 +597,7 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-latest release build (run record "Release build 5", the tiles' workload power
+latest release build (run record "Release build 6", the tiles' workload power
 counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
 0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
 worst is 1.38% (``u_tile_3_0``, VDD).
@@ -672,7 +672,7 @@ items stand open in the project's list of open items, each with its figure:
 
 Flat timing (``make flat-timing``) of the release build meets setup and hold
 in every mode at SS and FF and all 88 tile budget rows, the closest by
-12.6 ps (run record "Release build 5"). These rows depend on the tiles being
+12.6 ps (run record "Release build 6"). These rows depend on the tiles being
 clocked together: the engine's flow puts a buffer before the clock pin of
 each tile that its tree reaches more than 15 ps before the others (three in
 the release build), so if you rebuild the engine, run flat timing again.

@@ -94,6 +94,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      of 4, 13 passes, 221.5 MACs/cycle
 45   engine, row count for groups of     --        --        --         --        --     --          throughput_g8_02
      8, 246.9 MACs/cycle is the most
+46   engine, release build at 9bddc1e    +25.7     0         +4.0       0         0      6,179.3     release_run_06
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -187,3 +189,7 @@ Runs 44 and 45 are runs of the layout search, not of the flow. Run 44 laid
 groups of 4 out in 13 passes over 5 lines (221.5 MACs per cycle; bench run
 grouped_g4 measures 221 on it) and ruled out 240; run 45 showed by a row count
 that no round of groups of 8 within 16 passes gives more than 246.9.
+
+Run 46 is the ``make signoff`` build of run record "Release build 6", with
+sign-off's figures, the same as run 43's: the tile gave SIGNOFF PASS and the
+engine SIGNOFF OPEN with only the throughput goals open.

@@ -3,7 +3,7 @@ engine,bench_act_latency_cycles,4
 engine,bench_dense_macs_per_cycle,320
 engine,bench_depthwise_macs_per_cycle,72
 engine,bench_grouped_g8_macs_per_cycle,246
-engine,bench_grouped_macs_per_cycle,216
+engine,bench_grouped_macs_per_cycle,221
 engine,cell_area_um2,6179.27
 engine,core_area_um2,54677.1
 engine,die_area_um2,55693.3
@@ -20,7 +20,7 @@ tile,bench_act_latency_cycles,4
 tile,bench_dense_macs_per_cycle,320
 tile,bench_depthwise_macs_per_cycle,72
 tile,bench_grouped_g8_macs_per_cycle,246
-tile,bench_grouped_macs_per_cycle,216
+tile,bench_grouped_macs_per_cycle,221
 tile,cell_area_um2,2401.71
 tile,core_area_um2,3687.69
 tile,die_area_um2,3975.09

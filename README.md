@@ -20,14 +20,15 @@ with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
 **Status: the tile is signed off; the engine passes every check and stays
 open on its throughput goals alone.** The figures come from the latest
-release build, `make signoff` on a fresh clone of commit `4ffb548`, run in
-one go in 116 minutes (run record "Release build 5"). The tile gave SIGNOFF
+release build, `make signoff` on a fresh clone of commit `9bddc1e`, run in
+one go in 56 minutes (run record "Release build 6"). The tile gave SIGNOFF
 PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
 throughput goals that its list of open items holds stayed open. Every project
 check passed, among them flat timing of the engine with its eight tiles,
-which meets all 88 tile budget rows. The release build is tagged `v1.1`.
-Release 1.0 (tag `v1.0` on `0282e20`) predates it. `runs/runs.rst` has the
-table of runs, `runs/release_run_05.rst` the report lines.
+which meets all 88 tile budget rows. The release build is tagged `v1.2`.
+Releases 1.0 (tag `v1.0` on `0282e20`) and 1.1 (tag `v1.1` on `4ffb548`,
+run record "Release build 5", the same layouts) predate it. `runs/runs.rst` has the
+table of runs, `runs/release_run_06.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -108,7 +109,7 @@ Open (the throughput goals are also listed, with their figures, in
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks. The monitor's wires have no route out of the abstract (M5
   to M7 are obstructed over the engine).
-- CI (18 steps) passed at commit `d9ab766` in 13.2 minutes on a fresh clone
+- CI (18 steps) passed at commit `4c59812` in 10.4 minutes on a fresh clone
   of an otherwise idle machine.
 
 ## Using the repository
