@@ -47,36 +47,28 @@ class LayoutTest(unittest.TestCase):
     def setUp(self):
         self.engine = Engine()
 
-    def test_depthwise_lines(self):
-        schedule = line_layout(self.engine)
+    def check_layout(self, name, schedule, shape, seed):
+        """Check a schedule term by term, its size, and a layer accumulated through it."""
         schedule.check(self.engine)
-        print(f"depthwise: {schedule.length} passes, {schedule.lines} lines, "
+        print(f"{name}: {schedule.length} passes, {schedule.lines} lines, "
               f"{schedule.macs_per_cycle():.1f} MACs per cycle")
-        self.assertEqual((schedule.length, schedule.lines), (16, 8))
-        self.assertEqual(schedule.macs_per_cycle(), 72)
-        out, expected = accumulate(schedule, self.engine, 11)
+        self.assertEqual((schedule.length, schedule.lines), shape)
+        out, expected = accumulate(schedule, self.engine, seed)
         self.assertTrue(np.array_equal(out, expected))
+        return schedule
+
+    def test_depthwise_lines(self):
+        schedule = self.check_layout("depthwise", line_layout(self.engine), (16, 8), 11)
+        self.assertEqual(schedule.macs_per_cycle(), 72)
 
     def test_stored_g8(self):
-        schedule = stored_schedule(8, self.engine)
-        schedule.check(self.engine)
-        print(f"group of 8: {schedule.length} passes, {schedule.lines} lines, "
-              f"{schedule.macs_per_cycle():.1f} MACs per cycle")
-        self.assertEqual((schedule.length, schedule.lines), (14, 3))
-        out, expected = accumulate(schedule, self.engine, 12)
-        self.assertTrue(np.array_equal(out, expected))
+        self.check_layout("group of 8", stored_schedule(8, self.engine), (14, 3), 12)
 
     def test_stored_g4(self):
-        schedule = stored_schedule(4, self.engine)
-        schedule.check(self.engine)
-        print(f"group of 4: {schedule.length} passes, {schedule.lines} lines, "
-              f"{schedule.macs_per_cycle():.1f} MACs per cycle")
-        self.assertEqual((schedule.length, schedule.lines), (13, 5))
+        schedule = self.check_layout("group of 4", stored_schedule(4, self.engine), (13, 5), 13)
         # The last pass holds rows of all four groups
         rows, _ = schedule.passes[-1]
         self.assertEqual({i // 4 for i, _, _ in rows}, {0, 1, 2, 3})
-        out, expected = accumulate(schedule, self.engine, 13)
-        self.assertTrue(np.array_equal(out, expected))
 
     def test_stored_plans_fit(self):
         # The exact column program finds no overflow for the stored rows
