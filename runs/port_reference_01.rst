@@ -95,8 +95,49 @@ outputs read up to 47.3 ps tighter in the layout tool (``psum_data``,
 ``act_ready``, ``psum_valid`` and ``scan_out``, whose clock comes later out of
 the engine's longer tree). The worst paths from most inputs agree within
 0.8 ps. Those from ``act_valid``, ``axi_araddr`` and ``wgt_valid`` read up to
-19.7 ps tighter, and their paths were not traced. Every engine port
+19.7 ps tighter; section "Engine inputs traced" gives the cause. Every engine port
 meets its budget in both readings, the closest output by +48.1 ps
 (``scan_out``, layout tool), and the worst path of the engine (+25.6 ps,
 from ``rst_n``) is the same in both. The engine was not compared at FF or in
 the test modes.
+
+Engine inputs traced
+--------------------
+
+The inputs ``act_valid``, ``axi_araddr`` and ``wgt_valid`` were traced on the
+engine of release build 6 (commit ``9bddc1e``, the same layout), in the
+functional mode at SS with the tiles by their views. Sign-off's timer read
+its own copy of the database and the layout tool the flow's final database,
+both with sign-off's extracted parasitics of SS, the same Liberty files and
+the engine's functional SDC. Each reported the worst path from each port with
+its clock paths, and then the same path through ``rebuffer50885/Y`` to
+``u_axi_regs.rdata_q[16]``. On this build ``act_valid`` (+38.1 against
++37.2 ps) and ``wgt_valid`` (+26.6 against +25.9 ps) agree within 0.9 ps;
+``axi_araddr[6]`` reads +141.6 ps in sign-off's timer (to ``rdata_q[21]``) and
++132.1 ps in the layout tool (to ``rdata_q[16]``). The records do not keep
+how the comparison of release build 4 chose its paths, so its 19.7 ps was not
+reproduced.
+
+On the shared path both timers give the same clock paths, the same wire
+delays and the same input slews at every pin. They differ only at two
+complex gates behind the address decode::
+
+   cell                  arc       input slew  sign-off  layout tool
+   _26464_ OA332x1_R     B2 -> Y   111.8 ps    78.0 ps   90.4 ps
+   _26474_ OA332x1_L     A2 -> Y   23.9 ps     50.2 ps   55.4 ps
+
+``report_dcalc`` on ``_26464_`` shows why. Both timers take the largest of
+the cell's conditional arcs for a falling B2 (table value 74.3 ps), and the
+layout tool adds 11.8 ps for inputs that switch together
+(``Inputs that switch together: delay 11.8``), which sign-off's timer does
+not model; with the 5% late derate that gives 90.4 against 78.0 ps. The path
+reads 18.3 ps later in the layout tool, and the worst path from the port
+moves to another register.
+
+On paths through cells with many inputs the layout tool is therefore the more
+pessimistic of the two, and sign-off's verdict rests on the looser reading.
+The flow repairs to the layout tool's reading, and flat timing of the engine
+with its tiles runs in the layout tool as well, so both include the delay for
+inputs that switch together; both passed on this build. Only
+``axi_araddr[6]`` was traced to the cell; the other two ports agree within
+0.9 ps on this build.

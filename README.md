@@ -104,8 +104,11 @@ Open (the throughput goals are also listed, with their figures, in
   timing of each mode reads setup at -3.3 ps on `wgt_out_data[54]` where
   sign-off reads +20.7 ps. In the layout tool's reading 11 tile outputs miss
   their budget by up to 6.7 ps, while every engine port meets its budget in
-  both readings (run record "Tile port timing in the flow and in
-  sign-off").
+  both readings. The layout tool also adds a delay where inputs of one cell
+  switch together, which sign-off's timer leaves out: 18.3 ps on a path from
+  `axi_araddr[6]` through two OA332 cells. Sign-off's verdicts rest on the
+  looser reading in both cases (run record "Tile port timing in the flow and
+  in sign-off").
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks. The monitor's wires have no route out of the abstract (M5
   to M7 are obstructed over the engine).
