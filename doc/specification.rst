@@ -548,7 +548,9 @@ and its pass holds at least 16 columns of its group. A count of the passes
 that these rows and the rows of the edge lines need rules out S = 4, and an
 exact program over one group with its rows on each line fixed rules out
 S = 5 (run record "Group-of-4 layouts with rows named per channel"). S = 6 in
-15 passes has 16 rows to spare and stays undecided.
+15 passes has 16 rows to spare and stays undecided: programs over layouts
+whose channels share their positions decided none of the shares tried in 30
+minutes each (run record "Group-of-4 rounds of 6 lines in 15 passes").
 
 .. list-table:: MACs per cycle at N = 20
    :header-rows: 1

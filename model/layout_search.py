@@ -201,8 +201,17 @@ def product_relaxation(lines, capacity, positions, outputs=8, seconds=60, thread
     return solver.StatusName(solver.Solve(model))
 
 
+def solve(model, seconds, threads):
+    """Solve a program with the fixed seed; returns the status name and the solver."""
+    solver = cp_model.CpSolver()
+    solver.parameters.max_time_in_seconds = seconds
+    solver.parameters.num_workers = threads
+    solver.parameters.random_seed = SEED
+    return solver.StatusName(solver.Solve(model)), solver
+
+
 def channel_program(lines, capacity, seconds, threads=4, columns_each=None, group=4, total=None,
-                    line_rows=None):
+                    line_rows=None, same_positions=False):
     """One group with rows named per channel, every term solved exactly.
 
     Pass p holds at most capacity[p] = (rows, columns), and total, when
@@ -211,8 +220,10 @@ def channel_program(lines, capacity, seconds, threads=4, columns_each=None, grou
     the group's output locations is made exactly once, every column adds at
     least one and at most ROWS terms, and columns_each, when given, fixes the
     columns of every output location. line_rows, when given, fixes the rows
-    of every channel on each input line over all passes. Returns the status
-    and, when solved, the passes.
+    of every channel on each input line over all passes. same_positions
+    puts every channel of the group at the same positions in each pass, which
+    narrows the search to layouts of that kind. Returns the status and, when
+    solved, the passes.
     """
     model = cp_model.CpModel()
     grid = positions_of(lines)
@@ -251,6 +262,10 @@ def channel_program(lines, capacity, seconds, threads=4, columns_each=None, grou
             if capacity[p] == capacity[p + 1]:
                 model.Add(sum(var for key, var in row.items() if key[0] == p)
                           >= sum(var for key, var in row.items() if key[0] == p + 1))
+    if same_positions:
+        for (p, i, iy, ix), var in row.items():
+            if i:
+                model.Add(var == row[p, 0, iy, ix])
     if line_rows is not None:
         for i in channels:
             for iy, count in enumerate(line_rows):
@@ -261,11 +276,7 @@ def channel_program(lines, capacity, seconds, threads=4, columns_each=None, grou
                 model.Add(sum(column[p, o, dy, dx] for p in passes for dx in OFFSETS)
                           == columns_each)
 
-    solver = cp_model.CpSolver()
-    solver.parameters.max_time_in_seconds = seconds
-    solver.parameters.num_workers = threads
-    solver.parameters.random_seed = SEED
-    status = solver.StatusName(solver.Solve(model))
+    status, solver = solve(model, seconds, threads)
     if status not in ("OPTIMAL", "FEASIBLE"):
         return status, None
     found = []
@@ -280,6 +291,53 @@ def channel_program(lines, capacity, seconds, threads=4, columns_each=None, grou
                 columns.append([o, dy, dx, taps])
         found.append({"rows": rows, "columns": columns})
     return status, found
+
+
+def tap_program(lines, capacity, seconds, threads=4, outputs=4):
+    """One group of 4 whose channels share their positions, solved by taps.
+
+    Every channel of the group sits at the same positions (iy, ix) in a pass,
+    and a column takes the term of a tap from every channel at once, so that
+    a position stands for four rows and a column adds at most ROWS / 4 taps.
+    Pass p holds at most capacity[p] = (positions, columns). Every tap of
+    every output location of the outputs output channels is made exactly
+    once. With outputs = 1 the output channels are alike: each pass holds the
+    same columns for all four, and capacity counts the columns of one. This
+    is a narrower class of layouts than channel_program's, solved faster.
+    Returns the status and, when solved, the positions of each pass.
+    """
+    model = cp_model.CpModel()
+    grid = positions_of(lines)
+    passes = range(len(capacity))
+    position = {(p,) + q: model.NewBoolVar("") for p in passes for q in grid}
+    column = {(p, o, dy, dx): model.NewBoolVar("") for p in passes for o in range(outputs)
+              for dy in range(lines) for dx in OFFSETS}
+    makers = {}
+    added = {key: [] for key in column}
+    for (p, o, dy, dx), present in column.items():
+        for iy, ix in grid:
+            tap = tap_of(iy, ix, dy, dx)
+            if tap is None:
+                continue
+            made = model.NewBoolVar("")
+            model.AddImplication(made, position[p, iy, ix])
+            model.AddImplication(made, present)
+            makers.setdefault((o, dy) + tap, []).append(made)
+            added[p, o, dy, dx].append(made)
+    for choices in makers.values():
+        model.AddExactlyOne(choices)
+    for key, taps in added.items():
+        model.Add(sum(taps) <= ROWS // 4)
+        model.Add(sum(taps) >= column[key])
+    for p, (positions, columns) in enumerate(capacity):
+        model.Add(sum(position[p, iy, ix] for iy, ix in grid) <= positions)
+        model.Add(sum(column[key] for key in column if key[0] == p) <= columns)
+
+    status, solver = solve(model, seconds, threads)
+    if status not in ("OPTIMAL", "FEASIBLE"):
+        return status, None
+    return status, [sorted(q[1:] for q, var in position.items() if q[0] == p and solver.Value(var))
+                    for p in passes]
 
 
 def plans_text(layout):
@@ -442,6 +500,47 @@ def g4_channel_trials(seconds, threads):
     return undecided
 
 
+# Shares of a round of 6 lines in 15 passes (230.4 MACs a cycle) for one group
+# of 4 with three passes of its own, as (program, lines, capacity, outputs).
+# The three passes that the groups share give them 12 positions and 60 columns
+# in all. The 5-line case is the stored layout's kind, found as a check.
+G4_SIX_TRIALS = [
+    ("taps", 5, [(4, 20)] * 3 + [(1, 5)], 4),
+    ("taps", 6, [(4, 5)] * 3 + [(1, 1)] * 3, 1),
+    ("taps", 6, [(4, 20)] * 3 + [(1, 5)] * 3, 4),
+    ("taps", 6, [(4, 20)] * 3 + [(3, 15)], 4),
+    ("taps", 6, [(4, 20)] * 3 + [(2, 10), (1, 5)], 4),
+    ("taps", 6, [(4, 20)] * 3 + [(3, 12)], 4),
+    ("channels", 6, [(ROWS, 20)] * 3 + [(4, 5)] * 3, 4),
+]
+
+
+def g4_six_trials(seconds, threads, only=None):
+    """The shares of G4_SIX_TRIALS; a time-out stays undecided."""
+    undecided = 0
+    for index, (program, lines, capacity, outputs) in enumerate(G4_SIX_TRIALS):
+        if only is not None and index not in only:
+            continue
+        print(f"trial {index}: {program} program, {lines} lines, passes {capacity}"
+              + (", output channels alike" if outputs == 1 else ""))
+        sys.stdout.flush()
+        begin = time.time()
+        if program == "taps":
+            status, found = tap_program(lines, capacity, seconds, threads, outputs)
+        else:
+            status, found = channel_program(lines, capacity, seconds, threads,
+                                            same_positions=True)
+            found = found and [sorted({(iy, ix) for _, iy, ix in entry["rows"]})
+                               for entry in found]
+        verdict = {"OPTIMAL": "FOUND", "FEASIBLE": "FOUND", "INFEASIBLE": "INFEASIBLE"}
+        print(f"  {verdict.get(status, 'UNDECIDED')} ({status}) in {time.time() - begin:.1f} s")
+        if found:
+            print(f"  positions of each pass: {found}")
+        sys.stdout.flush()
+        undecided += status not in verdict
+    return undecided
+
+
 # Rounds above the best layout found and up to the bound, as (lines, passes)
 ROUNDS = {4: [(2, 5), (4, 10), (5, 12), (6, 15)],
           8: [(1, 4), (2, 8), (2, 9), (3, 12), (3, 13), (4, 16)]}
@@ -540,6 +639,9 @@ def main():
                         help="rule out the rounds above the best layout of this group size")
     parser.add_argument("--channels", action="store_true",
                         help="try rounds of a group of 4 with rows named per channel")
+    parser.add_argument("--six", action="store_true",
+                        help="try shares of 6 lines in 15 passes for a group of 4")
+    parser.add_argument("--only", type=int, nargs="+", help="with --six, the trials to run")
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--steps", type=int, default=ITERATIONS)
     parser.add_argument("--threads", type=int, default=4, choices=(1, 2, 3, 4))
@@ -550,6 +652,9 @@ def main():
         g4_trials(args.seconds, args.steps)
     if args.channels and g4_channel_trials(args.seconds, args.threads):
         print("UNDECIDED: some rounds were neither found nor proven infeasible")
+        return 1
+    if args.six and g4_six_trials(args.seconds, args.threads, args.only):
+        print("UNDECIDED: some trials were neither found nor proven infeasible")
         return 1
     if args.rounds and round_proofs(args.rounds, args.seconds, args.threads):
         print("UNDECIDED: some rounds were not ruled out")

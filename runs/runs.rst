@@ -96,6 +96,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      8, 246.9 MACs/cycle is the most
 46   engine, release build at 9bddc1e    +25.7     0         +4.0       0         0      6,179.3     release_run_06
      (sign-off)
+47   engine, layout search for groups    --        --        --         --        --     --          throughput_g4_03
+     of 4, 6 lines in 15 passes
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -193,3 +195,7 @@ that no round of groups of 8 within 16 passes gives more than 246.9.
 Run 46 is the ``make signoff`` build of run record "Release build 6", with
 sign-off's figures, the same as run 43's: the tile gave SIGNOFF PASS and the
 engine SIGNOFF OPEN with only the throughput goals open.
+
+Run 47 is a run of the layout search: programs over layouts of groups of 4
+whose channels share their positions decided no share of 6 lines in 15
+passes (230.4 MACs per cycle) within 30 minutes.

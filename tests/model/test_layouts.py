@@ -11,7 +11,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "model"))
 from conv_model import CHANNELS, ROWS, Accumulator, Engine, direct_conv, psum_pass  # noqa: E402
 from gen_cases import lane_values  # noqa: E402
 from layout_search import (ROUNDS, channel_program, plan_program,  # noqa: E402
-                           product_relaxation, round_proof)
+                           product_relaxation, round_proof, tap_program)
 from schedule import (Layer, Schedule, ScheduleError, depthwise_slot_bound,  # noqa: E402
                       line_layout, read_layouts, stored_schedule, tap_of)
 
@@ -151,6 +151,13 @@ class BoundTest(unittest.TestCase):
         self.assertEqual(round_proof(2, 5, 1, 1, 4), ("INFEASIBLE", "row count"))
         self.assertEqual(round_proof(4, 10, 1, 1, 4), ("INFEASIBLE", "pass count"))
         self.assertEqual(round_proof(6, 15, 1, 1, 4)[0], "UNDECIDED")
+
+    def test_tap_program(self):
+        # The program by taps finds the kind of the stored 5-line layout
+        status, positions = tap_program(5, [(4, 20)] * 3 + [(1, 5)], 60, threads=2)
+        print(f"group of 4, 5 lines, channels at shared positions: {status}")
+        self.assertIn(status, ("OPTIMAL", "FEASIBLE"))
+        self.assertEqual([len(entry) for entry in positions], [4, 4, 4, 1])
 
     def test_channel_program(self):
         # Two lines of a group of 4 do not fit one pass and a quarter of another
