@@ -112,7 +112,7 @@ Open (the throughput goals are also listed, with their figures, in
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks. The monitor's wires have no route out of the abstract (M5
   to M7 are obstructed over the engine).
-- CI (18 steps) passed at commit `4c59812` in 10.4 minutes on a fresh clone
+- CI (18 steps) passed at commit `6111114` in 9.0 minutes on a fresh clone
   of an otherwise idle machine.
 
 ## Using the repository
