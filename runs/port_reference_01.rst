@@ -77,6 +77,30 @@ the same-footprint sizes that it may use left the paths between their setup
 and hold budgets no room, and the tile came out unchanged. The change was not
 kept.
 
+A second trial (commit ``ab02769``, not kept) gave the tile's route stage a
+setup margin of 10 ps (``repair_timing -setup -setup_margin 10`` after global
+routing), so that repair could still size and buffer freely. Its repair
+reached only +0.2 ps at global route, and the finished tile read -8.6 ps on
+the same ``wgt_out_data[54]`` path in the functional mode at SS (-3.3 ps
+before), with 22 more cells. The path is the same in both layouts::
+
+   clock network delay (propagated)        203.3
+   shadow_q[6] CLK -> QN (SDFHx1)           53.2
+   _13913_ INVx1                            13.5
+   hold2068 BUFx2                           32.1
+   output960 BUFx4                          48.1
+   data arrival                            350.7
+   required (reference 169.4 ps, CRPR 11.0) 347.5
+
+It holds a hold buffer, which the output hold budget of -25 ps needs at FF,
+so repair cannot take delay out of it. In the layout tool's reading the
+window between the setup and the hold budget of an output is narrower than in
+sign-off's by the spread of the reference register's early and late arrival
+on each side. In the trial, the worse slack came from another reference
+register with less reconvergence credit (6.3 against 11.0 ps), not from the
+path. The output budgets can therefore only be met in the layout tool's
+reading by wider budgets, not by repair.
+
 What this leaves
 ----------------
 

@@ -98,6 +98,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      (sign-off)
 47   engine, layout search for groups    --        --        --         --        --     --          throughput_g4_03
      of 4, 6 lines in 15 passes
+48   tile, trial: route stage repairs    -8.6      -98       +5.9       --        --     --          port_reference_01
+     setup to a 10 ps margin
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -199,3 +201,8 @@ engine SIGNOFF OPEN with only the throughput goals open.
 Run 47 is a run of the layout search: programs over layouts of groups of 4
 whose channels share their positions decided no share of 6 lines in 15
 passes (230.4 MACs per cycle) within 30 minutes.
+
+Run 48 is the tile's final timing of the functional mode (setup at SS, hold
+at FF) in the layout tool after a trial that made its route stage repair
+setup to a 10 ps margin. Its outputs read worse, not better, and the change
+was not kept.

@@ -104,7 +104,9 @@ Open (the throughput goals are also listed, with their figures, in
   timing of each mode reads setup at -3.3 ps on `wgt_out_data[54]` where
   sign-off reads +20.7 ps. In the layout tool's reading 11 tile outputs miss
   their budget by up to 6.7 ps, while every engine port meets its budget in
-  both readings. The layout tool also adds a delay where inputs of one cell
+  both readings. Those paths carry the hold buffers that the output hold
+  budget needs, so repair cannot close them: a trial that repaired the tile
+  to a 10 ps setup margin ended at -8.6 ps. The layout tool also adds a delay where inputs of one cell
   switch together, which sign-off's timer leaves out: 18.3 ps on a path from
   `axi_araddr[6]` through two OA332 cells. Sign-off's verdicts rest on the
   looser reading in both cases (run record "Tile port timing in the flow and
