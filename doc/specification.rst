@@ -847,14 +847,14 @@ margin of 2 to 3 um allows for the cells that each new layout moves.
    Estimated heat map of the engine at spreading lengths of 25, 50 and 100 um
    (left to right), each drawn in steps of 2% of its own peak, with the tile
    outlines in grey, the eight keep-outs in white and the hottest spot in
-   green. Drawn by ``make doc/engine_heat_map.png`` in the run record Thermal
-   keep-out.
+   green. Drawn by ``make doc/engine_heat_map.png`` from the engine of release
+   build 6 (run 46 of the table of runs).
 
 .. figure:: tile_layout_keepout.png
 
    The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
-   by ``make doc/tile_layout_keepout.png`` from the tile of the release run
-   (run 19 of the table of runs).
+   by ``make doc/tile_layout_keepout.png`` from the tile of release build 6
+   (run 46 of the table of runs).
 
 .. list-table:: Tile pins
    :header-rows: 1

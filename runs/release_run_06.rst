@@ -139,4 +139,7 @@ tool and sign-off's timer on release build 4 only (run record "Tile port
 timing in the flow and in sign-off"). ``make doc/engine_layout.png`` drew the
 routed picture again from this build; ImageMagick's ``compare -metric AE``
 found 0 pixels different from the committed picture of release build 5, so
-that file was kept.
+that file was kept. The heat map and the picture of the tile with its
+keep-out had been drawn from release build 2, whose tile and engine differ;
+both were drawn again from this build (``make doc/engine_heat_map.png``,
+``make doc/tile_layout_keepout.png``) and replaced.
