@@ -27,8 +27,8 @@ throughput goals that its list of open items holds stayed open. Every project
 check passed, among them flat timing of the engine with its eight tiles,
 which meets all 88 tile budget rows. The release build is tagged `v1.2`.
 Releases 1.0 (tag `v1.0` on `0282e20`) and 1.1 (tag `v1.1` on `4ffb548`,
-run record "Release build 5", the same layouts) predate it. `runs/runs.rst` has the
-table of runs, `runs/release_run_06.rst` the report lines.
+run record "Release build 5", the same layouts) predate it. `runs/runs.rst`
+has the table of runs, `runs/release_run_06.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -62,8 +62,7 @@ catches all 30), coverage and gate-level runs at both levels; both levels
 from RTL to GDS in one `make signoff`; flat timing of the engine with its
 eight tiles, setup and hold in every mode and all 88 tile budget rows; every
 check of the sign-off command at both levels in one `make signoff` of one
-commit; the
-agreement of the engine's timing by the tile views with flat timing; the ECO
+commit; the agreement of the engine's timing by the tile views with flat timing; the ECO
 stage at both levels; the monitor keep-out at the place that the thermal
 estimate gives at three spreading lengths; the four-state reset check, the
 scan shift simulation of both levels, the floorplan and scan check and the
@@ -82,8 +81,8 @@ Open (the throughput goals are also listed, with their figures, in
   16 passes gives more than 246.9), depthwise at 72 (proven bound 75, 72
   within 16 passes), against 256, 256 and 144. They keep the engine's
   verdict at SIGNOFF OPEN at best (run records "Group-of-4 layouts with rows
-  named per channel", "Group-of-8 rounds above 246.9", "Depthwise layout and
-  bound").
+  named per channel", "Group-of-4 rounds of 6 lines in 15 passes",
+  "Group-of-8 rounds above 246.9", "Depthwise layout and bound").
 - The engine's ECO stage repairs setup to 30 ps, because sign-off counts the
   port budgets from another register near the mean than the flow does and
   reads long wires a few per cent slower. With 10 ps, sign-off of the first
@@ -106,16 +105,17 @@ Open (the throughput goals are also listed, with their figures, in
   their budget by up to 6.7 ps, while every engine port meets its budget in
   both readings. Those paths carry the hold buffers that the output hold
   budget needs, so repair cannot close them: a trial that repaired the tile
-  to a 10 ps setup margin ended at -8.6 ps. The layout tool also adds a delay where inputs of one cell
-  switch together, which sign-off's timer leaves out: 18.3 ps on a path from
-  `axi_araddr[6]` through two OA332 cells. Sign-off's verdicts rest on the
-  looser reading in both cases (run record "Tile port timing in the flow and
-  in sign-off").
+  to a 10 ps setup margin ended at -8.6 ps. The layout tool also adds a
+  delay where inputs of one cell switch together, which sign-off's timer
+  leaves out: 18.3 ps on a path from `axi_araddr[6]` through two OA332
+  cells. Sign-off's verdicts rest on the looser reading in both cases (run
+  record "Tile port timing in the flow and in sign-off").
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks. The monitor's wires have no route out of the abstract (M5
   to M7 are obstructed over the engine).
-- CI (18 steps) passed at commit `6111114` in 9.0 minutes on a fresh clone
-  of an otherwise idle machine.
+
+CI (18 steps) passed at commit `6111114` in 9.0 minutes on a fresh clone of
+an otherwise idle machine.
 
 ## Using the repository
 
