@@ -101,15 +101,17 @@ flow and in sign-off").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` of the release build (commit 0282e20, run record
-"Release build 2"). Both sessions read the same func constraints without port drivers,
-and the table gives the view's slack less the flat slack at each port, for the
-ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan ports. A
-positive figure means that the view is optimistic. At a port the difference of
-slacks equals the difference of the view's setup or hold constraint, or of its
-clock-to-output arc, from the flat figure. The check fails where a view is
-optimistic by more than 1 ps, the reach of the interpolation in the view's
-tables, and build/flow/views/engine/compare/ports.tsv lists every port.
+``make views-engine`` of the release build (commit 9bddc1e, run record
+"Release build 6"). Both sessions read the same func constraints without port
+drivers, and the table gives the view's slack less the flat slack at each
+port, for the ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan
+ports. A positive figure means that the view is optimistic. At a port the
+difference of slacks equals the difference of the view's setup or hold
+constraint, or of its clock-to-output arc, from the flat figure. The check
+fails where a view is optimistic by more than 1 ps, the reach of the
+interpolation in the view's tables, and
+build/flow/views/engine/compare/ports.tsv lists every port. The table is the
+one that ``flow/views/compare_ports.py`` wrote in that run.
 
 .. list-table:: View minus flat slack at the ports, in ps
    :header-rows: 1
@@ -122,47 +124,47 @@ tables, and build/flow/views/engine/compare/ports.tsv lists every port.
    * - SS
      - input setup
      - 544
-     - 0.49 (``scan_in[86]``)
-     - 0.01 (``wgt_data[39]``)
+     - 0.75 (``scan_in[108]``)
+     - 0.02 (``axi_araddr[9]``)
    * - SS
      - input hold
      - 544
-     - 0.00 (``act_data[64]``)
-     - 0.71 (``scan_in[60]``)
+     - 0.01 (``scan_in[172]``)
+     - 0.93 (``scan_in[146]``)
    * - SS
      - clock to output, late
      - 744
-     - -0.11 (``axi_rdata[8]``)
-     - 2.15 (``scan_out[108]``)
+     - -0.12 (``scan_out[221]``)
+     - 2.47 (``scan_out[114]``)
    * - SS
      - clock to output, early
      - 744
-     - 0.54 (``scan_out[37]``)
-     - 0.46 (``psum_data[254]``)
+     - 0.78 (``scan_out[67]``)
+     - 0.48 (``psum_data[262]``)
    * - FF
      - input setup
      - 544
-     - 0.66 (``scan_in[106]``)
-     - 0.01 (``axi_araddr[7]``)
+     - 0.75 (``scan_in[138]``)
+     - 0.09 (``axi_araddr[5]``)
    * - FF
      - input hold
      - 544
-     - 0.01 (``wgt_data[26]``)
-     - 0.82 (``scan_in[106]``)
+     - 0.00 (``scan_in[172]``)
+     - 0.91 (``scan_in[143]``)
    * - FF
      - clock to output, late
      - 744
-     - -0.03 (``axi_rdata[4]``)
-     - 1.63 (``scan_out[108]``)
+     - -0.06 (``scan_out[221]``)
+     - 1.78 (``scan_out[142]``)
    * - FF
      - clock to output, early
      - 744
-     - 0.64 (``scan_out[62]``)
-     - 0.46 (``axi_bvalid``)
+     - 0.78 (``scan_out[67]``)
+     - 0.29 (``psum_data[208]``)
 
 No view is optimistic by more than 1 ps, but the views are optimistic at the
-scan ports: the scan inputs by up to 0.66 ps in setup, and the scan outputs by
-up to 0.64 ps in their early clock-to-output arc, which their hold checks use.
+scan ports: the scan inputs by up to 0.75 ps in setup, and the scan outputs by
+up to 0.78 ps in their early clock-to-output arc, which their hold checks use.
 Elsewhere no port is optimistic by more than 0.01 ps. Keep 1 ps of margin on
 the scan ports when you time them by the views.
 
@@ -499,7 +501,7 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 46 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on the release build (run record "Release build 2"), the
+is smallest. Read on the release build (run record "Release build 6"), the
 estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
@@ -510,13 +512,13 @@ estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (59.5, 30.5) um
+     - (60.5, 30.5) um
      - ``u_tile_3_0``
-     - 19.4 um
+     - 18.4 um
    * - 50 um
-     - (93.5, 75.5) um, at the south edge of ``u_tile_2_0``
+     - (94.5, 73.5) um, at the south edge of ``u_tile_2_0``
      - ``u_tile_2_0``
-     - 13.7 um
+     - 15.9 um
    * - 100 um
      - (105.5, 103.5) um
      - ``u_tile_2_0``
@@ -527,8 +529,8 @@ The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 peak, not a temperature, and at 25 um it places the peak nearer
 ``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
 within 20 um of the spot at each length. On the release build it finds a place
-1 um to the west that would bring the worst distance from 19.4 to 18.5 um,
-which is not worth a new tile layout.
+1.0 um to the north-west that would bring the worst distance from 18.4 to
+18.0 um, which is not worth a new tile layout.
 
 The monitor's wires have no way out of the keep-out yet. The abstract
 obstructs M5 to M7 over the whole engine and M1 to M4 everywhere except over
