@@ -51,7 +51,10 @@ The same model, run first from a script that was not kept, also left trials 3
 and 4 undecided in 1,800 s on 8 and 4 workers, and solved a share of (4, 15)
 in 5.4 s. That share takes all 16 rows of a pass and leaves the other groups
 nothing of it, so the round then needs 16 passes (216); it is not in the
-trial list.
+trial list. Three more shares, for rounds in which one group has four passes
+of its own and the other three split two passes, were run by calling
+``tap_program`` directly, 600 s on 4 workers each: (2, 12), (2, 20) and
+(2, 8) with (1, 4). All three were undecided.
 
 What this leaves
 ----------------
