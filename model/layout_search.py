@@ -293,7 +293,7 @@ def channel_program(lines, capacity, seconds, threads=4, columns_each=None, grou
     return status, found
 
 
-def tap_program(lines, capacity, seconds, threads=4, outputs=4):
+def tap_program(lines, capacity, seconds, threads=4, outputs=4, implied=True):
     """One group of 4 whose channels share their positions, solved by taps.
 
     Every channel of the group sits at the same positions (iy, ix) in a pass,
@@ -304,6 +304,13 @@ def tap_program(lines, capacity, seconds, threads=4, outputs=4):
     once. With outputs = 1 the output channels are alike: each pass holds the
     same columns for all four, and capacity counts the columns of one. This
     is a narrower class of layouts than channel_program's, solved faster.
+    The program also states four sums that its constraints imply, which let
+    the solver rule shares out by counting: every output location needs at
+    least three columns (nine taps, at most four a column), a column adds no
+    more taps than its pass has positions that it sees, a position makes no
+    more taps than its pass has columns, and the taps made at the positions
+    of each input line add up to the terms whose input lies on it. implied =
+    False leaves them out, for a test that they cut no layout off.
     Returns the status and, when solved, the positions of each pass.
     """
     model = cp_model.CpModel()
@@ -314,7 +321,9 @@ def tap_program(lines, capacity, seconds, threads=4, outputs=4):
               for dy in range(lines) for dx in OFFSETS}
     makers = {}
     added = {key: [] for key in column}
+    uses = {}
     for (p, o, dy, dx), present in column.items():
+        seen = []
         for iy, ix in grid:
             tap = tap_of(iy, ix, dy, dx)
             if tap is None:
@@ -324,6 +333,10 @@ def tap_program(lines, capacity, seconds, threads=4, outputs=4):
             model.AddImplication(made, present)
             makers.setdefault((o, dy) + tap, []).append(made)
             added[p, o, dy, dx].append(made)
+            uses.setdefault((p, iy, ix), []).append(made)
+            seen.append(position[p, iy, ix])
+        if implied:
+            model.Add(sum(added[p, o, dy, dx]) <= sum(seen))
     for choices in makers.values():
         model.AddExactlyOne(choices)
     for key, taps in added.items():
@@ -332,6 +345,17 @@ def tap_program(lines, capacity, seconds, threads=4, outputs=4):
     for p, (positions, columns) in enumerate(capacity):
         model.Add(sum(position[p, iy, ix] for iy, ix in grid) <= positions)
         model.Add(sum(column[key] for key in column if key[0] == p) <= columns)
+
+    # Sums that the constraints above imply
+    if implied:
+        for o in range(outputs):
+            for dy in range(lines):
+                model.Add(sum(column[p, o, dy, dx] for p in passes for dx in OFFSETS) >= 3)
+        for (p, iy, ix), made in uses.items():
+            model.Add(sum(made) <= min(len(made), capacity[p][1]) * position[p, iy, ix])
+        for line in range(lines + 2):
+            terms = sum(dy + ky == line for _, dy, ky, _ in makers)
+            model.Add(sum(sum(made) for (_, iy, _), made in uses.items() if iy == line) == terms)
 
     status, solver = solve(model, seconds, threads)
     if status not in ("OPTIMAL", "FEASIBLE"):

@@ -159,6 +159,22 @@ class BoundTest(unittest.TestCase):
         self.assertIn(status, ("OPTIMAL", "FEASIBLE"))
         self.assertEqual([len(entry) for entry in positions], [4, 4, 4, 1])
 
+    def test_tap_program_sums(self):
+        # The sums that the program states as implied cut no layout off: on
+        # small shares it decides as the program without them does
+        shares = [(1, [(4, 20)]), (1, [(3, 8)]), (1, [(2, 4), (4, 10), (2, 4)]),
+                  (2, [(3, 17), (3, 19)]), (2, [(1, 16), (2, 19), (4, 12)]),
+                  (3, [(4, 20)]), (3, [(3, 5), (3, 4), (3, 14)]),
+                  (3, [(3, 14), (3, 14), (4, 14)]), (3, [(3, 3), (2, 8), (4, 8)])]
+        found = ("OPTIMAL", "FEASIBLE")
+        for lines, capacity in shares:
+            with_sums, _ = tap_program(lines, capacity, 20, threads=2)
+            without, _ = tap_program(lines, capacity, 20, threads=2, implied=False)
+            print(f"{lines} lines, passes {capacity}: {with_sums}, without the sums {without}")
+            self.assertIn(with_sums, found + ("INFEASIBLE",))
+            self.assertIn(without, found + ("INFEASIBLE",))
+            self.assertEqual(with_sums in found, without in found)
+
     def test_channel_program(self):
         # Two lines of a group of 4 do not fit one pass and a quarter of another
         status, _ = channel_program(2, [(ROWS, 20), (4, 5)], 20, threads=2)
