@@ -548,9 +548,13 @@ and its pass holds at least 16 columns of its group. A count of the passes
 that these rows and the rows of the edge lines need rules out S = 4, and an
 exact program over one group with its rows on each line fixed rules out
 S = 5 (run record "Group-of-4 layouts with rows named per channel"). S = 6 in
-15 passes has 16 rows to spare and stays undecided: programs over layouts
-whose channels share their positions decided none of the shares tried in 30
-minutes each (run record "Group-of-4 rounds of 6 lines in 15 passes").
+15 passes has 16 rows to spare and stays undecided. Over layouts whose
+channels share their positions, a program with counting sums rules out a
+group with three passes of its own whose share of the three shared passes is
+1 + 1 + 1 positions with 5 columns each, 2 + 1 with 10 and 5, or 3 in one pass
+with 12 columns; 3 in one pass with 15 columns, other splits, and channels of
+a group at different positions stay undecided (run records "Group-of-4 rounds
+of 6 lines in 15 passes" and "Group-of-4 shares ruled out by counting").
 
 .. list-table:: MACs per cycle at N = 20
    :header-rows: 1

@@ -100,6 +100,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      of 4, 6 lines in 15 passes
 48   tile, trial: route stage repairs    -8.6      -98       +5.9       --        --     --          port_reference_01
      setup to a 10 ps margin
+49   engine, layout search for groups    --        --        --         --        --     --          throughput_g4_04
+     of 4, shares with counting sums
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -206,3 +208,8 @@ Run 48 is the tile's final timing of the functional mode (setup at SS, hold
 at FF) in the layout tool after a trial that made its route stage repair
 setup to a 10 ps margin. Its outputs read worse, not better, and the change
 was not kept.
+
+Run 49 is a run of the layout search: the program over layouts of groups of
+4 whose channels share their positions, with sums that count taps, ruled out
+three shares of 6 lines in 15 passes and left the share of three positions
+in one pass with 15 columns undecided in an hour.

@@ -77,12 +77,14 @@ Open (the throughput goals are also listed, with their figures, in
 - The grouped and depthwise throughput goals, each below its required
   figure with no layout on this array able to reach it: g = 4 at 221 (the
   layout gives 221.5; the coverage bound of 240 is out of reach, and 230.4
-  with 6 lines in 15 passes is undecided), g = 8 at 246 (no round of at most
+  with 6 lines in 15 passes is undecided, three of its shares ruled out),
+  g = 8 at 246 (no round of at most
   16 passes gives more than 246.9), depthwise at 72 (proven bound 75, 72
   within 16 passes), against 256, 256 and 144. They keep the engine's
   verdict at SIGNOFF OPEN at best (run records "Group-of-4 layouts with rows
   named per channel", "Group-of-4 rounds of 6 lines in 15 passes",
-  "Group-of-8 rounds above 246.9", "Depthwise layout and bound").
+  "Group-of-4 shares ruled out by counting", "Group-of-8 rounds above
+  246.9", "Depthwise layout and bound").
 - The engine's ECO stage repairs setup to 30 ps, because sign-off counts the
   port budgets from another register near the mean than the flow does and
   reads long wires a few per cent slower. With 10 ps, sign-off of the first
