@@ -68,9 +68,12 @@ groups 12 columns each, and each group needs at least 12 columns beyond its own
 Trials 2 and 4 rule out such a group when it has 1, 1 and 1 positions with 5
 columns each, or 2 and 1 positions with 10 and 5 columns; trial 5 rules out
 3 positions in one pass with 12 columns. Three positions in one pass with 15
-columns stay undecided. A group whose share is split with
-other column counts (for example 2 positions with 12 columns and 1 with 3),
-rounds in which a group has four passes of its own, and layouts whose
-channels of a group sit at different positions were not tried. 230.4 MACs
-per cycle for groups of 4 therefore stays neither found nor ruled out, and
-the figure stays 221.5 (bench 221).
+columns stay undecided. Shares split with other column counts (for example 2
+positions with 12 columns and 1 with 3) and rounds in which a group has four
+passes of its own were not tried. Layouts whose channels of a group sit at
+different positions were not decided: the same four sums, added to the
+program with rows named per channel in a script that was not kept, left the
+share of trial 2 with its channels free (three passes of 16 rows and 20
+columns, three of 4 rows and 5 columns) undecided in 1,800 s on 4 workers.
+230.4 MACs per cycle for groups of 4 therefore stays neither found nor ruled
+out, and the figure stays 221.5 (bench 221).
