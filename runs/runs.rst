@@ -102,6 +102,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      setup to a 10 ps margin
 49   engine, layout search for groups    --        --        --         --        --     --          throughput_g4_04
      of 4, shares with counting sums
+50   engine, release build at 1022471    +25.7     0         +4.0       0         0      6,179.3     release_run_07
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -213,3 +215,6 @@ Run 49 is a run of the layout search: the program over layouts of groups of
 4 whose channels share their positions, with sums that count taps, ruled out
 three shares of 6 lines in 15 passes and left the share of three positions
 in one pass with 15 columns undecided in an hour.
+
+Run 50 is the ``make signoff`` build of run record "Release build 7", which
+repeated run 46 exactly: the same DEFs of both levels and the same figures.

@@ -19,16 +19,19 @@ weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
 **Status: the tile is signed off; the engine passes every check and stays
-open on its throughput goals alone.** The figures come from the latest
-release build, `make signoff` on a fresh clone of commit `9bddc1e`, run in
-one go in 56 minutes (run record "Release build 6"). The tile gave SIGNOFF
-PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
-throughput goals that its list of open items holds stayed open. Every project
-check passed, among them flat timing of the engine with its eight tiles,
-which meets all 88 tile budget rows. The release build is tagged `v1.2`.
-Releases 1.0 (tag `v1.0` on `0282e20`) and 1.1 (tag `v1.1` on `4ffb548`,
-run record "Release build 5", the same layouts) predate it. `runs/runs.rst`
-has the table of runs, `runs/release_run_06.rst` the report lines.
+open on its throughput goals alone.** The figures come from release build 6,
+`make signoff` on a fresh clone of commit `9bddc1e`, run in one go in 56
+minutes (run record "Release build 6"), and the latest release build 7
+repeated them exactly on a fresh clone of commit `1022471` in 59 minutes
+(run record "Release build 7": the same DEFs byte for byte, the same
+figures). The tile gave SIGNOFF PASS. The engine gave SIGNOFF OPEN: every
+check passed, and the three throughput goals that its list of open items
+holds stayed open. Every project check passed, among them flat timing of the
+engine with its eight tiles, which meets all 88 tile budget rows. Release
+build 6 is tagged `v1.2`. Releases 1.0 (tag `v1.0` on `0282e20`) and 1.1
+(tag `v1.1` on `4ffb548`, run record "Release build 5", the same layouts)
+predate it. `runs/runs.rst` has the table of runs, `runs/release_run_06.rst`
+the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
