@@ -668,7 +668,7 @@ def main():
     parser.add_argument("--only", type=int, nargs="+", help="with --six, the trials to run")
     parser.add_argument("--seconds", type=float, default=600)
     parser.add_argument("--steps", type=int, default=ITERATIONS)
-    parser.add_argument("--threads", type=int, default=4, choices=(1, 2, 3, 4))
+    parser.add_argument("--threads", type=int, default=4, choices=(1, 2, 3, 4, 8))
     args = parser.parse_args()
     if args.write:
         write_layouts({"8": g8_layout(), "4": g4_layout(args.seconds)})

@@ -53,7 +53,9 @@ trial  lines  passes of one group (positions, columns)   status      workers  ti
 
 With 3 workers each, six processes side by side, trials 2, 3 and 4 stopped
 undecided at 1,800 s; with 4 workers trials 2 and 4 were decided in under a
-minute, and trial 3 stayed undecided at its limit of 3,600 s. The solver's workers follow different strategies, so the time to a
+minute, and trial 3 stayed undecided at its limit of 3,600 s. Run once more
+alone with 8 workers (``--only 3 --seconds 5400 --threads 8``), trial 3
+stayed undecided at 5,400 s. The solver's workers follow different strategies, so the time to a
 verdict depends on their number. Trial 0 still finds the kind of the stored
 layout and trial 1 still rules out output channels that are alike, so the sums
 change neither verdict of the earlier run.
@@ -74,6 +76,7 @@ passes of its own were not tried. Layouts whose channels of a group sit at
 different positions were not decided: the same four sums, added to the
 program with rows named per channel in a script that was not kept, left the
 share of trial 2 with its channels free (three passes of 16 rows and 20
-columns, three of 4 rows and 5 columns) undecided in 1,800 s on 4 workers.
+columns, three of 4 rows and 5 columns) undecided in 1,800 s and again in
+5,400 s on 4 workers.
 230.4 MACs per cycle for groups of 4 therefore stays neither found nor ruled
 out, and the figure stays 221.5 (bench 221).
