@@ -119,7 +119,7 @@ Open (the throughput goals are also listed, with their figures, in
   estimated peaks. The monitor's wires have no route out of the abstract (M5
   to M7 are obstructed over the engine).
 
-CI (18 steps) passed at commit `e5bcf0c` in 9.5 minutes on a fresh clone of
+CI (18 steps) passed at commit `091d676` in 9.9 minutes on a fresh clone of
 an otherwise idle machine.
 
 ## Using the repository
