@@ -43,7 +43,7 @@ TILE_TOP := conv_tile
 TILE_RTL := $(call design_files,designs/tile.json)
 TILE_SDC := constraints/tile_flow.sdc
 TILE_TIMING_SDC := constraints/tile_func.sdc
-CONSTRAINTS_tile := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/tile_*.sdc)
+CONSTRAINTS_tile := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/budgets.sdc constraints/tile_*.sdc)
 
 # The flow files that a stage script sources, so that a stage is stamped with
 # the procedures it reads and no others

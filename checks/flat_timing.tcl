@@ -62,15 +62,15 @@ proc clock_arrival {pin clock} {
   return none
 }
 
-# Reference register of the engine's port budgets: the top register nearest
-# the mean clock arrival of the top's own registers, leaving out the tiles'
-# registers and the clock gates, as the engine's run counts them with its
-# tiles by their views. The engine's constraints call this when it exists.
-proc top_clock_reference {clock} {
+# Mean clock arrival of the engine's port budgets: the mean of the top's own
+# registers, leaving out the tiles' registers and the clock gates, as the
+# engine's run counts it with its tiles by their views. The engine's
+# constraints take it as a number when this proc exists.
+proc top_clock_mean {clock} {
   set clock [get_clocks $clock]
   set name [get_name $clock]
   if {![info exists ::clock_tree_built]} {
-    return [list -clock $name]
+    return 0.0
   }
   set_propagated_clock [all_clocks]
   set arrivals {}
@@ -91,12 +91,9 @@ proc top_clock_reference {clock} {
     error "no top register is clocked by $name"
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  set nearest [lindex [lsort -real -index 1 [lmap {pin arrival} $arrivals {
-    list $pin [expr {abs($arrival - $mean)}]
-  }]] 0 0]
-  puts [format "flat timing %s: %s counts from %s, %d top registers, mean arrival %.1f ps" \
-    $::label $name $nearest [dict size $arrivals] $mean]
-  list -clock $name -reference_pin [get_pins $nearest]
+  puts [format "flat timing %s: %s budgets count from %.1f ps, the mean of %d top registers" \
+    $::label $name $mean [dict size $arrivals]]
+  return $mean
 }
 
 # Constraints of the mode. Behind the engine's tree every clock propagates;

@@ -31,11 +31,11 @@ source [file join [file dirname [info script]] engine_ports.sdc]
 # AXI outputs missed hold by 30 ps at FF without it, the chain's end by
 # 8.8 ps. Synthesis is kept from these delays, as in the tile's constraints.
 if {[info commands ::ord::get_db_block] ne ""} {
-  set shift [port_reference shift_clk]
+  set shift [budget_reference shift_clk]
   set axi_tree_outputs [get_ports axi_* -filter "direction == output"]
   lappend axi_tree_outputs {*}[get_ports "scan_out\[[expr {[llength [get_ports scan_out*]] - 1}]\]"]
-  set_output_delay {*}$shift -max 4000 -add_delay $axi_tree_outputs
-  set_output_delay {*}$shift -min 0 -add_delay $axi_tree_outputs
+  budget_output_delay $shift -max 4000 $axi_tree_outputs -add_delay
+  budget_output_delay $shift -min 0 $axi_tree_outputs -add_delay
 }
 
 # Behind the tree, time the tiles' scan outputs 60 ps and their scan inputs
@@ -56,6 +56,6 @@ if {[info exists ::clock_tree_built] && [info commands ::ord::get_db_block] ne "
     lappend tile_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend tile_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
   }
-  set_input_delay {*}[port_reference core_clk] -max [expr {409 + 40}] $tile_scan_inputs
-  set_output_delay {*}[port_reference core_clk] -max [expr {455 + 60}] $tile_scan_outputs
+  budget_input_delay [budget_reference core_clk] -max [expr {409 + 40}] $tile_scan_inputs
+  budget_output_delay [budget_reference core_clk] -max [expr {455 + 60}] $tile_scan_outputs
 }

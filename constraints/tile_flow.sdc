@@ -24,10 +24,10 @@ source [file join [file dirname [info script]] tile_ports.sdc]
 # reads this file too and, given these delays, made the tile's logic 3%
 # larger for the core clock, so they are for the layout tool alone.
 if {[info commands ::ord::get_db_block] ne ""} {
-  set shift [at_mean_arrival shift_clk]
+  set shift [budget_reference shift_clk]
   set inputs [delete_from_list [all_inputs] [get_ports {clk scan_en}]]
-  set_input_delay {*}$shift -max 4500 -add_delay $inputs
-  set_input_delay {*}$shift -min -10 -add_delay $inputs
-  set_output_delay {*}$shift -max 4500 -add_delay [all_outputs]
-  set_output_delay {*}$shift -min -25 -add_delay [all_outputs]
+  budget_input_delay $shift -max 4500 $inputs -add_delay
+  budget_input_delay $shift -min -10 $inputs -add_delay
+  budget_output_delay $shift -max 4500 [all_outputs] -add_delay
+  budget_output_delay $shift -min -25 [all_outputs] -add_delay
 }

@@ -9,14 +9,14 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] common.sdc]
 
 # Count budgets from the registers' mean clock arrival
-source /opt/signoff/sdc.tcl
-set shift [at_mean_arrival shift_clk]
+source [file join [file dirname [info script]] budgets.sdc]
+set shift [budget_reference shift_clk]
 
 # Every port: 45% of the shift period each way. The engine's own ports take
 # 40% and its wires to a tile at most about 300 ps more. The hold budgets are
 # those of the other modes, since the shift clock takes the same tree.
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$shift -max 4500 $inputs
-set_input_delay {*}$shift -min -10 $inputs
-set_output_delay {*}$shift -max 4500 [all_outputs]
-set_output_delay {*}$shift -min -25 [all_outputs]
+budget_input_delay $shift -max 4500 $inputs
+budget_input_delay $shift -min -10 $inputs
+budget_output_delay $shift -max 4500 [all_outputs]
+budget_output_delay $shift -min -25 [all_outputs]

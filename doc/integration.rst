@@ -84,20 +84,19 @@ Each constraint file holds the clocks (``core_clk`` on ``clk`` and ``axi_clk``
 on ``axi_aclk`` in func and capture, ``shift_clk`` on both in shift), the
 uncertainty, derates, loads and drivers, the case values of ``scan_en`` and
 ``test_mode``, and every port budget. The engine's own constraints count each
-budget from the clock arrival at a reference register, the top register nearest
-the mean arrival of its clock. In these files that arrival, taken at the file's
-corner, is added to each input budget and taken from each output budget, so the
-budgets count from the clock edge at the engine's clock pins. The header names
-each reference register and its arrival. The numbers cannot carry the timer's
-credit for the clock path that the reference register shares with the others,
-so a file times a port up to 39 ps at SS, 27 ps at TT and 21 ps at FF (47, 22
-and 22 ps in shift) tighter than the engine's own constraints, never looser.
-The build checks every port of every file for that. Note that the layout
-tool and sign-off's timer read the reference register's clock arrival in
-opposite ways, so the layout tool reads the engine's outputs up to 47 ps
-tighter at SS than sign-off does, and the tile's about 27 ps. Every engine
-port meets its budget in both readings (run record "Tile port timing in the
-flow and in sign-off").
+budget from the mean clock arrival at the top's registers, midway between
+early and late, and a session with one corner puts that mean into each port
+delay as a number (Engine specification, section "Timing budgets"). In these
+files the mean of the file's corner is already added to each input budget and
+taken from each output budget, so the budgets count from the clock edge at the
+engine's clock pins. The build reads every file back in a session of its own
+and checks each port against the engine's own constraints: in the run of
+``make views-engine`` of run record "Port budgets as numbers", all nine files
+timed each of the 1,300 ports the same as the engine's own constraints, none
+looser and none tighter by more than 0.05 ps. The engine's run, flat timing
+of the engine with its tiles and sign-off read the same budgets; only the
+layout tool's repair, which loads both corners at once, counts from the
+register nearest the mean instead (run record "Port budgets as numbers").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of

@@ -1051,15 +1051,25 @@ Timing budgets
 
 Setup is checked at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and hold at both,
 with 5% derates, 27 ps of setup and 8 ps of hold uncertainty. A budget counts
-from the mean clock arrival at the level's own registers: at the engine the
-top's registers, since the tiles are read by their views, and at the tile its
-registers. Flat timing of the engine with its tiles counts the engine's
-budgets from the same top registers. Note that the layout tool times that
-register at its early clock arrival where an output's setup is checked and at
-its late one for hold, while sign-off's timer does the reverse. The layout
-tool therefore reads the tile's outputs about 27 ps tighter at SS and 11 to
-14 ps tighter at FF than sign-off does, and the inputs alike (run record "Tile
-port timing in the flow and in sign-off"). Every input is driven by
+from the mean clock arrival at the level's own registers, midway between their
+early and late arrival: at the engine the top's registers, since the tiles are
+read by their views, and at the tile its registers. Flat timing of the engine
+with its tiles counts the engine's budgets from the mean of the same top
+registers. Behind the built tree, every session that loads one corner puts
+that mean into each port delay as a number, added to an input's budget and
+taken from an output's: sign-off, the flow's final timing of each mode, flat
+timing and the hand-off constraints. Every timer then reads the same budgets.
+The layout tool's repair loads the slow and the fast corner together, where no
+one number is right, and counts the budgets from the register nearest the
+mean instead. The layout tool reads that register's clock at its early
+arrival for an output's setup and at its late one for its hold, and the other
+way round for an input, less the credit for the clock path that it shares
+with the register at the other end. At the tile this reads every port group
+3 to 17 ps tighter than the number. At the engine it reads the port groups 3 to
+29 ps tighter, except those whose registers share most of their clock path
+with the reference register: the AXI read outputs read up to 17 ps looser and
+``scan_out`` 0.6 ps looser for hold at FF, each with 28 ps or more of slack
+left (run record "Port budgets as numbers"). Every input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The engine's ports have a
 hold budget of 0 ps in each direction. The tile's hold budgets are given
 below.

@@ -48,7 +48,7 @@ ENGINE_TOP := conv_engine
 ENGINE_RTL := $(call design_files,designs/engine.json)
 ENGINE_SDC := constraints/engine_flow.sdc
 ENGINE_TIMING_SDC := constraints/engine_func.sdc
-CONSTRAINTS_engine := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/engine_*.sdc)
+CONSTRAINTS_engine := $(wildcard constraints/common.sdc constraints/drivers.sdc constraints/budgets.sdc constraints/engine_*.sdc)
 
 # Every engine step reads the tile's abstract and slow view after the kit's
 ENGINE_LEFS = $(LEF_FILES) $(TILE_LEF)

@@ -57,8 +57,9 @@ $(HANDOFF)/$(ENGINE_TOP).gds: $(BUILD)/engine/final.gds
 	cp $< $@
 
 # Constraints of each mode at each corner, flattened into one file with the
-# port budgets' reference registers as clock arrivals, then read back in a
-# session of their own to show that no port is timed looser: MODE, CORNER
+# port budgets' mean clock arrival (or any reference register's arrival) as
+# numbers, then read back in a session of their own to show that no port is
+# timed looser: MODE, CORNER
 VIEWS_MODES := func shift capture
 VIEWS_MODE_FILES = flow/views/mode_sdc.tcl flow/common/setup.tcl $(CONSTRAINTS_engine)
 define mode_sdc
@@ -125,7 +126,7 @@ HANDOFF_VIEWS := \
   "$(TILE_TOP).v|netlist of the tile, without fillers and taps" \
   $(foreach corner,$(VIEW_CORNERS),"$(ENGINE_TOP)_$(corner).spef|parasitics of the engine, from the $(corner) view session") \
   $(foreach corner,$(VIEW_CORNERS),"$(TILE_TOP)_$(corner).spef|parasitics of the tile, from its $(corner) view session") \
-  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEW_CORNERS),"$(ENGINE_TOP)_$(mode)_$(corner).sdc|constraints of mode $(mode) with the port budgets' reference at $(corner)")) \
+  $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEW_CORNERS),"$(ENGINE_TOP)_$(mode)_$(corner).sdc|constraints of mode $(mode) with the port budgets' mean clock arrival at $(corner) as numbers")) \
   "$(ENGINE_TOP).gds|layout of the engine with its eight tiles merged"
 HANDOFF_FILES := $(addprefix $(HANDOFF)/,$(ENGINE_TOP).lef $(ENGINE_TOP).v $(TILE_TOP).v $(ENGINE_TOP).gds \
   $(foreach corner,$(VIEW_CORNERS),$(ENGINE_TOP)_$(corner).lib $(ENGINE_TOP)_$(corner).spef $(TILE_TOP)_$(corner).spef) \

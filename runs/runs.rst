@@ -104,6 +104,10 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      of 4, shares with counting sums
 50   engine, release build at 1022471    +25.7     0         +4.0       0         0      6,179.3     release_run_07
      (sign-off)
+51   tile of run 50, budgets from the    +2.6      0         +8.8       --        --     --          port_reference_02
+     mean as a number (flow's timing)
+52   engine of run 50, budgets from the  +31.1     0         +5.0       --        --     --          port_reference_02
+     mean as a number (flow's timing)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -218,3 +222,10 @@ in one pass with 15 columns undecided in an hour.
 
 Run 50 is the ``make signoff`` build of run record "Release build 7", which
 repeated run 46 exactly: the same DEFs of both levels and the same figures.
+
+Runs 51 and 52 are the final timing of each mode in the layout tool (setup at
+SS, hold at FF) after the constraints put the mean clock arrival into every
+port budget as a number. The layouts are those of run 50, byte for byte.
+Sign-off of the same layouts read +3.7 and +8.7 ps at the tile and +44.8 and
++4.0 ps at the engine; the engine's remaining difference comes from the two
+extractors.

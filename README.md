@@ -88,10 +88,11 @@ Open (the throughput goals are also listed, with their figures, in
   named per channel", "Group-of-4 rounds of 6 lines in 15 passes",
   "Group-of-4 shares ruled out by counting", "Group-of-8 rounds above
   246.9", "Depthwise layout and bound").
-- The engine's ECO stage repairs setup to 30 ps, because sign-off counts the
-  port budgets from another register near the mean than the flow does and
-  reads long wires a few per cent slower. With 10 ps, sign-off of the first
-  build of "Release build 2" failed by 14.5 ps on `rst_n`.
+- The engine's ECO stage repairs setup to 30 ps. The margin was set when
+  sign-off counted the port budgets from another register near the mean than
+  the flow did: with 10 ps, sign-off of the first build of "Release build 2"
+  failed by 14.5 ps on `rst_n`. The budgets are now numbers that both read
+  alike, but a smaller margin would change the layout, so it stays.
 - The last tile budget rows are met by steps that depend on the clock tree
   that is built (a buffer before each tile clock pin that the tree reaches
   over 15 ps early, three in the release build). Each change to the
@@ -101,20 +102,21 @@ Open (the throughput goals are also listed, with their figures, in
 - The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
   (inputs) tighter than sign-off does after its clock tree, so the route
   stage's slack on those ports differs from sign-off's by that much.
-- The layout tool times the register that the port budgets count from at
-  its early clock arrival for setup (late for hold), and sign-off's timer
-  the other way round. The layout tool therefore reads every tile output
-  about 27 ps tighter at SS and 11 to 14 ps at FF, and the tile's flow
-  timing of each mode reads setup at -3.3 ps on `wgt_out_data[54]` where
-  sign-off reads +20.7 ps. In the layout tool's reading 11 tile outputs miss
-  their budget by up to 6.7 ps, while every engine port meets its budget in
-  both readings. Those paths carry the hold buffers that the output hold
-  budget needs, so repair cannot close them: a trial that repaired the tile
-  to a 10 ps setup margin ended at -8.6 ps. The layout tool also adds a
-  delay where inputs of one cell switch together, which sign-off's timer
-  leaves out: 18.3 ps on a path from `axi_araddr[6]` through two OA332
-  cells. Sign-off's verdicts rest on the looser reading in both cases (run
-  record "Tile port timing in the flow and in sign-off").
+- The flow's final timing and sign-off read the port budgets alike since
+  the constraints put the mean clock arrival into each budget as a number
+  (run record "Port budgets as numbers"): on the layouts of release build 7
+  the tile's flow reads +2.6 ps setup and +8.8 ps hold where sign-off reads
+  +3.7 and +8.7 ps. The engine's flow reads its worst setup path, inside the
+  top, 13.7 ps tighter than sign-off (+31.1 against +44.8 ps), because the
+  layout tool's extractor gives the engine's nets 8.9% more capacitance than
+  sign-off's. The layout tool's repair, which loads both corners at once,
+  still counts the budgets from the register nearest the mean, which reads
+  3 to 29 ps tighter than the number at most ports and up to 17 ps looser at
+  the engine's AXI read outputs (each with 28.9 ps or more of slack). The
+  layout tool also adds a delay where inputs of one cell switch together,
+  which sign-off's timer leaves out: 18.3 ps on a path from `axi_araddr[6]`
+  through two OA332 cells (run record "Tile port timing in the flow and in
+  sign-off").
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks. The monitor's wires have no route out of the abstract (M5
   to M7 are obstructed over the engine).
