@@ -33,7 +33,8 @@ views with flat timing, and it fails when one of these checks fails.
      - ``conv_engine.lef``
      - outline, signal pins, VDD and VSS pins on the M8 and M9 straps, and
        obstructions on M1 to M7 that leave M1 to M4 open over the monitor
-       keep-out of each of the eight tiles
+       keep-out of each of the eight tiles, and M5 to M7 open there between
+       the wires that cross it
    * - timing
      - ``conv_engine_SS.lib``, ``conv_engine_TT.lib``, ``conv_engine_FF.lib``
      - one view per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
@@ -493,7 +494,8 @@ to M4, and the tile's M5 and M6 straps cross it. It is snapped outwards to
 sites and rows, from (53.460, 14.850) to (63.504, 25.110) um in the tile's
 frame, with its centre at (58.48, 19.98) um. It lies 14.9 um from the tile's
 south edge and covers no pin. In the engine's abstract each of the eight
-keep-outs is an opening on M1 to M4, placed with its tile instance.
+keep-outs is an opening on M1 to M4, placed with its tile instance, and open
+on M5 to M7 between the wires that cross it.
 
 The place comes from the project's thermal estimate (``make thermal``), which
 spreads the workload's power map of both levels, bands included, at three
@@ -531,12 +533,21 @@ within 20 um of the spot at each length. On the release build it finds a place
 1.0 um to the north-west that would bring the worst distance from 18.4 to
 18.0 um, which is not worth a new tile layout.
 
-The monitor's wires have no way out of the keep-out yet. The abstract
-obstructs M5 to M7 over the whole engine and M1 to M4 everywhere except over
-the eight keep-outs, and M8 and M9 carry power only, so no track is reserved
-from the keep-out to the engine's edge. A route out of ``u_tile_2_0``'s
-keep-out must be agreed with the chip team and then reserved in the tile's and
-the engine's layouts.
+The monitor's wires leave the keep-out upwards. Over each keep-out the
+abstract obstructs M5 to M7 only where a wire, via or strap of the engine or
+of the tile lies, grown by the layer's minimum spacing (0.024 um on M5,
+0.032 um on M6 and M7); M1 to M4 are open, and M8 and M9 carry nothing but
+the supply straps, which run across the whole engine and over the keep-outs
+lie 1.6 um wide on a 3 um pitch, with 1.4 um between them.
+A via stack can therefore rise from M4 in the keep-out through free tracks of
+M5 to M7 to M8 between two straps, and run on M8 or M9 between the straps to
+the engine's edge or to the monitor's controller. In the abstract of the
+layouts of run record "Port budgets as numbers" (``make views-engine``), M5
+to M7 are left 69%, 77% and 80% free over the keep-outs, and the read-back
+check finds room for a 0.1 um square via stack over 11.2 to 12.7 um2 of each
+keep-out. The free tracks are those that this layout leaves; no track is
+reserved, so each release's abstract states its own and the read-back check
+fails where a keep-out has none.
 
 Power
 -----

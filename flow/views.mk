@@ -17,11 +17,13 @@ $(VIEWS_SPEFS): %.spef: %.lib
 	@test -s $@ || { echo "the view session did not write $@"; exit 1; }
 
 # Abstract: the tool's abstract with the supply straps on M8 and M9 as pins,
-# obstructions on M1 to M7 only, and the monitor keep-outs open on M1 to M4
-$(HANDOFF)/$(ENGINE_TOP).lef: $(VIEWS_DIR)/$(ENGINE_TOP).lef $(BUILD)/engine/final.def $(BUILD)/tile/final.def flow/views/abstract.py
+# obstructions on M1 to M7 only, and the monitor keep-outs open on M1 to M4,
+# and on M5 to M7 wherever no wire of the engine or the tile crosses them
+$(HANDOFF)/$(ENGINE_TOP).lef: $(VIEWS_DIR)/$(ENGINE_TOP).lef $(BUILD)/engine/final.def $(BUILD)/tile/final.def $(TILE_LEF) flow/views/abstract.py
 	@mkdir -p $(@D) $(VIEWS_DIR)/logs
 	@echo "== engine abstract for the chip, log in $(VIEWS_DIR)/logs/abstract.log"
-	@python3 -B flow/views/abstract.py --lef $< --def $(BUILD)/engine/final.def --tile-def $(BUILD)/tile/final.def \
+	@$(PYTHON_EXE) -B flow/views/abstract.py --lef $< --def $(BUILD)/engine/final.def --tile-def $(BUILD)/tile/final.def \
+	  --lefs $(LEF_FILES) --tile-lef $(TILE_LEF) \
 	  --tile-master $(TILE_TOP) --out $@ > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
 	|| { tail -n 20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 	@tail -n 1 $(VIEWS_DIR)/logs/abstract.log
@@ -29,9 +31,10 @@ $(HANDOFF)/$(ENGINE_TOP).lef: $(VIEWS_DIR)/$(ENGINE_TOP).lef $(BUILD)/engine/fin
 # Read the abstract back: pins, supply pins and the keep-out openings
 ABSTRACT_TEST = $(PYTHON_EXE) -B tests/views/test_abstract.py --netlist $(BUILD)/engine/final.v \
   --def $(BUILD)/engine/final.def --tile-settings $(BUILD)/tile/reports/floorplan.rpt \
+  --tile-def $(BUILD)/tile/final.def --lefs $(LEF_FILES) --tile-lef $(TILE_LEF) \
   --top $(ENGINE_TOP) --tile-master $(TILE_TOP)
 
-$(VIEWS_DIR)/abstract_test.ok: $(HANDOFF)/$(ENGINE_TOP).lef tests/views/test_abstract.py
+$(VIEWS_DIR)/abstract_test.ok: $(HANDOFF)/$(ENGINE_TOP).lef $(TILE_LEF) tests/views/test_abstract.py
 	@echo "== engine abstract read back"
 	@$(ABSTRACT_TEST) --lef $< | tee $(VIEWS_DIR)/logs/abstract_test.log; test $${PIPESTATUS[0]} -eq 0
 	@touch $@
@@ -120,7 +123,7 @@ $(VIEWS_COMPARE_DIR)/verdict.ok: $(VIEWS_COMPARE_SLACKS) flow/views/compare_port
 
 # Every view with the target that writes it, for the index
 HANDOFF_VIEWS := \
-  "$(ENGINE_TOP).lef|abstract: outline, pins, supply straps on M8 and M9, obstructions on M1 to M7 open over the eight monitor keep-outs on M1 to M4" \
+  "$(ENGINE_TOP).lef|abstract: outline, pins, supply straps on M8 and M9, obstructions on M1 to M7 open over the eight monitor keep-outs on M1 to M4 and on M5 to M7 around the wires that cross them" \
   $(foreach corner,$(VIEW_CORNERS),"$(ENGINE_TOP)_$(corner).lib|timing view at $(corner), from the func constraints without port drivers") \
   "$(ENGINE_TOP).v|netlist of the engine, tiles as instances of $(TILE_TOP), without fillers and taps" \
   "$(TILE_TOP).v|netlist of the tile, without fillers and taps" \
@@ -141,9 +144,10 @@ $(HANDOFF)/index.txt: $(HANDOFF_FILES) flow/views/index.py
 
 views-engine: $(HANDOFF)/index.txt $(VIEWS_DIR)/abstract_test.ok $(VIEWS_COMPARE_DIR)/verdict.ok
 
-# Faults: the abstract with one keep-out opening closed, a mode's flat copy
-# with one output budget loosened, and a view port made 5 ps faster. Each
-# check must fail at its fault.
+# Faults: the abstract with one keep-out opening closed, the abstract with
+# one wire over a keep-out left open, a mode's flat copy with one output
+# budget loosened, and a view port made 5 ps faster. Each check must fail at
+# its fault.
 .PHONY: views-engine-faults
 views-engine-faults: private THREADS := $(VIEWS_THREADS)
 views-engine-faults: $(HANDOFF)/$(ENGINE_TOP).lef $(HANDOFF)/$(ENGINE_TOP)_func_SS.sdc \
@@ -154,6 +158,12 @@ views-engine-faults: $(HANDOFF)/$(ENGINE_TOP).lef $(HANDOFF)/$(ENGINE_TOP)_func_
 	@$(ABSTRACT_TEST) --lef $(VIEWS_SCRATCH)/closed_opening.lef | tee $(VIEWS_SCRATCH)/closed_opening.log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 1 ] && grep -q "^MISS M2 is obstructed over the keep-out of" $(VIEWS_SCRATCH)/closed_opening.log; \
+	then echo "fault found as expected"; else echo "fault not found (exit $$status)"; exit 1; fi
+	@echo "== engine abstract with one wire over a keep-out left open on M5"
+	@python3 -B $(VIEWS_CASES)/open_wire.py $(HANDOFF)/$(ENGINE_TOP).lef $(VIEWS_SCRATCH)/open_wire.lef
+	@$(ABSTRACT_TEST) --lef $(VIEWS_SCRATCH)/open_wire.lef | tee $(VIEWS_SCRATCH)/open_wire.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 1 ] && grep -q "^MISS M5 leaves .* of metal open over the keep-out of" $(VIEWS_SCRATCH)/open_wire.log; \
 	then echo "fault found as expected"; else echo "fault not found (exit $$status)"; exit 1; fi
 	@echo "== engine func constraints with act_ready's budget loosened"
 	@sed -f $(VIEWS_CASES)/loose_budget.sed $(HANDOFF)/$(ENGINE_TOP)_func_SS.sdc > $(VIEWS_SCRATCH)/loose_budget.sdc

@@ -7,6 +7,10 @@ import sys
 
 ROUTING_OBSTRUCTIONS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
+# Over the keep-outs these are obstructed only where a wire of the engine or
+# the tile lies, grown by the layer's minimum spacing, so that the chip can
+# reach the monitor from M8 between the straps
+ACCESS_LAYERS = {"M5": 24, "M6": 32, "M7": 32}
 POWER_LAYERS = ["M8", "M9"]
 POWER_NETS = {"VDD": "POWER", "VSS": "GROUND"}
 
@@ -108,6 +112,65 @@ def read_straps(text, path):
     return straps
 
 
+def routed_metal(path, lefs, layers, skip_master=None):
+    """Wires, vias and patches of a DEF on the given layers, by layer, as
+    regions in DEF units, leaving out instances of skip_master."""
+    import klayout.db as db
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.read(path, options)
+    top = layout.top_cell()
+    found = {layer: db.Region() for layer in layers}
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        if name not in layers:
+            continue
+        shapes = top.begin_shapes_rec(index)
+        if skip_master:
+            shapes.unselect_cells(skip_master)
+        found[name].insert(shapes)
+    return layout.dbu, {layer: region.merged() for layer, region in found.items()}
+
+
+def placement(origin, orient, die):
+    """The transformation that places a block of this die at a DEF origin."""
+    import klayout.db as db
+    codes = {"N": db.Trans.R0, "S": db.Trans.R180, "FN": db.Trans.M90, "FS": db.Trans.M0,
+             "W": db.Trans.R90, "E": db.Trans.R270, "FW": db.Trans.M45, "FE": db.Trans.M135}
+    if orient not in codes:
+        sys.exit(f"unknown orientation {orient}")
+    turn = db.Trans(codes[orient], 0, 0)
+    placed = turn * db.Box(*die)
+    return db.Trans(codes[orient], origin[0] - placed.left, origin[1] - placed.bottom)
+
+
+def access_obstructions(openings, engine_metal, tile_metal, instances, tile_die):
+    """Rectangles that obstruct each access layer inside the keep-out openings:
+    the engine's and the tile's metal, grown by the minimum spacing."""
+    import klayout.db as db
+    found = {}
+    for layer, spacing in ACCESS_LAYERS.items():
+        metal = engine_metal[layer].dup()
+        for _, origin, orient in instances:
+            metal += tile_metal[layer].transformed(placement(origin, orient, tile_die))
+        rects = []
+        for box in openings[layer]:
+            window = db.Region(db.Box(*box))
+            blocked = ((metal & window.sized(spacing)).sized(spacing) & window).merged()
+            for polygon in blocked.each():
+                for part in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+                    if not part.is_box():
+                        sys.exit(f"obstruction on {layer} at {part} is not a rectangle")
+                    b = part.bbox()
+                    rects.append([b.left, b.bottom, b.right, b.top])
+        found[layer] = rects
+    return found
+
+
 def signal_wires_on(text, layers, path):
     """Count the signal wire segments on the given layers."""
     nets = section(text, "NETS", path)
@@ -170,6 +233,8 @@ def main():
     parser.add_argument("--lef", required=True, help="abstract written by the layout tool")
     parser.add_argument("--def", dest="layout", required=True, help="routed engine")
     parser.add_argument("--tile-def", required=True, help="routed tile, for its keep-out")
+    parser.add_argument("--lefs", nargs="+", required=True, help="technology and cell LEFs")
+    parser.add_argument("--tile-lef", required=True, help="the tile's abstract")
     parser.add_argument("--tile-master", default="conv_tile")
     parser.add_argument("--instances", type=int, default=8)
     parser.add_argument("--out", required=True)
@@ -190,8 +255,8 @@ def main():
     if stray:
         sys.exit(f"{stray} signal wire segments on {' and '.join(POWER_LAYERS)}, which must carry power only")
 
-    # Place the tile's keep-out in every instance
-    openings = {layer: [] for layer in KEEPOUT_LAYERS}
+    # Place the tile's keep-out in every instance, on the access layers too
+    openings = {layer: [] for layer in KEEPOUT_LAYERS + list(ACCESS_LAYERS)}
     for name, origin, orient in instances:
         for layer, boxes in keepout.items():
             for box in boxes:
@@ -199,6 +264,23 @@ def main():
                 openings[layer].append(placed)
                 if layer == KEEPOUT_LAYERS[0]:
                     print("abstract: opening of %s at %s um" % (name, " ".join(fmt(v, units) for v in placed)))
+                    for access in ACCESS_LAYERS:
+                        openings[access].append(placed)
+
+    # The metal over the openings on the access layers
+    print(f"abstract: reading the metal on {', '.join(ACCESS_LAYERS)} of {args.layout} and {args.tile_def}")
+    engine_dbu, engine_metal = routed_metal(args.layout, args.lefs + [args.tile_lef], list(ACCESS_LAYERS),
+                                            args.tile_master)
+    tile_dbu, tile_metal = routed_metal(args.tile_def, args.lefs, list(ACCESS_LAYERS))
+    for dbu in (engine_dbu, tile_dbu):
+        if abs(dbu * units - 1) > 1e-9:
+            sys.exit(f"the layouts read at {dbu} um a unit, the DEF counts {units} units a micron")
+    access = access_obstructions(openings, engine_metal, tile_metal, instances, tile_die)
+    for layer, rects in access.items():
+        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
+        total = sum((b[2] - b[0]) * (b[3] - b[1]) for b in openings[layer])
+        print(f"abstract: {layer} over the keep-outs: {len(rects)} obstructions, "
+              f"{100.0 * (1 - area / total):.1f}% of the openings left free")
 
     # Take the signal pins from the tool's abstract, the supply pins from the straps
     lef_text = open(args.lef).read()
@@ -231,7 +313,7 @@ def main():
         out.write("  OBS\n")
         for layer in ROUTING_OBSTRUCTIONS:
             out.write(f"    LAYER {layer} ;\n")
-            for box in subtract(die, openings.get(layer, [])):
+            for box in subtract(die, openings.get(layer, [])) + access.get(layer, []):
                 out.write(rect_line(box, units, "      "))
         out.write("  END\n")
         out.write(tail)
@@ -240,7 +322,8 @@ def main():
     strap_count = {net: sum(len(straps[net][layer]) for layer in POWER_LAYERS) for net in POWER_NETS}
     print(f"abstract: wrote {args.out}: {signals} signal pins, VDD {strap_count['VDD']} and VSS "
           f"{strap_count['VSS']} straps on {' and '.join(POWER_LAYERS)}, "
-          f"{len(instances)} openings on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]}")
+          f"{len(instances)} openings on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]}, "
+          f"and on {', '.join(ACCESS_LAYERS)} around the metal that crosses them")
 
 
 if __name__ == "__main__":

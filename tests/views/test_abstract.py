@@ -14,8 +14,13 @@ PIN_PLAN = [
     (r"(axi_|clk$|rst_n$|scan_|test_mode$)", "north", "M5"),
 ]
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
-BLOCKED_LAYERS = ["M5", "M6", "M7"]
+# Obstructed over the whole engine except over the keep-outs, where only the
+# metal that crosses them is obstructed
+ACCESS_LAYERS = ["M5", "M6", "M7"]
 POWER_LAYERS = ["M8", "M9"]
+# A via stack from M4 to M8 needs a free square of this side (nm) on M5 to
+# M7 off the M8 straps
+VIA_STACK_NM = 100
 
 # Bump grid of the specification: pitch, first centre from the south-west
 # corner and footprint on M9, in um. VDD where the indices sum to an even number.
@@ -77,6 +82,29 @@ def netlist_pins(path, top):
     return pins
 
 
+def def_metal(path, lefs, skip_master=None):
+    """Metal of a DEF on the access layers, by layer, instances of skip_master left out."""
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = lefs
+    config.read_lef_with_def = False
+    options.lefdef_config = config
+    layout = db.Layout()
+    layout.read(path, options)
+    metal = {}
+    for layer in ACCESS_LAYERS:
+        index = layout.find_layer(db.LayerInfo(layer))
+        if index is None:
+            # A layout without wires on the layer has no such layer
+            metal[layer] = db.Region()
+            continue
+        shapes = layout.top_cell().begin_shapes_rec(index)
+        if skip_master:
+            shapes.unselect_cells(skip_master)
+        metal[layer] = db.Region(shapes).merged()
+    return metal
+
+
 def keepout_places(engine_def, tile_settings, master):
     """The tile's keep-out in each instance, in engine dbu, for N instances."""
     text = open(engine_def).read()
@@ -91,7 +119,7 @@ def keepout_places(engine_def, tile_settings, master):
         if orient != "N":
             cannot_run(f"{name} is placed {orient}; the test knows only N")
         places[name] = db.Box(int(x) + box[0], int(y) + box[1], int(x) + box[2], int(y) + box[3])
-    return units, places
+    return units, places, db.Box(*box)
 
 
 def main():
@@ -101,6 +129,9 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed engine, for the tile places")
     parser.add_argument("--tile-settings", required=True, help="tile floorplan report, for its keep-out")
     parser.add_argument("--top", default="conv_engine")
+    parser.add_argument("--tile-def", required=True, help="routed tile, for its metal over the keep-out")
+    parser.add_argument("--lefs", nargs="+", required=True, help="technology and cell LEFs")
+    parser.add_argument("--tile-lef", required=True, help="the tile's abstract")
     parser.add_argument("--tile-master", default="conv_tile")
     parser.add_argument("--instances", type=int, default=8)
     args = parser.parse_args()
@@ -174,7 +205,7 @@ def main():
     print(f"abstract test: {landed} of {bumps} bumps land on M9 pins of their net")
 
     # Openings over the keep-outs on M1 to M4, full obstructions on M5 to M7
-    units, places = keepout_places(args.layout, args.tile_settings, args.tile_master)
+    units, places, keepout_box = keepout_places(args.layout, args.tile_settings, args.tile_master)
     if abs(layout.dbu * units - 1) > 1e-9:
         cannot_run("the LEF and the DEF count different units")
     expect(len(places) == args.instances, f"{len(places)} instances of {args.tile_master}, not {args.instances}")
@@ -193,8 +224,38 @@ def main():
         expect(free.area() == expected_free,
                f"{layer} leaves {free.area() / 1e6:.2f} um2 free, the keep-outs {expected_free / 1e6:.2f} um2")
         print(f"abstract test: {layer} open at {found} of {len(places)} keep-outs")
-    for layer in BLOCKED_LAYERS:
-        expect((outline - region(cell, layers, f"{layer}.OBS")).is_empty(), f"{layer} is not obstructed over the whole engine")
+
+    # On M5 to M7, obstructions over the whole engine but the keep-outs, and
+    # over these on all metal of the engine and of the tile's copies
+    print(f"abstract test: reading the metal of {args.layout} and {args.tile_def}")
+    engine_metal = def_metal(args.layout, args.lefs + [args.tile_lef], args.tile_master)
+    tile_metal = def_metal(args.tile_def, args.lefs)
+    openings = db.Region(list(places.values()))
+    blocked = db.Region()
+    for layer in ACCESS_LAYERS:
+        obstruction = region(cell, layers, f"{layer}.OBS")
+        blocked += obstruction
+        outside = (outline - openings) - obstruction
+        expect(outside.is_empty(), f"{layer} is open outside the keep-outs ({outside.area() / 1e6:.2f} um2)")
+        metal = engine_metal[layer].dup()
+        for name, box in places.items():
+            metal += tile_metal[layer].transformed(db.Trans(box.left - keepout_box.left, box.bottom - keepout_box.bottom))
+        covered = 0
+        for name, box in sorted(places.items()):
+            bare = (metal & db.Region(box)) - obstruction
+            if expect(bare.is_empty(), f"{layer} leaves {bare.area() / 1e6:.3f} um2 of metal open over the keep-out of {name}"):
+                covered += 1
+        print(f"abstract test: {layer} obstructs the metal over {covered} of {len(places)} keep-outs")
+    # Room for a via stack from M4 in the keep-out to M8 between the straps
+    blocked += db.Region([box for shape_layer, box in pins.get("VDD", []) + pins.get("VSS", []) if shape_layer == "M8"])
+    half = VIA_STACK_NM * micron // 2000
+    reachable = 0
+    for name, box in sorted(places.items()):
+        sites = db.Region(box).sized(-half) - blocked.sized(half)
+        if expect(not sites.is_empty(), f"no via stack reaches the keep-out of {name} from M8"):
+            reachable += 1
+        print(f"abstract test: {name}: via stack sites over {sites.area() / 1e6:.2f} um2 of the keep-out")
+    print(f"abstract test: a via stack from M8 reaches {reachable} of {len(places)} keep-outs")
 
     if misses:
         print(f"FAIL abstract: {len(misses)} misses")

@@ -118,8 +118,12 @@ Open (the throughput goals are also listed, with their figures, in
   through two OA332 cells (run record "Tile port timing in the flow and in
   sign-off").
 - The thermal check allows 20 um, since no place lies nearer all three
-  estimated peaks. The monitor's wires have no route out of the abstract (M5
-  to M7 are obstructed over the engine).
+  estimated peaks.
+- The monitor's wires leave the keep-out by a via stack through the free
+  tracks of M5 to M7, which the abstract leaves open over each keep-out
+  between the wires that cross it, up to M8 between the straps. No track is
+  reserved: the free ones are those that each layout leaves, and the
+  abstract's read-back check fails where a keep-out has none.
 
 CI (18 steps) passed at commit `091d676` in 9.9 minutes on a fresh clone of
 an otherwise idle machine.
