@@ -549,6 +549,16 @@ keep-out. The free tracks are those that this layout leaves; no track is
 reserved, so each release's abstract states its own and the read-back check
 fails where a keep-out has none.
 
+.. figure:: engine_keepout_access.png
+
+   The abstract over the keep-out of ``u_tile_2_0`` (outlined in black) and
+   1 um around it: obstructions on M5 (blue), M6 (green) and M7 (orange), and
+   the supply straps on M8 (red) and M9 (violet). Outside the keep-out M5 to
+   M7 are obstructed in full. A via stack can rise wherever M5 to M7 are free
+   and M8 carries no strap: the white areas and those in violet alone. Drawn
+   by ``make doc/engine_keepout_access.png`` from the abstract of the layouts
+   of run record "Port budgets as numbers".
+
 Power
 -----
 

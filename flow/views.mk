@@ -28,6 +28,11 @@ $(HANDOFF)/$(ENGINE_TOP).lef: $(VIEWS_DIR)/$(ENGINE_TOP).lef $(BUILD)/engine/fin
 	|| { tail -n 20 $(VIEWS_DIR)/logs/abstract.log; exit 1; }
 	@tail -n 1 $(VIEWS_DIR)/logs/abstract.log
 
+# The abstract over the keep-out that takes the monitor
+doc/engine_keepout_access.png: $(HANDOFF)/$(ENGINE_TOP).lef flow/views/access_picture.py
+	$(PYTHON_EXE) -B flow/views/access_picture.py --lef $< --log $(VIEWS_DIR)/logs/abstract.log \
+	  --instance u_tile_2_0 --out $@
+
 # Read the abstract back: pins, supply pins and the keep-out openings
 ABSTRACT_TEST = $(PYTHON_EXE) -B tests/views/test_abstract.py --netlist $(BUILD)/engine/final.v \
   --def $(BUILD)/engine/final.def --tile-settings $(BUILD)/tile/reports/floorplan.rpt \
