@@ -694,7 +694,7 @@ items stand open in the project's list of open items, each with its figure:
 
 Flat timing (``make flat-timing``) of the release build meets setup and hold
 in every mode at SS and FF and all 88 tile budget rows, the closest by
-12.6 ps (run record "Release build 6"). These rows depend on the tiles being
+12.6 ps (run record "Release build 8"). These rows depend on the tiles being
 clocked together: the engine's flow puts a buffer before the clock pin of
 each tile that its tree reaches more than 15 ps before the others (three in
 the release build), so if you rebuild the engine, run flat timing again.

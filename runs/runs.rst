@@ -108,6 +108,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      mean as a number (flow's timing)
 52   engine of run 50, budgets from the  +31.1     0         +5.0       --        --     --          port_reference_02
      mean as a number (flow's timing)
+53   engine, release build at 2516fba    +44.8     0         +4.0       0         0      6,179.3     release_run_08
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -229,3 +231,8 @@ port budget as a number. The layouts are those of run 50, byte for byte.
 Sign-off of the same layouts read +3.7 and +8.7 ps at the tile and +44.8 and
 +4.0 ps at the engine; the engine's remaining difference comes from the two
 extractors.
+
+Run 53 is the ``make signoff`` build of run record "Release build 8", with
+sign-off's figures: the layouts of run 50, timed with the budgets from the
+mean as a number. The tile gave SIGNOFF PASS at +3.7 ps setup and the engine
+SIGNOFF OPEN with only the throughput goals open.

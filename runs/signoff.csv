@@ -12,7 +12,7 @@ engine,exceptions,6
 engine,hold_slack_ns,0.003991
 engine,period_ns,0.90909
 engine,power_mw,73.5021
-engine,setup_slack_ns,0.02568
+engine,setup_slack_ns,0.044754
 engine,synth_cells,22067
 engine,timed_endpoints,70568
 engine,wire_length_um,412417
@@ -29,7 +29,7 @@ tile,exceptions,3
 tile,hold_slack_ns,0.008711
 tile,period_ns,0.90909
 tile,power_mw,6.4378
-tile,setup_slack_ns,0.005967
+tile,setup_slack_ns,0.003725
 tile,synth_cells,13067
 tile,timed_endpoints,17733
 tile,wire_length_um,50283.4

@@ -19,24 +19,27 @@ weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
 **Status: the tile is signed off; the engine passes every check and stays
-open on its throughput goals alone.** The figures come from release build 6,
-`make signoff` on a fresh clone of commit `9bddc1e`, run in one go in 56
-minutes (run record "Release build 6"), and the latest release build 7
-repeated them exactly on a fresh clone of commit `1022471` in 59 minutes
-(run record "Release build 7": the same DEFs byte for byte, the same
-figures). The tile gave SIGNOFF PASS. The engine gave SIGNOFF OPEN: every
-check passed, and the three throughput goals that its list of open items
-holds stayed open. Every project check passed, among them flat timing of the
-engine with its eight tiles, which meets all 88 tile budget rows. Release
-build 6 is tagged `v1.2`. Releases 1.0 (tag `v1.0` on `0282e20`) and 1.1
-(tag `v1.1` on `4ffb548`, run record "Release build 5", the same layouts)
-predate it. `runs/runs.rst` has the table of runs, `runs/release_run_06.rst`
-the report lines.
+open on its throughput goals alone.** The figures come from release build 8,
+`make signoff` on a fresh clone of commit `2516fba`, run in one go in 58
+minutes (run record "Release build 8"). The tile gave SIGNOFF PASS. The
+engine gave SIGNOFF OPEN: every check passed, and the three throughput goals
+that its list of open items holds stayed open. Every project check passed,
+among them flat timing of the engine with its eight tiles, which meets all 88
+tile budget rows. Its layouts are those of release build 6 (tag `v1.2` on
+`9bddc1e`) and release build 7, byte for byte; since then the port budgets
+count from the mean clock arrival as a number in every session with one
+corner (run record "Port budgets as numbers"), which changed the two setup
+figures of sign-off, and the engine's abstract opens M5 to M7 over the
+monitor keep-outs. Release build 8 is tagged `v1.3`. Releases 1.0 (tag
+`v1.0` on `0282e20`) and 1.1 (tag `v1.1` on `4ffb548`) predate them. `runs/runs.rst` has the table of runs,
+`runs/release_run_08.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, tile | 909 ps, every mode, SS and FF | setup +6.0 ps (SS), hold +8.7 ps (FF) | tile sign-off |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +25.7 ps (SS), hold +4.0 ps (FF) | engine sign-off |
+| core clock, tile | 909 ps, every mode, SS and FF | setup +3.7 ps (SS), hold +8.7 ps (FF) | tile sign-off |
+| flow's final timing against sign-off, tile | within a few ps | +2.6 ps setup, +8.8 ps hold (1.1 and 0.1 ps apart) | `make modes-tile` |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +44.8 ps (SS), hold +4.0 ps (FF) | engine sign-off |
+| flow's final timing against sign-off, engine | within a few ps | +31.1 ps setup (13.7 ps tighter, the extractors differ), +5.0 ps hold (1.0 ps apart) | `make modes-engine` |
 | slew, engine | 320 ps | 219.9 ps (`load_slew50069/A`, SS) | engine sign-off |
 | port registers from the mean clock arrival, engine | 45.5 ps | 24.3 ps | engine sign-off |
 | flat timing, engine with eight tiles | 909 ps | setup +8.9 ps (SS), hold +5.0 ps (FF), every mode | `make flat-timing` |
@@ -65,14 +68,15 @@ catches all 30), coverage and gate-level runs at both levels; both levels
 from RTL to GDS in one `make signoff`; flat timing of the engine with its
 eight tiles, setup and hold in every mode and all 88 tile budget rows; every
 check of the sign-off command at both levels in one `make signoff` of one
-commit; the agreement of the engine's timing by the tile views with flat timing; the ECO
-stage at both levels; the monitor keep-out at the place that the thermal
-estimate gives at three spreading lengths; the four-state reset check, the
-scan shift simulation of both levels, the floorplan and scan check and the
-SLVT share on the final layouts; equivalence of the flow's netlists with the
-RTL; the tile pin order, checked against the tile's abstract; the hand-off
-views of both levels (`make views-tile`, `make views-engine`), built in the
-release build.
+commit; the agreement of the engine's timing by the tile views with flat
+timing; the port budgets read alike by the flow's final timing, flat timing,
+the hand-off constraints and sign-off; the ECO stage at both levels; the
+monitor keep-out at the place that the thermal estimate gives at three
+spreading lengths; the four-state reset check, the scan shift simulation of
+both levels, the floorplan and scan check and the SLVT share on the final
+layouts; equivalence of the flow's netlists with the RTL; the tile pin
+order, checked against the tile's abstract; the hand-off views of both
+levels (`make views-tile`, `make views-engine`), built in the release build.
 
 Open (the throughput goals are also listed, with their figures, in
 `signoff/pending`):
@@ -104,12 +108,12 @@ Open (the throughput goals are also listed, with their figures, in
   stage's slack on those ports differs from sign-off's by that much.
 - The flow's final timing and sign-off read the port budgets alike since
   the constraints put the mean clock arrival into each budget as a number
-  (run record "Port budgets as numbers"): on the layouts of release build 7
-  the tile's flow reads +2.6 ps setup and +8.8 ps hold where sign-off reads
-  +3.7 and +8.7 ps. The engine's flow reads its worst setup path, inside the
-  top, 13.7 ps tighter than sign-off (+31.1 against +44.8 ps), because the
-  layout tool's extractor gives the engine's nets 8.9% more capacitance than
-  sign-off's. The layout tool's repair, which loads both corners at once,
+  (run record "Port budgets as numbers"): in release build 8 the tile's flow
+  reads +2.6 ps setup and +8.8 ps hold where sign-off reads +3.7 and +8.7 ps.
+  The engine's flow reads its worst setup path, inside the top, 13.7 ps
+  tighter than sign-off (+31.1 against +44.8 ps), so the engine's figures
+  are not within a few ps: the layout tool's extractor gives the engine's
+  nets 8.9% more capacitance than sign-off's. The layout tool's repair, which loads both corners at once,
   still counts the budgets from the register nearest the mean, which reads
   3 to 29 ps tighter than the number at most ports and up to 17 ps looser at
   the engine's AXI read outputs (each with 28.9 ps or more of slack). The
