@@ -144,4 +144,5 @@ What was not run
 ``make views-engine-faults``, which shows the abstract check failing on an
 abstract with one opening closed and on one with one wire's obstruction taken
 away, ran on the build of the same layouts in the working folder, not in this
-build. CI ran after this build, at commit ``ddc230b``.
+build. CI ran after this build, at commit ``ddc230b`` (18 passed in 9.7
+minutes on a fresh clone with an empty HOME).

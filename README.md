@@ -129,7 +129,7 @@ Open (the throughput goals are also listed, with their figures, in
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `091d676` in 9.9 minutes on a fresh clone of
+CI (18 steps) passed at commit `ddc230b` in 9.7 minutes on a fresh clone of
 an otherwise idle machine.
 
 ## Using the repository
