@@ -1180,10 +1180,11 @@ the tiles' mean arrivals then lie within 23 ps of each other at SS.
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
 a few ps worse than the tile alone. The engine's ECO stage repairs setup to
-30 ps. Its session loads both corners and so counts the port budgets from
-another register near the mean than sign-off does, up to 12 ps apart, and
-sign-off's extraction reads the long wires from the corner pins a few per cent
-slower.
+30 ps. The margin was set when sign-off counted the port budgets from another
+register near the mean than this stage, up to 12 ps apart; sign-off now
+counts from the mean as a number, while the stage, which loads both corners,
+counts from the register nearest the mean (section "Timing budgets"). The
+margin stays, so that the layout does not change.
 
 The receiving side has 909 − 27 − 210 = 672 ps from the ``psum_in_data`` pin to
 the ``psum_q`` data input. After the input buffer, about 630 ps remain for the

@@ -147,7 +147,8 @@ Checks on the new constraints
   pairs time every one of the 1,300 ports as the engine's constraints do,
   none looser and none tighter by more than 0.05 ps (before, up to 39 ps
   tighter at SS and 47 ps in shift, since the numbers lost the credit for the
-  clock path that the reference register shared with the others). The views agree with flat timing within 0.78 ps.
+  clock path that the reference register shared with the others). The
+  views agree with flat timing within 0.78 ps.
 
 What this leaves
 ----------------

@@ -49,12 +49,15 @@ proc size_slow_drivers {} {
 }
 
 # Repair an engine that misses setup by less than 30 ps or hold, the tiles by
-# their views. Sign-off read rst_n into u_psum_egress.credit_q 27.4 ps worse
-# than this stage (-14.5 ps against +12.9 ps): it counts the input budgets
-# from another register near the mean clock arrival, 12.3 ps later than the
-# one this run chooses with both corners loaded, and its extraction gave the
-# path's five repeaters 14.5 ps more. New cells join the band that they stand
-# in.
+# their views. The margin dates from a build in which sign-off read rst_n
+# into u_psum_egress.credit_q 27.4 ps worse than this stage (-14.5 ps against
+# +12.9 ps): it then counted the input budgets from another register near
+# the mean clock arrival, 12.3 ps later than the one this run chooses with
+# both corners loaded, and its extraction gave the path's five repeaters
+# 14.5 ps more. Sign-off now counts from the mean as a number, which this
+# session reads 11 to 29 ps tighter at the inputs (run record "Port budgets
+# as numbers"); the margin stays so that the layout does not change. New
+# cells join the band that they stand in.
 repair_routed_timing 30 0 5 M7 assign_by_location size_slow_drivers
 
 check_supplies $reports/eco
