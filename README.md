@@ -32,7 +32,9 @@ corner (run record "Port budgets as numbers"), which changed the two setup
 figures of sign-off, and the engine's abstract opens M5 to M7 over the
 monitor keep-outs. Release build 8 is tagged `v1.3`. Releases 1.0 (tag
 `v1.0` on `0282e20`) and 1.1 (tag `v1.1` on `4ffb548`) predate them. `runs/runs.rst` has the table of runs,
-`runs/release_run_08.rst` the report lines.
+`runs/release_run_08.rst` the report lines. The commits after `2516fba`
+change documents, the picture of the abstract and a comment of the engine's
+ECO stage; the engine rebuilt from them to the same DEF.
 
 | target | limit | measured | from |
 |---|---|---|---|
