@@ -83,17 +83,16 @@ levels (`make views-tile`, `make views-engine`), built in the release build.
 Open (the throughput goals are also listed, with their figures, in
 `signoff/pending`):
 
-- The grouped and depthwise throughput goals, each below its required
-  figure with no layout on this array able to reach it: g = 4 at 221 (the
-  layout gives 221.5; the coverage bound of 240 is out of reach, and 230.4
-  with 6 lines in 15 passes is undecided, three of its shares ruled out),
-  g = 8 at 246 (no round of at most
-  16 passes gives more than 246.9), depthwise at 72 (proven bound 75, 72
-  within 16 passes), against 256, 256 and 144. They keep the engine's
-  verdict at SIGNOFF OPEN at best (run records "Group-of-4 layouts with rows
-  named per channel", "Group-of-4 rounds of 6 lines in 15 passes",
-  "Group-of-4 shares ruled out by counting", "Group-of-8 rounds above
-  246.9", "Depthwise layout and bound").
+- The grouped and depthwise throughput goals, each below its required figure
+  with no layout on this array able to reach it: g = 4 at 221 (the layout
+  gives 221.5; the coverage bound of 240 is out of reach, and 230.4 with 6
+  lines in 15 passes is undecided, three of its shares ruled out), g = 8 at
+  246 (no round of at most 16 passes gives more than 246.9), depthwise at 72
+  (proven bound 75, 72 within 16 passes), against 256, 256 and 144. They
+  keep the engine's verdict at SIGNOFF OPEN at best (run records "Group-of-4
+  layouts with rows named per channel", "Group-of-4 rounds of 6 lines in 15
+  passes", "Group-of-4 shares ruled out by counting", "Group-of-8 rounds
+  above 246.9", "Depthwise layout and bound").
 - The engine's ECO stage repairs setup to 30 ps. The margin was set when
   sign-off counted the port budgets from another register near the mean than
   the flow did: with 10 ps, sign-off of the first build of "Release build 2"
@@ -108,21 +107,21 @@ Open (the throughput goals are also listed, with their figures, in
 - The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
   (inputs) tighter than sign-off does after its clock tree, so the route
   stage's slack on those ports differs from sign-off's by that much.
-- The flow's final timing and sign-off read the port budgets alike since
-  the constraints put the mean clock arrival into each budget as a number
-  (run record "Port budgets as numbers"): in release build 8 the tile's flow
-  reads +2.6 ps setup and +8.8 ps hold where sign-off reads +3.7 and +8.7 ps.
-  The engine's flow reads its worst setup path, inside the top, 13.7 ps
+- The flow's final timing and sign-off read the port budgets alike since the
+  constraints put the mean clock arrival into each budget as a number (run
+  record "Port budgets as numbers"): in release build 8 the tile's flow
+  reads +2.6 ps setup and +8.8 ps hold where sign-off reads +3.7 and +8.7
+  ps. The engine's flow reads its worst setup path, inside the top, 13.7 ps
   tighter than sign-off (+31.1 against +44.8 ps), so the engine's figures
   are not within a few ps: the layout tool's extractor gives the engine's
-  nets 8.9% more capacitance than sign-off's. The layout tool's repair, which loads both corners at once,
-  still counts the budgets from the register nearest the mean, which reads
-  3 to 29 ps tighter than the number at most ports and up to 17 ps looser at
-  the engine's AXI read outputs (each with 28.9 ps or more of slack). The
-  layout tool also adds a delay where inputs of one cell switch together,
-  which sign-off's timer leaves out: 18.3 ps on a path from `axi_araddr[6]`
-  through two OA332 cells (run record "Tile port timing in the flow and in
-  sign-off").
+  nets 8.9% more capacitance than sign-off's. The layout tool's repair,
+  which loads both corners at once, still counts the budgets from the
+  register nearest the mean, which reads 3 to 29 ps tighter than the number
+  at most ports and up to 17 ps looser at the engine's AXI read outputs
+  (each with 28.9 ps or more of slack). The layout tool also adds a delay
+  where inputs of one cell switch together, which sign-off's timer leaves
+  out: 18.3 ps on a path from `axi_araddr[6]` through two OA332 cells (run
+  record "Tile port timing in the flow and in sign-off").
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks.
 - The monitor's wires leave the keep-out by a via stack through the free
