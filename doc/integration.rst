@@ -101,8 +101,8 @@ register nearest the mean instead (run record "Port budgets as numbers").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` of the release build (commit 9bddc1e, run record
-"Release build 6"). Both sessions read the same func constraints without port
+``make views-engine`` of the release build (commit 2516fba, run record
+"Release build 8"). Both sessions read the same func constraints without port
 drivers, and the table gives the view's slack less the flat slack at each
 port, for the ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan
 ports. A positive figure means that the view is optimistic. At a port the
@@ -244,7 +244,7 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in the latest release build (run record "Release build 6") gave +25.7 ps of
+in the latest release build (run record "Release build 8") gave +44.8 ps of
 setup slack (func, SS) and +4.0 ps of hold slack (func, FF). In the same run
 the engine's clock tree had 403 ps of latency and 133 ps of skew at SS, and
 its port registers lay within 24.3 ps of the mean, inside the 45.5 ps that
@@ -502,7 +502,7 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 46 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on the release build (run record "Release build 6"), the
+is smallest. Read on the release build (run record "Release build 8"), the
 estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
@@ -609,7 +609,7 @@ its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
 On the workload (bench run workload, TT) the engine draws 73.5 mW (engine
-sign-off in the latest release build, run record "Release build 6"). In the
+sign-off in the latest release build, run record "Release build 8"). In the
 same run the engine's own static drop, from the bumps to the tiles' pins, was
 1.16% (8.1 mV) against its share of 1.9%.
 
@@ -619,7 +619,7 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-latest release build (run record "Release build 6", the tiles' workload power
+latest release build (run record "Release build 8", the tiles' workload power
 counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
 0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
 worst is 1.38% (``u_tile_3_0``, VDD).
