@@ -244,7 +244,7 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in the latest release build (run record "Release build 8") gave +44.8 ps of
+in release build 8 (run record "Release build 8") gave +44.8 ps of
 setup slack (func, SS) and +4.0 ps of hold slack (func, FF). In the same run
 the engine's clock tree had 403 ps of latency and 133 ps of skew at SS, and
 its port registers lay within 24.3 ps of the mean, inside the 45.5 ps that
@@ -609,7 +609,7 @@ its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
 On the workload (bench run workload, TT) the engine draws 73.5 mW (engine
-sign-off in the latest release build, run record "Release build 8"). In the
+sign-off in release build 8, run record "Release build 8"). In the
 same run the engine's own static drop, from the bumps to the tiles' pins, was
 1.16% (8.1 mV) against its share of 1.9%.
 
@@ -619,7 +619,7 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-latest release build (run record "Release build 8", the tiles' workload power
+release build 8 (run record "Release build 8", the tiles' workload power
 counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
 0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
 worst is 1.38% (``u_tile_3_0``, VDD).
@@ -667,7 +667,7 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. Its sign-off in the latest release build gave
+The engine is not signed off. Its sign-off in release build 8 gave
 SIGNOFF OPEN, with every check passed and three throughput goals open. These
 items stand open in the project's list of open items, each with its figure:
 
@@ -692,7 +692,7 @@ items stand open in the project's list of open items, each with its figure:
      - 144
      - no depthwise layout can give more than 72
 
-Flat timing (``make flat-timing``) of the release build meets setup and hold
+Flat timing (``make flat-timing``) of release build 8 met setup and hold
 in every mode at SS and FF and all 88 tile budget rows, the closest by
 12.6 ps (run record "Release build 8"). These rows depend on the tiles being
 clocked together: the engine's flow puts a buffer before the clock pin of

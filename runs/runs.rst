@@ -110,6 +110,10 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      mean as a number (flow's timing)
 53   engine, release build at 2516fba    +44.8     0         +4.0       0         0      6,179.3     release_run_08
      (sign-off)
+54   tile, wires extracted as in         +4.1      0         +8.7       0         0      2,402.9     flow_extraction_01
+     sign-off (flow's final timing)
+55   engine, release build at 34d7280    +40.0     0         +5.9       0         0      6,192.4     release_run_09
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -236,3 +240,9 @@ Run 53 is the ``make signoff`` build of run record "Release build 8", with
 sign-off's figures: the layouts of run 50, timed with the budgets from the
 mean as a number. The tile gave SIGNOFF PASS at +3.7 ps setup and the engine
 SIGNOFF OPEN with only the throughput goals open.
+
+Runs 54 and 55 extract the routed wires with OpenROAD's extractor, as
+sign-off does (run record "Flow extraction as in sign-off"). The tile's flow
+reads the same setup and hold as sign-off; the engine's flow reads +34.2 ps
+setup, 5.8 ps tighter than sign-off at one OA332 cell. Run 55 is the ``make
+signoff`` build of run record "Release build 9".

@@ -19,45 +19,44 @@ weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
 **Status: the tile is signed off; the engine passes every check and stays
-open on its throughput goals alone.** The figures come from release build 8,
-`make signoff` on a fresh clone of commit `2516fba`, run in one go in 58
-minutes (run record "Release build 8"). The tile gave SIGNOFF PASS. The
+open on its throughput goals alone.** The figures come from release build 9,
+`make signoff` on a fresh clone of commit `34d7280`, run in one go in 47
+minutes (run record "Release build 9"). The tile gave SIGNOFF PASS. The
 engine gave SIGNOFF OPEN: every check passed, and the three throughput goals
 that its list of open items holds stayed open. Every project check passed,
 among them flat timing of the engine with its eight tiles, which meets all 88
-tile budget rows. Its layouts are those of release build 6 (tag `v1.2` on
-`9bddc1e`) and release build 7, byte for byte; since then the port budgets
-count from the mean clock arrival as a number in every session with one
-corner (run record "Port budgets as numbers"), which changed the two setup
-figures of sign-off, and the engine's abstract opens M5 to M7 over the
-monitor keep-outs. Release build 8 is tagged `v1.3`. Releases 1.0 (tag
-`v1.0` on `0282e20`) and 1.1 (tag `v1.1` on `4ffb548`) predate them. `runs/runs.rst` has the table of runs,
-`runs/release_run_08.rst` the report lines. The commits after `2516fba`
-change documents, the picture of the abstract and a comment of the engine's
-ECO stage; the engine rebuilt from them to the same DEF.
+tile budget rows. Since release build 8 (tag `v1.3` on `2516fba`) the flow
+extracts the routed wires with OpenROAD's extractor, as sign-off does (run
+record "Flow extraction as in sign-off"); both layouts changed with it.
+Release build 9 is tagged `v1.4`. Releases 1.0 (tag `v1.0` on `0282e20`),
+1.1 (`v1.1` on `4ffb548`) and 1.2 (`v1.2` on `9bddc1e`) predate them.
+`runs/runs.rst` has the table of runs, `runs/release_run_09.rst` the report
+lines. The commits after `34d7280` change documents, the tools' notes and the
+two layout pictures, drawn from the same layouts. The integration notes
+still give the engine's figures of release build 8, and say so.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, tile | 909 ps, every mode, SS and FF | setup +3.7 ps (SS), hold +8.7 ps (FF) | tile sign-off |
-| flow's final timing against sign-off, tile | within a few ps | +2.6 ps setup, +8.8 ps hold (1.1 and 0.1 ps apart) | `make modes-tile` |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +44.8 ps (SS), hold +4.0 ps (FF) | engine sign-off |
-| flow's final timing against sign-off, engine | within a few ps | +31.1 ps setup (13.7 ps tighter, the extractors differ), +5.0 ps hold (1.0 ps apart) | `make modes-engine` |
-| slew, engine | 320 ps | 219.9 ps (`load_slew50069/A`, SS) | engine sign-off |
-| port registers from the mean clock arrival, engine | 45.5 ps | 24.3 ps | engine sign-off |
-| flat timing, engine with eight tiles | 909 ps | setup +8.9 ps (SS), hold +5.0 ps (FF), every mode | `make flat-timing` |
-| tile budgets in flat timing | 88 rows | 88 met, the closest by 12.6 ps | `make flat-timing` |
-| views against flat timing | the same slack within a few ps | within 1.9 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
+| core clock, tile | 909 ps, every mode, SS and FF | setup +4.1 ps (SS), hold +8.7 ps (FF) | tile sign-off |
+| flow's final timing against sign-off, tile | within a few ps | +4.1 ps setup, +8.7 ps hold (equal) | `make modes-tile` |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +40.0 ps (SS), hold +5.9 ps (FF) | engine sign-off |
+| flow's final timing against sign-off, engine | within a few ps | +34.2 ps setup (5.8 ps tighter, at one OA332 cell), +5.8 ps hold (0.1 ps apart) | `make modes-engine` |
+| slew, engine | 320 ps | 273.5 ps (`u_tile_0_0/wgt_in_data[76]`, SS) | engine sign-off |
+| port registers from the mean clock arrival, engine | 45.5 ps | 21.3 ps | engine sign-off |
+| flat timing, engine with eight tiles | 909 ps | setup +14.9 ps (SS), hold +5.8 ps (FF), every mode | `make flat-timing` |
+| tile budgets in flat timing | 88 rows | 88 met, the closest by 2.0 ps (hold) and 2.8 ps (setup) | `make flat-timing` |
+| views against flat timing | the same slack within a few ps | within 1.4 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 221, bound 240, out of reach (open) | bench run grouped_g4 |
 | grouped 3x3, g = 8 | 256 MACs/cycle | 246, at most 246.9 within 16 passes (open) | bench run grouped_g8 |
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
 | static drop, tile's own | 0.5% | 0.11% | tile sign-off |
-| static drop, engine | 1.9% | 1.16% (8.1 mV) | engine sign-off |
-| static drop per tile instance at 1.25x | 3% | at most 1.38% (`u_tile_3_0`, VDD) | `make instance-drop` |
-| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 18.4 um of the estimated peak at 25, 50 and 100 um of spreading | `make thermal` (an estimate) |
+| static drop, engine | 1.9% | 1.17% (8.2 mV) | engine sign-off |
+| static drop per tile instance at 1.25x | 3% | at most 1.379% (`u_tile_3_0`, VDD) | `make instance-drop` |
+| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 19.4 um of the estimated peak at 25, 50 and 100 um of spreading | `make thermal` (an estimate) |
 | outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 55,693 um2 | sign-off |
-| SLVT share, tile / engine | 32% | 7.9% / 8.3% | `make slvt-share` |
+| SLVT share, tile / engine | 32% | 7.9% / 6.9% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 
 The RTL is frozen at commit `b302e2d`: later RTL changes need a reason from a
@@ -100,28 +99,29 @@ Open (the throughput goals are also listed, with their figures, in
   alike, but a smaller margin would change the layout, so it stays.
 - The last tile budget rows are met by steps that depend on the clock tree
   that is built (a buffer before each tile clock pin that the tree reaches
-  over 15 ps early, three in the release build). Each change to the
-  engine's netlist moved the tree by 10 to 30 ps in the trials (run record
-  "Clock alignment and the last budget rows"), so a later build can miss a
-  row that has 12.6 ps now.
+  over 15 ps early). Each change to the engine's netlist moved the tree by
+  10 to 30 ps in the trials (run record "Clock alignment and the last budget
+  rows"), and release build 9, whose engine was synthesized again, left the
+  closest rows 2.0 ps (hold, `u_tile_3_0` `psum_out`) and 2.8 ps (setup,
+  `u_tile_2_1` `scan_out`) from their budgets, against 12.6 ps in release
+  build 8: a later build can miss one.
 - The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
   (inputs) tighter than sign-off does after its clock tree, so the route
   stage's slack on those ports differs from sign-off's by that much.
-- The flow's final timing and sign-off read the port budgets alike since the
-  constraints put the mean clock arrival into each budget as a number (run
-  record "Port budgets as numbers"): in release build 8 the tile's flow
-  reads +2.6 ps setup and +8.8 ps hold where sign-off reads +3.7 and +8.7
-  ps. The engine's flow reads its worst setup path, inside the top, 13.7 ps
-  tighter than sign-off (+31.1 against +44.8 ps), so the engine's figures
-  are not within a few ps: the layout tool's extractor gives the engine's
-  nets 8.9% more capacitance than sign-off's. The layout tool's repair,
-  which loads both corners at once, still counts the budgets from the
-  register nearest the mean, which reads 3 to 29 ps tighter than the number
-  at most ports and up to 17 ps looser at the engine's AXI read outputs
-  (each with 28.9 ps or more of slack). The layout tool also adds a delay
-  where inputs of one cell switch together, which sign-off's timer leaves
-  out: 18.3 ps on a path from `axi_araddr[6]` through two OA332 cells (run
-  record "Tile port timing in the flow and in sign-off").
+- The flow extracts the routed wires with OpenROAD's extractor, as sign-off
+  does, and reads the port budgets as numbers alike (run records "Flow
+  extraction as in sign-off", "Port budgets as numbers"). In release build 9
+  the tile's flow reads the same setup and hold as sign-off (+4.1 and +8.7
+  ps). The engine's flow reads its worst setup path, inside the top, 5.8 ps
+  tighter (+34.2 against +40.0 ps), all of it at one OA332 cell: the layout
+  tool times inputs of one cell that carry one signal as switching together,
+  and sign-off's timer one by one (18.3 ps on a path from `axi_araddr[6]`
+  through two OA332 cells in run record "Tile port timing in the flow and in
+  sign-off"). The layout tool's setting that times them one by one was not
+  tried. Its repair, which loads both corners at once, still counts the
+  budgets from the register nearest the mean, which reads 3 to 29 ps tighter
+  than the number at most ports and up to 17 ps looser at the engine's AXI
+  read outputs (each with 28.9 ps or more of slack in release build 8).
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks.
 - The monitor's wires leave the keep-out by a via stack through the free
@@ -130,7 +130,7 @@ Open (the throughput goals are also listed, with their figures, in
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `ddc230b` in 9.7 minutes on a fresh clone of
+CI (18 steps) passed at commit `a9d6103` in 9.1 minutes on a fresh clone of
 an otherwise idle machine.
 
 ## Using the repository
