@@ -55,7 +55,9 @@ With 3 workers each, six processes side by side, trials 2, 3 and 4 stopped
 undecided at 1,800 s; with 4 workers trials 2 and 4 were decided in under a
 minute, and trial 3 stayed undecided at its limit of 3,600 s. Run once more
 alone with 8 workers (``--only 3 --seconds 5400 --threads 8``), trial 3
-stayed undecided at 5,400 s. The solver's workers follow different strategies, so the time to a
+stayed undecided at 5,400 s, and once more with 4 workers (``--only 3
+--seconds 10800 --threads 4``, on 2026-12-22 beside layout runs) at 10,800
+s. The solver's workers follow different strategies, so the time to a
 verdict depends on their number. Trial 0 still finds the kind of the stored
 layout and trial 1 still rules out output channels that are alike, so the sums
 change neither verdict of the earlier run.
