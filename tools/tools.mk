@@ -8,6 +8,9 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -n 1)
 PNR_RUN = laypnr -threads $(THREADS) -no_splash -exit
 
+# The layout tool's timing setting for the sessions that only report
+export PNR_TIMING_HOOK := tools/pnr_timing.tcl
+
 # Stamp of the tool versions, hashed into every stage
 TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION)
 
