@@ -138,7 +138,7 @@ MODE_NAMES := func shift capture
 MODE_CORNERS := SS FF
 define mode_timing
 $(BUILD)/$(1)/modes_$(2)_$(3).sha: FORCE
-	$$(call stamp,flow/report/mode_timing.tcl flow/common/setup.tcl $(CONSTRAINTS_$(1)),$$(SETTINGS) libs=$(5) lefs=$(4))
+	$$(call stamp,flow/report/mode_timing.tcl flow/common/setup.tcl $(PNR_TIMING_HOOK) $(CONSTRAINTS_$(1)),$$(SETTINGS) libs=$(5) lefs=$(4))
 
 $(BUILD)/$(1)/modes_$(2)_$(3).ok: $(BUILD)/$(1)/modes_$(2)_$(3).sha $(BUILD)/$(1)/finish.ok
 	@echo "== $(1) timing of mode $(2) at $(3), log in $(BUILD)/$(1)/logs/modes_$(2)_$(3).log"

@@ -6,6 +6,7 @@ set out $::env(FLAT_OUT)
 set label "$mode $corner"
 file mkdir $out
 set_thread_count $::env(FLAT_THREADS)
+source $::env(PNR_TIMING_HOOK)
 
 proc finite {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20 ? $value : "none"}

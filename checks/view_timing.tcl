@@ -6,6 +6,7 @@ set out $::env(VIEW_OUT)
 set label "$mode $corner"
 file mkdir $out
 set_thread_count $::env(VIEW_THREADS)
+source $::env(PNR_TIMING_HOOK)
 
 # Read one corner's cells and the tile's view of that corner
 puts "view timing $label: reading the $corner libraries and the tile's view"

@@ -100,7 +100,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(ENGI
 VIEWS_COMPARE_CORNERS := SS FF
 VIEWS_TOLERANCE_PS := 1
 define port_slack
-$(VIEWS_COMPARE_DIR)/$(1)_$(2).tsv: flow/views/port_slack.tcl $(ENGINE_VIEW_SDC) $(CONSTRAINTS_engine) $(BUILD)/engine/final.odb \
+$(VIEWS_COMPARE_DIR)/$(1)_$(2).tsv: flow/views/port_slack.tcl $(PNR_TIMING_HOOK) $(ENGINE_VIEW_SDC) $(CONSTRAINTS_engine) $(BUILD)/engine/final.odb \
     $(BUILD)/tile/final.v $(VIEWS_DIR)/$(ENGINE_TOP)_$(2).lib $(VIEWS_DIR)/$(ENGINE_TOP)_$(2).spef $(BUILD)/views/tile/$(TILE_TOP)_$(2).spef
 	@mkdir -p $(VIEWS_COMPARE_DIR)
 	@echo "== engine port slack, $(1) at $(2), log in $(VIEWS_COMPARE_DIR)/$(1)_$(2).log"

@@ -1,6 +1,7 @@
 # Final timing of one sign-off mode at one corner
 
 source flow/common/setup.tcl
+source $::env(PNR_TIMING_HOOK)
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 read_db $::env(FLOW_INPUT)

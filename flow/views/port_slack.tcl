@@ -5,6 +5,7 @@ set corner $::env(PORT_CORNER)
 set out $::env(PORT_OUT)
 set label "$session $corner"
 set_thread_count $::env(PORT_THREADS)
+source $::env(PNR_TIMING_HOOK)
 file mkdir [file dirname $out]
 
 proc finite {value} {
