@@ -9,15 +9,22 @@ VIEW_LEF_CORNER := SS
 # One corner's view: LEVEL, TOP, SOURCE CHECKPOINT, SDC, CORNER. A level
 # that holds hardened blocks names their abstracts in VIEW_BLOCK_LEFS_LEVEL
 # and their views of a corner in VIEW_BLOCK_LIBS_LEVEL_CORNER.
+# VIEW_TIMING_LEVEL names the timing setting that the level's views are
+# written with. The engine's time a cell's inputs that carry one signal one
+# by one, as sign-off does. The tile's are written with the setting of the
+# stages that built the tile, since the engine is synthesized and laid out
+# against them (run record "Inputs that carry one signal").
+VIEW_TIMING_tile :=
+VIEW_TIMING_engine := $(PNR_TIMING_HOOK)
 define level_view
 $(BUILD)/views/$(1)/$(2)_$(5).sha: FORCE $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5))
-	$$(call stamp,flow/views/views.tcl $(call stage_sources,flow/views/views.tcl) $(CONSTRAINTS_$(1)) $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5)),$$(SETTINGS) corner=$(5) corner_libs=$$(call corner_libs,$(5)) source=$(3) sdc=$(4))
+	$$(call stamp,flow/views/views.tcl $(call stage_sources,flow/views/views.tcl) $(VIEW_TIMING_$(1)) $(CONSTRAINTS_$(1)) $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5)),$$(SETTINGS) corner=$(5) corner_libs=$$(call corner_libs,$(5)) source=$(3) sdc=$(4))
 
 $(BUILD)/views/$(1)/$(2)_$(5).lib: $(BUILD)/views/$(1)/$(2)_$(5).sha $(3)
 	@mkdir -p $(BUILD)/views/$(1)/logs $(BUILD)/views/$(1)/reports
 	@echo "== $(1) views, corner $(5), log in $(BUILD)/views/$(1)/logs/views_$(5).log"
 	@FLOW_LEVEL=$(1) FLOW_STAGE=views_$(5) FLOW_DIR=$(BUILD)/views/$(1) FLOW_INPUT=$(3) FLOW_SDC=$(4) \
-	FLOW_CORNER=$(5) FLOW_LEF=$(if $(filter $(5),$(VIEW_LEF_CORNER)),$(BUILD)/views/$(1)/$(2).lef) \
+	FLOW_VIEW_TIMING="$(VIEW_TIMING_$(1))" FLOW_CORNER=$(5) FLOW_LEF=$(if $(filter $(5),$(VIEW_LEF_CORNER)),$(BUILD)/views/$(1)/$(2).lef) \
 	LEF_FILES="$$(LEF_FILES) $(VIEW_BLOCK_LEFS_$(1))" LIB_FILES="$$(call corner_libs,$(5)) $(VIEW_BLOCK_LIBS_$(1)_$(5))" \
 	$$(PNR_RUN) -log $(BUILD)/views/$(1)/logs/views_$(5).log flow/views/views.tcl > /dev/null \
 	|| { tail -n 20 $(BUILD)/views/$(1)/logs/views_$(5).log; exit 1; }

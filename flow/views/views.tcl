@@ -1,6 +1,11 @@
 # Abstract and timing views of a level
 
 source flow/common/setup.tcl
+
+# The timing setting of this level's views, if the make rule names one
+if {$::env(FLOW_VIEW_TIMING) ne ""} {
+  source $::env(FLOW_VIEW_TIMING)
+}
 source flow/common/parasitics.tcl
 read_db $::env(FLOW_INPUT)
 set block [ord::get_db_block]
