@@ -114,6 +114,10 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      sign-off (flow's final timing)
 55   engine, release build at 34d7280    +40.0     0         +5.9       0         0      6,192.4     release_run_09
      (sign-off)
+56   engine, trial: every stage times    +34.6     0         -16.6      --        11674  --          joint_inputs_01
+     a cell's inputs one by one
+57   engine, release build at 6bb9333    +40.0     0         +5.9       0         0      6,192.4     release_run_10
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -246,3 +250,12 @@ sign-off does (run record "Flow extraction as in sign-off"). The tile's flow
 reads the same setup and hold as sign-off; the engine's flow reads +34.2 ps
 setup, 5.8 ps tighter than sign-off at one OA332 cell. Run 55 is the ``make
 signoff`` build of run record "Release build 9".
+
+Run 56 times the inputs of one cell that carry one signal one by one in
+every stage of both levels (run record "Inputs that carry one signal"): the
+engine's layout changed from synthesis on, its detailed routing did not
+close, and its final hold missed by 16.6 ps (flow's final timing), so the
+setting was kept to the sessions that only report and the engine's views.
+Run 57 is the ``make signoff`` build of run record "Release build 10", with
+the layouts of run 55; the flow's final timing now equals sign-off's within
+0.1 ps at both levels.

@@ -19,33 +19,35 @@ weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
 **Status: the tile is signed off; the engine passes every check and stays
-open on its throughput goals alone.** The figures come from release build 9,
-`make signoff` on a fresh clone of commit `34d7280`, run in one go in 47
-minutes (run record "Release build 9"). The tile gave SIGNOFF PASS. The
+open on its throughput goals alone.** The figures come from release build 10,
+`make signoff` on a fresh clone of commit `6bb9333`, run in one go in 59
+minutes (run record "Release build 10"). The tile gave SIGNOFF PASS. The
 engine gave SIGNOFF OPEN: every check passed, and the three throughput goals
 that its list of open items holds stayed open. Every project check passed,
 among them flat timing of the engine with its eight tiles, which meets all 88
-tile budget rows. Since release build 8 (tag `v1.3` on `2516fba`) the flow
-extracts the routed wires with OpenROAD's extractor, as sign-off does (run
-record "Flow extraction as in sign-off"); both layouts changed with it.
-Release build 9 is tagged `v1.4`. Releases 1.0 (tag `v1.0` on `0282e20`),
-1.1 (`v1.1` on `4ffb548`) and 1.2 (`v1.2` on `9bddc1e`) predate them.
-`runs/runs.rst` has the table of runs, `runs/release_run_09.rst` the report
-lines. The commits after `34d7280` change documents, the tools' notes and the
-two layout pictures, drawn from the same layouts. The integration notes
-still give the engine's figures of release build 8, and say so.
+tile budget rows. Release build 10 has the layouts of release build 9 (tag
+`v1.4` on `34d7280`); since then the final timing of each mode, flat timing,
+the timing by the views and the engine's hand-off views time the inputs of
+one cell that carry one signal one by one, as sign-off does, so the flow's
+final figures equal sign-off's within 0.1 ps at both levels (run record
+"Inputs that carry one signal"). Release build 10 is tagged `v1.5`.
+Releases 1.0 (tag `v1.0` on `0282e20`), 1.1 (`v1.1` on `4ffb548`), 1.2
+(`v1.2` on `9bddc1e`) and 1.3 (`v1.3` on `2516fba`) predate them.
+`runs/runs.rst` has the table of runs, `runs/release_run_10.rst` the report
+lines. The commits after `6bb9333` change documents, the run records and
+two pictures drawn from the same layouts.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, tile | 909 ps, every mode, SS and FF | setup +4.1 ps (SS), hold +8.7 ps (FF) | tile sign-off |
 | flow's final timing against sign-off, tile | within a few ps | +4.1 ps setup, +8.7 ps hold (equal) | `make modes-tile` |
 | core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +40.0 ps (SS), hold +5.9 ps (FF) | engine sign-off |
-| flow's final timing against sign-off, engine | within a few ps | +34.2 ps setup (5.8 ps tighter, at one OA332 cell), +5.8 ps hold (0.1 ps apart) | `make modes-engine` |
+| flow's final timing against sign-off, engine | within a few ps | +40.1 ps setup, +5.8 ps hold (0.1 ps from sign-off in every mode, SS and FF) | `make modes-engine` |
 | slew, engine | 320 ps | 273.5 ps (`u_tile_0_0/wgt_in_data[76]`, SS) | engine sign-off |
 | port registers from the mean clock arrival, engine | 45.5 ps | 21.3 ps | engine sign-off |
 | flat timing, engine with eight tiles | 909 ps | setup +14.9 ps (SS), hold +5.8 ps (FF), every mode | `make flat-timing` |
 | tile budgets in flat timing | 88 rows | 88 met, the closest by 2.0 ps (hold) and 2.8 ps (setup) | `make flat-timing` |
-| views against flat timing | the same slack within a few ps | within 1.4 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
+| views against flat timing | the same slack within a few ps | within 2.2 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 221, bound 240, out of reach (open) | bench run grouped_g4 |
 | grouped 3x3, g = 8 | 256 MACs/cycle | 246, at most 246.9 within 16 passes (open) | bench run grouped_g8 |
@@ -71,7 +73,8 @@ eight tiles, setup and hold in every mode and all 88 tile budget rows; every
 check of the sign-off command at both levels in one `make signoff` of one
 commit; the agreement of the engine's timing by the tile views with flat
 timing; the port budgets read alike by the flow's final timing, flat timing,
-the hand-off constraints and sign-off; the ECO stage at both levels; the
+the hand-off constraints and sign-off; the flow's final timing of each mode,
+equal to sign-off's within 0.1 ps at both levels; the ECO stage at both levels; the
 monitor keep-out at the place that the thermal estimate gives at three
 spreading lengths; the four-state reset check, the scan shift simulation of
 both levels, the floorplan and scan check and the SLVT share on the final
@@ -101,27 +104,31 @@ Open (the throughput goals are also listed, with their figures, in
   that is built (a buffer before each tile clock pin that the tree reaches
   over 15 ps early). Each change to the engine's netlist moved the tree by
   10 to 30 ps in the trials (run record "Clock alignment and the last budget
-  rows"), and release build 9, whose engine was synthesized again, left the
-  closest rows 2.0 ps (hold, `u_tile_3_0` `psum_out`) and 2.8 ps (setup,
+  rows"), and release build 9, whose engine was synthesized again (release
+  build 10 has the same layouts), left the closest rows 2.0 ps (hold, `u_tile_3_0` `psum_out`) and 2.8 ps (setup,
   `u_tile_2_1` `scan_out`) from their budgets, against 12.6 ps in release
   build 8: a later build can miss one.
 - The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
   (inputs) tighter than sign-off does after its clock tree, so the route
   stage's slack on those ports differs from sign-off's by that much.
 - The flow extracts the routed wires with OpenROAD's extractor, as sign-off
-  does, and reads the port budgets as numbers alike (run records "Flow
-  extraction as in sign-off", "Port budgets as numbers"). In release build 9
-  the tile's flow reads the same setup and hold as sign-off (+4.1 and +8.7
-  ps). The engine's flow reads its worst setup path, inside the top, 5.8 ps
-  tighter (+34.2 against +40.0 ps), all of it at one OA332 cell: the layout
-  tool times inputs of one cell that carry one signal as switching together,
-  and sign-off's timer one by one (18.3 ps on a path from `axi_araddr[6]`
-  through two OA332 cells in run record "Tile port timing in the flow and in
-  sign-off"). The layout tool's setting that times them one by one was not
-  tried. Its repair, which loads both corners at once, still counts the
-  budgets from the register nearest the mean, which reads 3 to 29 ps tighter
-  than the number at most ports and up to 17 ps looser at the engine's AXI
-  read outputs (each with 28.9 ps or more of slack in release build 8).
+  does, reads the port budgets as numbers alike, and its final timing of
+  each mode times the inputs of one cell that carry one signal one by one,
+  as sign-off's timer does (run records "Flow extraction as in sign-off",
+  "Port budgets as numbers", "Inputs that carry one signal"): its final
+  figures equal sign-off's within 0.1 ps at both levels. The stages that
+  build the layouts, and the tile's views, keep the layout tool's default,
+  which times such inputs as switching together and read the engine's worst
+  setup path 5.8 ps slower than sign-off in release build 9; with the
+  setting in every stage the engine's detailed routing did not close and
+  its hold missed by 16.6 ps, so the repair still works from that tighter
+  reading. The tile's views read the hold constraint of some inputs up to
+  6.2 ps larger than one by one (`psum_in_data[238]`, SS), which is why the
+  agreement of the views with flat timing went from 1.4 to 2.2 ps. The
+  repair, which loads both corners at once, still counts the budgets from
+  the register nearest the mean, which reads 3 to 29 ps tighter than the
+  number at most ports and up to 17 ps looser at the engine's AXI read
+  outputs (each with 28.9 ps or more of slack in release build 8).
 - The thermal check allows 20 um, since no place lies nearer all three
   estimated peaks.
 - The monitor's wires leave the keep-out by a via stack through the free
@@ -130,8 +137,8 @@ Open (the throughput goals are also listed, with their figures, in
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `a9d6103` in 9.1 minutes on a fresh clone of
-an otherwise idle machine.
+CI (18 steps) passed at commit `6bb9333` in 10.6 minutes on a fresh clone,
+beside the release build's layout stages on the same machine.
 
 ## Using the repository
 
