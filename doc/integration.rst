@@ -70,7 +70,11 @@ and the tiles' views of that corner loaded, from the func constraints without
 port drivers. A driver on the clock ports would otherwise be counted into every
 arc. The arcs count from the clock edge at ``clk`` and ``axi_aclk`` and hold
 the engine's clock tree, so you time the engine with ideal clocks at its pins
-and add only the chip's own tree.
+and add only the chip's own tree. The engine's views time the inputs of one
+cell that carry one signal one by one, as OpenSTA does; the tile's views, which
+the engine is built against, time them as switching together, which reads the
+hold constraint of some tile inputs up to 6.2 ps larger (run record "Inputs
+that carry one signal").
 
 For flat timing of the chip through the engine, link ``conv_engine.v`` over
 ``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight
@@ -101,8 +105,8 @@ register nearest the mean instead (run record "Port budgets as numbers").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` of the release build (commit 2516fba, run record
-"Release build 8"). Both sessions read the same func constraints without port
+``make views-engine`` of the release build (commit 6bb9333, run record
+"Release build 10"). Both sessions read the same func constraints without port
 drivers, and the table gives the view's slack less the flat slack at each
 port, for the ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan
 ports. A positive figure means that the view is optimistic. At a port the
@@ -124,47 +128,47 @@ one that ``flow/views/compare_ports.py`` wrote in that run.
    * - SS
      - input setup
      - 544
-     - 0.75 (``scan_in[108]``)
-     - 0.02 (``axi_araddr[9]``)
+     - 0.68 (``scan_in[135]``)
+     - 0.10 (``axi_araddr[11]``)
    * - SS
      - input hold
      - 544
-     - 0.01 (``scan_in[172]``)
-     - 0.93 (``scan_in[146]``)
+     - 0.01 (``axi_wdata[9]``)
+     - 0.84 (``scan_in[135]``)
    * - SS
      - clock to output, late
      - 744
      - -0.12 (``scan_out[221]``)
-     - 2.47 (``scan_out[114]``)
+     - 2.21 (``scan_out[150]``)
    * - SS
      - clock to output, early
      - 744
-     - 0.78 (``scan_out[67]``)
-     - 0.48 (``psum_data[262]``)
+     - 0.74 (``scan_out[107]``)
+     - 0.45 (``psum_data[278]``)
    * - FF
      - input setup
      - 544
-     - 0.75 (``scan_in[138]``)
-     - 0.09 (``axi_araddr[5]``)
+     - 0.60 (``scan_in[100]``)
+     - 0.08 (``axi_araddr[10]``)
    * - FF
      - input hold
      - 544
-     - 0.00 (``scan_in[172]``)
-     - 0.91 (``scan_in[143]``)
+     - 0.03 (``scan_in[76]``)
+     - 0.82 (``scan_in[110]``)
    * - FF
      - clock to output, late
      - 744
-     - -0.06 (``scan_out[221]``)
-     - 1.78 (``scan_out[142]``)
+     - -0.07 (``axi_rdata[2]``)
+     - 1.64 (``scan_out[107]``)
    * - FF
      - clock to output, early
      - 744
-     - 0.78 (``scan_out[67]``)
-     - 0.29 (``psum_data[208]``)
+     - 0.59 (``scan_out[150]``)
+     - 0.46 (``scan_out[86]``)
 
 No view is optimistic by more than 1 ps, but the views are optimistic at the
-scan ports: the scan inputs by up to 0.75 ps in setup, and the scan outputs by
-up to 0.78 ps in their early clock-to-output arc, which their hold checks use.
+scan ports: the scan inputs by up to 0.68 ps in setup, and the scan outputs by
+up to 0.74 ps in their early clock-to-output arc, which their hold checks use.
 Elsewhere no port is optimistic by more than 0.01 ps. Keep 1 ps of margin on
 the scan ports when you time them by the views.
 
@@ -244,12 +248,13 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in release build 8 (run record "Release build 8") gave +44.8 ps of
-setup slack (func, SS) and +4.0 ps of hold slack (func, FF). In the same run
-the engine's clock tree had 403 ps of latency and 133 ps of skew at SS, and
-its port registers lay within 24.3 ps of the mean, inside the 45.5 ps that
-the clock check allows. Flat timing of the same layout meets setup and hold
-in every mode at SS and FF (+8.9 ps and +5.0 ps) and every tile budget row.
+in release build 10 (run record "Release build 10") gave +40.0 ps of
+setup slack (func, SS) and +5.9 ps of hold slack (func, FF). In the same run
+the engine's core clock reached the top's registers 303 to 390 ps after the
+clock pin at SS (the flow's final latency report), and its port registers
+lay within 21.3 ps of the mean, inside the 45.5 ps that the clock check
+allows. Flat timing of the same layout meets setup and hold in every mode at
+SS and FF (+14.9 ps and +5.8 ps) and every tile budget row.
 
 Clocks
 ------
@@ -502,7 +507,7 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 46 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on the release build (run record "Release build 8"), the
+is smallest. Read on the release build (run record "Release build 10"), the
 estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
@@ -513,13 +518,13 @@ estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (60.5, 30.5) um
+     - (59.5, 30.5) um
      - ``u_tile_3_0``
-     - 18.4 um
+     - 19.4 um
    * - 50 um
-     - (94.5, 73.5) um, at the south edge of ``u_tile_2_0``
+     - (92.5, 75.5) um, at the south edge of ``u_tile_2_0``
      - ``u_tile_2_0``
-     - 15.9 um
+     - 13.4 um
    * - 100 um
      - (105.5, 103.5) um
      - ``u_tile_2_0``
@@ -530,8 +535,8 @@ The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 peak, not a temperature, and at 25 um it places the peak nearer
 ``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
 within 20 um of the spot at each length. On the release build it finds a place
-1.0 um to the north-west that would bring the worst distance from 18.4 to
-18.0 um, which is not worth a new tile layout.
+1.2 um to the north-west that would bring the worst distance from 19.4 to
+18.5 um, which is not worth a new tile layout.
 
 The monitor's wires leave the keep-out upwards. Over each keep-out the
 abstract obstructs M5 to M7 only where a wire, via or strap of the engine or
@@ -556,8 +561,8 @@ fails where a keep-out has none.
    the supply straps on M8 (red) and M9 (violet). Outside the keep-out M5 to
    M7 are obstructed in full. A via stack can rise wherever M5 to M7 are free
    and M8 carries no strap: the white areas and those in violet alone. Drawn
-   by ``make doc/engine_keepout_access.png`` from the abstract of the layouts
-   of run record "Port budgets as numbers".
+   by ``make doc/engine_keepout_access.png`` from the abstract of release
+   build 10 (run record "Release build 10").
 
 Power
 -----
@@ -608,10 +613,10 @@ followpins on M1 and M2. If the chip places the engine at another offset to
 its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
-On the workload (bench run workload, TT) the engine draws 73.5 mW (engine
-sign-off in release build 8, run record "Release build 8"). In the
+On the workload (bench run workload, TT) the engine draws 73.6 mW (engine
+sign-off in release build 10, run record "Release build 10"). In the
 same run the engine's own static drop, from the bumps to the tiles' pins, was
-1.16% (8.1 mV) against its share of 1.9%.
+1.17% (8.2 mV) against its share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
 the workload's power. Each figure below is 1.25 times the sum of the engine's
@@ -619,10 +624,10 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in the
-release build 8 (run record "Release build 8", the tiles' workload power
+release build 10 (run record "Release build 10", the tiles' workload power
 counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
 0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
-worst is 1.38% (``u_tile_3_0``, VDD).
+worst is 1.379% (``u_tile_3_0``, VDD).
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -631,29 +636,29 @@ worst is 1.38% (``u_tile_3_0``, VDD).
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - 1.04%
-     - 1.12%
+     - 1.038%
+     - 1.114%
    * - ``u_tile_0_1``
-     - 1.16%
-     - 1.00%
+     - 1.167%
+     - 1.002%
    * - ``u_tile_1_0``
-     - 1.24%
-     - 0.95%
+     - 1.239%
+     - 0.955%
    * - ``u_tile_1_1``
-     - 1.07%
-     - 1.14%
+     - 1.069%
+     - 1.140%
    * - ``u_tile_2_0``
-     - 1.06%
-     - 1.15%
+     - 1.059%
+     - 1.151%
    * - ``u_tile_2_1``
-     - 1.23%
-     - 1.05%
+     - 1.226%
+     - 1.053%
    * - ``u_tile_3_0``
-     - 1.38%
-     - 1.08%
+     - 1.379%
+     - 1.082%
    * - ``u_tile_3_1``
-     - 1.19%
-     - 1.30%
+     - 1.185%
+     - 1.296%
 
 Tile pin order
 --------------
@@ -667,7 +672,7 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. Its sign-off in release build 8 gave
+The engine is not signed off. Its sign-off in release build 10 gave
 SIGNOFF OPEN, with every check passed and three throughput goals open. These
 items stand open in the project's list of open items, each with its figure:
 
@@ -692,11 +697,13 @@ items stand open in the project's list of open items, each with its figure:
      - 144
      - no depthwise layout can give more than 72
 
-Flat timing (``make flat-timing``) of release build 8 met setup and hold
+Flat timing (``make flat-timing``) of release build 10 met setup and hold
 in every mode at SS and FF and all 88 tile budget rows, the closest by
-12.6 ps (run record "Release build 8"). These rows depend on the tiles being
-clocked together: the engine's flow puts a buffer before the clock pin of
-each tile that its tree reaches more than 15 ps before the others (three in
-the release build), so if you rebuild the engine, run flat timing again.
+2.0 ps (hold, ``psum_out`` of ``u_tile_3_0``) and 2.8 ps (setup,
+``scan_out`` of ``u_tile_2_1``; run record "Release build 10"). These rows
+depend on the tiles being clocked together: the engine's flow puts a buffer
+before the clock pin of each tile that its tree reaches more than 15 ps
+before the others (two in the release build), so if you rebuild the engine,
+run flat timing again.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

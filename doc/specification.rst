@@ -843,8 +843,9 @@ The thermal check holds every layout to this rule: at each of the three
 lengths, the nearest keep-out must contain the hottest spot or its edge must
 lie within 20 um of it. The tolerance stands for the estimate's own
 uncertainty. Because the spot moves by up to 46 um with the spreading length,
-no place comes nearer than about 17 um to all three spots, and the remaining
-margin of 2 to 3 um allows for the cells that each new layout moves.
+no place comes nearer than about 17 um to all three spots, and the rest of
+the tolerance allows for the cells that each new layout moves: release build
+10 reads 19.4, 13.4 and 17.6 um, 0.6 um inside the tolerance at 25 um.
 
 .. figure:: engine_heat_map.png
 
@@ -852,13 +853,13 @@ margin of 2 to 3 um allows for the cells that each new layout moves.
    (left to right), each drawn in steps of 2% of its own peak, with the tile
    outlines in grey, the eight keep-outs in white and the hottest spot in
    green. Drawn by ``make doc/engine_heat_map.png`` from the engine of release
-   build 6 (run 46 of the table of runs).
+   build 10 (run 57 of the table of runs).
 
 .. figure:: tile_layout_keepout.png
 
    The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
-   by ``make doc/tile_layout_keepout.png`` from the tile of release build 6
-   (run 46 of the table of runs).
+   by ``make doc/tile_layout_keepout.png`` from the tile of release build 9
+   (run 55 of the table of runs), which release build 10 keeps.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -1175,8 +1176,9 @@ The engine's tree is built with a skew bound of 20 ps, and the tree builder
 balances each tile's clock pin with the insertion delay of the tile's view.
 That still left some tiles' registers clocked about 30 ps before the others,
 so after the tree a buffer is put before the clock pin of every tile that the
-tree reaches more than 15 ps before the tiles' median. In the release build
-the tiles' mean arrivals then lie within 23 ps of each other at SS.
+tree reaches more than 15 ps before the tiles' median. In release build 10
+(two such buffers) the tiles' mean arrivals then lie within 18.2 ps of each
+other at SS (338.1 to 356.3 ps, flat timing).
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
 a few ps worse than the tile alone. The engine's ECO stage repairs setup to
