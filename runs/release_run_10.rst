@@ -107,8 +107,137 @@ looser than the tile's views, which keep the layout stages' setting. The
 engine's hand-off views against flat port slack: at most 0.74 ps optimistic
 (``scan_out[107]``, clock to output, early, SS) and 2.21 ps pessimistic.
 
-Per-instance drop at 1.25 times the workload's power: worst ``u_tile_3_0``
-VDD at 1.379% against 3%. The thermal estimate put the nearest keep-out
+The mean clock arrival of each instance's registers (ps), from which its
+budgets count, and the 88 budget rows, as ``make flat-timing`` printed them
+in this build (late and early: the latest arrival or time used and what is
+left for hold, against the budget and the hold floor; ``where``: the mode
+and corner of the worst figure)::
+
+  instance        func SS    shift SS  capture SS     func FF    shift FF  capture FF
+  u_tile_0_0        349.5       349.5       349.5       212.3       212.3       212.3
+  u_tile_0_1        338.1       338.1       338.1       197.2       197.2       197.2
+  u_tile_1_0        349.1       349.1       349.1       211.9       211.9       211.9
+  u_tile_1_1        340.3       340.3       340.3       199.3       199.3       199.3
+  u_tile_2_0        345.1       345.1       345.1       214.6       214.6       214.6
+  u_tile_2_1        356.3       356.3       356.3       211.9       211.9       211.9
+  u_tile_3_0        338.2       338.2       338.2       209.2       209.2       209.2
+  u_tile_3_1        355.2       355.2       355.2       214.6       214.6       214.6
+
+  instance    interface     dir      late  budget where          early  floor where       result
+  u_tile_0_0  act_in        inp     171.4     210 func SS         23.5    -10 func FF     pass
+  u_tile_0_0  act_out       out     256.9     715 func SS         51.0    -25 func FF     pass
+  u_tile_0_0  psum_in       inp     181.8     210 func SS         17.1    -10 func FF     pass
+  u_tile_0_0  psum_out      out     659.5     715 func SS         39.4    -25 func FF     pass
+  u_tile_0_0  rst_n         inp     211.2     600 func SS         55.7    -10 func FF     pass
+  u_tile_0_0  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_0_0  scan_in       inp     509.4     660 func SS         12.4    -10 shift FF    pass
+  u_tile_0_0  scan_out      out     603.3     700 func SS         22.6    -25 func FF     pass
+  u_tile_0_0  wgt_in        inp     390.3     600 func SS         24.0    -10 func FF     pass
+  u_tile_0_0  wgt_in_shift  inp     256.0     600 func SS         78.9    -10 func FF     pass
+  u_tile_0_0  wgt_out       out     236.6     715 func SS         40.2    -25 func FF     pass
+  u_tile_0_1  act_in        inp     174.4     210 func SS         48.1    -10 func FF     pass
+  u_tile_0_1  act_out       out         -       - -                  -      - -           not connected
+  u_tile_0_1  psum_in       inp     165.5     210 func SS         30.1    -10 func FF     pass
+  u_tile_0_1  psum_out      out     657.8     715 func SS         35.6    -25 func FF     pass
+  u_tile_0_1  rst_n         inp     473.6     600 func SS        181.6    -10 func FF     pass
+  u_tile_0_1  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_0_1  scan_in       inp     547.6     660 func SS         36.7    -10 shift FF    pass
+  u_tile_0_1  scan_out      out     695.9     700 func SS         23.7    -25 func FF     pass
+  u_tile_0_1  wgt_in        inp     268.8     600 func SS         36.5    -10 func FF     pass
+  u_tile_0_1  wgt_in_shift  inp     521.7     600 func SS        210.0    -10 func FF     pass
+  u_tile_0_1  wgt_out       out     234.7     715 func SS         36.5    -25 func FF     pass
+  u_tile_1_0  act_in        inp     175.0     210 func SS         25.7    -10 func FF     pass
+  u_tile_1_0  act_out       out     254.1     715 func SS         48.2    -25 func FF     pass
+  u_tile_1_0  psum_in       inp     164.6     210 func SS         31.6    -10 func FF     pass
+  u_tile_1_0  psum_out      out     681.0     715 func SS         24.3    -25 func FF     pass
+  u_tile_1_0  rst_n         inp     162.6     600 func SS         38.4    -10 func FF     pass
+  u_tile_1_0  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_1_0  scan_in       inp     571.4     660 func SS         33.4    -10 shift FF    pass
+  u_tile_1_0  scan_out      out     675.8     700 func SS         51.7    -25 func FF     pass
+  u_tile_1_0  wgt_in        inp     168.1     600 func SS         31.1    -10 func FF     pass
+  u_tile_1_0  wgt_in_shift  inp     161.7     600 func SS         36.8    -10 func FF     pass
+  u_tile_1_0  wgt_out       out     258.2     715 func SS         25.1    -25 func FF     pass
+  u_tile_1_1  act_in        inp     171.8     210 func SS         45.3    -10 func FF     pass
+  u_tile_1_1  act_out       out         -       - -                  -      - -           not connected
+  u_tile_1_1  psum_in       inp     161.0     210 func SS         29.9    -10 func FF     pass
+  u_tile_1_1  psum_out      out     661.8     715 func SS         14.8    -25 func FF     pass
+  u_tile_1_1  rst_n         inp     297.6     600 func SS        106.5    -10 func FF     pass
+  u_tile_1_1  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_1_1  scan_in       inp     589.6     660 func SS         52.1    -10 shift FF    pass
+  u_tile_1_1  scan_out      out     682.0     700 func SS         41.3    -25 func FF     pass
+  u_tile_1_1  wgt_in        inp     164.8     600 func SS         29.4    -10 func FF     pass
+  u_tile_1_1  wgt_in_shift  inp     264.2     600 func SS         91.9    -10 func FF     pass
+  u_tile_1_1  wgt_out       out     238.6     715 func SS         15.8    -25 func FF     pass
+  u_tile_2_0  act_in        inp     159.9     210 func SS         19.1    -10 func FF     pass
+  u_tile_2_0  act_out       out     234.4     715 func SS         37.9    -25 func FF     pass
+  u_tile_2_0  psum_in       inp     167.9     210 func SS         28.4    -10 func FF     pass
+  u_tile_2_0  psum_out      out     672.3     715 func SS         40.6    -25 func FF     pass
+  u_tile_2_0  rst_n         inp     183.2     600 func SS         44.9    -10 func FF     pass
+  u_tile_2_0  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_2_0  scan_in       inp     590.4     660 func SS         54.3    -10 shift FF    pass
+  u_tile_2_0  scan_out      out     688.6     700 func SS         73.9    -25 func FF     pass
+  u_tile_2_0  wgt_in        inp     171.6     600 func SS         27.7    -10 func FF     pass
+  u_tile_2_0  wgt_in_shift  inp     200.5     600 func SS         52.5    -10 func FF     pass
+  u_tile_2_0  wgt_out       out     249.5     715 func SS         41.4    -25 func FF     pass
+  u_tile_2_1  act_in        inp     150.8     210 func SS         35.2    -10 func FF     pass
+  u_tile_2_1  act_out       out         -       - -                  -      - -           not connected
+  u_tile_2_1  psum_in       inp     147.3     210 func SS         19.4    -10 func FF     pass
+  u_tile_2_1  psum_out      out     667.8     715 func SS         31.9    -25 func FF     pass
+  u_tile_2_1  rst_n         inp     302.5     600 func SS        104.9    -10 func FF     pass
+  u_tile_2_1  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_2_1  scan_in       inp     588.8     660 func SS         58.2    -10 shift FF    pass
+  u_tile_2_1  scan_out      out     697.2     700 func SS         70.0    -25 func FF     pass
+  u_tile_2_1  wgt_in        inp     151.0     600 func SS         18.9    -10 func FF     pass
+  u_tile_2_1  wgt_in_shift  inp     282.5     600 func SS         98.3    -10 func FF     pass
+  u_tile_2_1  wgt_out       out     244.7     715 func SS         32.9    -25 func FF     pass
+  u_tile_3_0  act_in        inp     156.5     210 func SS         27.4    -10 func FF     pass
+  u_tile_3_0  act_out       out     228.5     715 func SS         29.5    -25 func FF     pass
+  u_tile_3_0  psum_in       inp     170.7     210 func SS         36.3    -10 func FF     pass
+  u_tile_3_0  psum_out      out     369.6     715 func SS        -23.0    -25 func SS     pass
+  u_tile_3_0  rst_n         inp     162.9     600 func SS         38.5    -10 func FF     pass
+  u_tile_3_0  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_3_0  scan_in       inp     586.3     660 func SS         75.0    -10 shift FF    pass
+  u_tile_3_0  scan_out      out     685.4     700 func SS         83.2    -25 func FF     pass
+  u_tile_3_0  wgt_in        inp     174.2     600 func SS         35.6    -10 func FF     pass
+  u_tile_3_0  wgt_in_shift  inp     182.0     600 func SS         46.6    -10 func FF     pass
+  u_tile_3_0  wgt_out       out         -       - -                  -      - -           not connected
+  u_tile_3_1  act_in        inp     145.2     210 func SS         27.9    -10 func FF     pass
+  u_tile_3_1  act_out       out     610.7     715 func SS        195.4    -25 func FF     pass
+  u_tile_3_1  psum_in       inp     165.2     210 func SS         28.6    -10 func FF     pass
+  u_tile_3_1  psum_out      out     528.5     715 func SS        -15.0    -25 func FF     pass
+  u_tile_3_1  rst_n         inp     265.7     600 func SS         84.8    -10 func FF     pass
+  u_tile_3_1  scan_en       inp         -       - -                  -      - -           untimed (constant)
+  u_tile_3_1  scan_in       inp     587.7     660 func SS         65.3    -10 shift FF    pass
+  u_tile_3_1  scan_out      out     686.7     700 func SS         76.2    -25 func FF     pass
+  u_tile_3_1  wgt_in        inp     169.0     600 func SS         28.1    -10 func FF     pass
+  u_tile_3_1  wgt_in_shift  inp     271.0     600 func SS         88.8    -10 func FF     pass
+  u_tile_3_1  wgt_out       out         -       - -                  -      - -           not connected
+
+Per-instance drop at 1.25 times the workload's power, as
+``make instance-drop`` printed it::
+
+  Figure = 1.25 x (engine drop at the instance + the tile's own drop), in % of 0.7 V
+  instance    rail  engine %          at (um)  tile %  figure %  limit %  result
+  u_tile_0_0  VDD      0.716    (71.1, 203.1)   0.114     1.038     3.00  pass
+  u_tile_0_0  VSS      0.782    (71.1, 202.7)   0.109     1.114     3.00  pass
+  u_tile_0_1  VDD      0.819   (173.0, 203.1)   0.114     1.167     3.00  pass
+  u_tile_0_1  VSS      0.693   (173.0, 202.7)   0.109     1.002     3.00  pass
+  u_tile_1_0  VDD      0.877    (71.1, 149.1)   0.114     1.239     3.00  pass
+  u_tile_1_0  VSS      0.655    (71.1, 148.7)   0.109     0.955     3.00  pass
+  u_tile_1_1  VDD      0.742   (173.0, 149.1)   0.114     1.069     3.00  pass
+  u_tile_1_1  VSS      0.803   (173.0, 148.7)   0.109     1.140     3.00  pass
+  u_tile_2_0  VDD      0.734     (71.1, 95.1)   0.114     1.059     3.00  pass
+  u_tile_2_0  VSS      0.811     (71.1, 94.7)   0.109     1.151     3.00  pass
+  u_tile_2_1  VDD      0.867    (173.0, 95.1)   0.114     1.226     3.00  pass
+  u_tile_2_1  VSS      0.733    (173.0, 94.7)   0.109     1.053     3.00  pass
+  u_tile_3_0  VDD      0.990     (71.1, 41.1)   0.114     1.379     3.00  pass
+  u_tile_3_0  VSS      0.757     (71.1, 40.7)   0.109     1.082     3.00  pass
+  u_tile_3_1  VDD      0.834    (173.0, 41.1)   0.114     1.185     3.00  pass
+  u_tile_3_1  VSS      0.928    (173.0, 40.7)   0.109     1.296     3.00  pass
+  worst: u_tile_3_0 VDD at 1.379%
+  PASS instance_drop: all 16 figures at most 3%
+
+The worst is ``u_tile_3_0`` VDD at 1.379% against 3%. The thermal estimate put the nearest keep-out
 19.4, 13.4 and 17.6 um from the hottest spot at 25, 50 and 100 um of
 spreading. The floorplan check, the scan shift simulations of both levels
 and the four-state check passed.
