@@ -137,8 +137,9 @@ Open (the throughput goals are also listed, with their figures, in
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `6bb9333` in 10.6 minutes on a fresh clone,
-beside the release build's layout stages on the same machine.
+CI (18 steps) passed at commit `1de9784` in 10.3 minutes on a fresh clone of
+an otherwise idle machine (10.6 minutes at `6bb9333`, beside the release
+build's layout stages).
 
 ## Using the repository
 
