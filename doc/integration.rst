@@ -80,10 +80,12 @@ For flat timing of the chip through the engine, link ``conv_engine.v`` over
 ``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight
 tile instances (``read_spef -path``). The kit has a single extraction rule set,
 so the three SPEF files of a level are the same extraction, run once in each
-corner's session. The extractor does not repeat itself exactly, though. In the
-run below, the engine's three files agreed in every net's total capacitance,
-and 5 of its 45,876 nets differed in total resistance, by up to 1.4%. The index
-states the figures of each build.
+corner's session. In release build 10 the three files of each level differ
+only in their date line: none of the engine's 44,589 nets and none of the
+tile's 17,398 differs in total capacitance or resistance. (The layout tool's
+own extractor, which the flow used before release build 9, did not repeat
+itself exactly: up to 1.4% in total resistance on 5 of 45,876 nets.) The
+index states the figures of each build.
 
 Each constraint file holds the clocks (``core_clk`` on ``clk`` and ``axi_clk``
 on ``axi_aclk`` in func and capture, ``shift_clk`` on both in shift), the
