@@ -13,8 +13,9 @@ The two extractions of one layout
 The engine was built at commit ``c930080`` (the layout of release build 8)
 and its final DEF extracted with the kit's rules and the via resistances of
 the kit's RC settings, once by OpenROAD (the extractor that sign-off runs)
-and once by the layout tool in each of the extraction versions that its
-``set_extraction_version`` offers. Scripts in a scratch folder, not kept;
+and once by the layout tool in each of the extraction versions that it
+offers (its command is named in ``tools/README.rst``). Scripts in a scratch
+folder, not kept;
 the SPEF totals were summed over every ``*D_NET``:
 
 =======================================  ===========  ========
