@@ -11,13 +11,10 @@ Congestion at the north-west corner
 
 The placed engine's global route asked for more tracks than there are over
 10% of the die, up to three times the capacity just west of the top-left
-corner of ``u_tile_0_0``, and missed setup by 73.8 ps there:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 10% of the die asks for more than detailed routing can
-   fill, up to 322% near (27.4, 222.3) um. With 46346 tracks over 115% and
-   5258 gcell edges short of free tracks ...
+corner of ``u_tile_0_0``, and missed setup by 73.8 ps there. The global
+router's warning put the demand at up to 322% of the capacity near (27.4,
+222.3) um, with 46,346 tracks over 115% and 5,258 gcell edges short of free
+tracks.
 
 The map showed horizontal overflow in the north band from the corner to about
 x = 60 um and down the west edge of ``u_tile_0_0``, where the tiles leave only
