@@ -205,7 +205,7 @@ FLOORPLAN_TILE_INPUTS = --def $(BUILD)/tile/detail_place.def --settings $(BUILD)
 FLOORPLAN_CASES := tests/cases/floorplan
 FLOORPLAN_SCRATCH := build/checks/floorplan
 
-.PHONY: check-floorplan check-floorplan-tile check-floorplan-engine check-floorplan-fault
+.PHONY: check-floorplan check-floorplan-tile check-floorplan-engine check-floorplan-fault check-floorplan-engine-fault
 check-floorplan: check-floorplan-tile check-floorplan-engine
 
 check-floorplan-tile: $(BUILD)/tile/detail_place.odb
@@ -231,6 +231,20 @@ check-floorplan-fault: $(BUILD)/tile/detail_place.odb
 	@$(FLOORPLAN_CHECK) --level tile $(FLOORPLAN_TILE_INPUTS) --settings $(FLOORPLAN_CASES)/tile_wrong_keepout.rpt \
 	  > $(FLOORPLAN_SCRATCH)/wrong_keepout.log; status=$$?; cat $(FLOORPLAN_SCRATCH)/wrong_keepout.log; \
 	  if [ $$status -eq 1 ] && grep -q "^MISS settings keep-out 8.000 x 8.000 um" $(FLOORPLAN_SCRATCH)/wrong_keepout.log; \
+	  then echo "fault found as expected"; else echo "fault not found (exit $$status)"; exit 1; fi
+
+# The engine check must find a channel wider than 10 um: the north tile row
+# moved up by one 2.16 um step
+check-floorplan-engine-fault: $(BUILD)/engine/detail_place.odb $(BUILD)/tile/detail_place.odb
+	@mkdir -p $(FLOORPLAN_SCRATCH)
+	@echo "== floorplan check of an engine with the north tiles moved up"
+	@python3 $(FLOORPLAN_CASES)/move_tiles.py $(BUILD)/engine/detail_place.def 2.16 \
+	  $(FLOORPLAN_SCRATCH)/wide_channel.def u_tile_0_0 u_tile_0_1
+	@$(FLOORPLAN_CHECK) --level engine --def $(FLOORPLAN_SCRATCH)/wide_channel.def \
+	  --settings $(BUILD)/engine/reports/floorplan.rpt --lef $(ENGINE_LEFS) \
+	  --chains $(BUILD)/engine/scan_chains.txt --tile-chains $(BUILD)/tile/scan_chains.txt \
+	  > $(FLOORPLAN_SCRATCH)/wide_channel.log; status=$$?; cat $(FLOORPLAN_SCRATCH)/wide_channel.log; \
+	  if [ $$status -eq 1 ] && grep -q "^MISS 10 channels between tiles, each at most 10 um: u_tile_0_0 / u_tile_1_0 1[0-9.]* um" $(FLOORPLAN_SCRATCH)/wide_channel.log; \
 	  then echo "fault found as expected"; else echo "fault not found (exit $$status)"; exit 1; fi
 
 # Pictures of an engine stage, with the tile's abstract

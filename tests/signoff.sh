@@ -38,6 +38,7 @@ step xstate make check-xstate
 step scan_tile make check-scan-tile SCAN_TILE_ODB=build/flow/tile/final.odb
 step scan_engine make check-scan-engine SCAN_ENGINE_ODB=build/flow/engine/final.odb
 step floorplan make check-floorplan
+step floorplan_engine_fault make check-floorplan-engine-fault
 step flat_timing make flat-timing
 step view_agreement make view-agreement
 step instance_drop make instance-drop

@@ -19,6 +19,7 @@ ROW = 0.27
 BUMP_PITCH = 60.0
 BUMP_FIRST = 30.0
 LEAST_SEPARATION = 6.0
+CHANNEL_MAX = 10.0
 CHAIN_SPREAD = 1.10
 TOP_LAYER = {"tile": "M6", "engine": "M7"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -355,6 +356,27 @@ def check_engine(report, design, macros, settings):
         least = separation(offset[axis] for offset in offsets.values())
         report.check(least >= LEAST_SEPARATION - 1e-6,
                      f"{what} offsets at least {LEAST_SEPARATION:.0f} um apart on the bump grid ({least:.3f} um)")
+    # Channels between neighbouring tiles, from the placed tiles
+    size = {name: macros[comp["master"]]["size"] for name, comp in tiles.items()}
+    channels = []
+    for name, comp in sorted(tiles.items()):
+        match = re.fullmatch(r"u_tile_(\d)_(\d)", name)
+        if not match:
+            continue
+        row, column = int(match.group(1)), int(match.group(2))
+        east = tiles.get(f"u_tile_{row}_{column + 1}")
+        if east:
+            channels.append((f"u_tile_{row}_{column} | u_tile_{row}_{column + 1}",
+                             east["x"] - comp["x"] - size[name][0]))
+        south = tiles.get(f"u_tile_{row + 1}_{column}")
+        if south:
+            channels.append((f"u_tile_{row}_{column} / u_tile_{row + 1}_{column}",
+                             comp["y"] - south["y"] - size[name][1]))
+    for pair, width in channels:
+        report.note(f"channel {pair} {width:.3f} um")
+    wide = [f"{pair} {width:.3f} um" for pair, width in channels if width > CHANNEL_MAX + 1e-6]
+    report.check(len(channels) == 10 and not wide,
+                 f"{len(channels)} channels between tiles, each at most {CHANNEL_MAX:.0f} um", ", ".join(wide))
     for key in ("die_um", "west_band_um", "north_band_um", "south_band_um", "channel_x_um", "channel_y_um"):
         if key in settings:
             report.note(f"{key} {' x '.join(settings[key])}")
