@@ -63,22 +63,16 @@ proc copy_offsets {first pitch count} {
   return $offsets
 }
 
-# Take the channel nearest 10 um on the grid whose copies keep apart on the
-# bump grid, trying wider and narrower channels in turn
+# Take the widest channel on the grid that is at most 10 um and keeps the
+# copies apart on the bump grid, narrowing it a step at a time
 proc choose_channel {size step first count} {
-  set base [expr {round(10.0 / $step)}]
-  for {set k 0} {$k < 20} {incr k} {
-    foreach steps [list [expr {$base + $k}] [expr {$base - $k}]] {
-      set channel [expr {$steps * $step}]
-      if {$channel < 8.0} {
-        continue
-      }
-      if {[least_distance [copy_offsets $first [expr {$size + $channel}] $count]] >= $::least_separation} {
-        return $channel
-      }
+  for {set steps [expr {int(floor(10.0 / $step + 1e-9))}]} {$steps * $step >= 8.0} {incr steps -1} {
+    set channel [expr {$steps * $step}]
+    if {[least_distance [copy_offsets $first [expr {$size + $channel}] $count]] >= $::least_separation} {
+      return $channel
     }
   }
-  error "no channel near 10 um keeps $count copies of $size um apart on the bump grid"
+  error "no channel of 8 to 10 um keeps $count copies of $size um apart on the bump grid"
 }
 
 # Bands around the tile array. The west and north bands are wider than the

@@ -32,10 +32,11 @@ set row_height 0.27
 set site_width 0.054
 set margin 1.08
 
-# Choose the height. Tiles stack at the height plus a 10 um channel under a
-# 60 um bump grid, and each of the four tile rows must sit at its own offset to
-# the bumps. Heights step by 2.16 um so that rows and M4 tracks both repeat on
-# the tile edge.
+# Choose the height. Each of the four tile rows must sit at its own offset to
+# the 60 um bump grid, judged here with the widest channel allowed (10 um).
+# The engine floorplan picks its own channel and keeps the offsets apart
+# again. Heights step by 2.16 um so that rows and M4 tracks both repeat on the
+# tile edge.
 set bump_pitch 60.0
 set channel 10.0
 set least_separation 6.0
