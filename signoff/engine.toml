@@ -39,8 +39,11 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
 
 # Power, fed at the bumps (power.sources in signoff/engine.bumps.toml)
+# The window is the workload's sustained dense layer, while every cell is busy
 [power]
 workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 
 # Structure
 [[allow]]

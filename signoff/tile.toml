@@ -63,5 +63,8 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
 
 # Power of the tile in the engine's workload
+# The window is the workload's sustained dense layer, while every cell is busy
 [power]
 workload = "test=workload"
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"

@@ -1154,6 +1154,12 @@ module conv_engine_tb;
     m.check_status_log(0);
     $display("FIGURE dense_macs_per_cycle %0d", m.rate_of(longint'(16 * N) * 4 * slots, layer));
     $display("FIGURE act_latency_cycles %0d", m.latency_min - (N + 16));
+
+    // Every cell is busy from the layer's first partial sum, whose slot has
+    // passed every cell, to the transfer of its last slot. Power is taken
+    // over that window, rounded inwards to whole ns.
+    $display("FIGURE sustained_from_ns %0d", longint'($ceil((real'(m.lay_first_psum[layer]) + 0.5) * period_ns)));
+    $display("FIGURE sustained_to_ns %0d", longint'($floor((real'(m.lay_last_taken[layer]) + 0.5) * period_ns)));
   endtask
 
   // The layers of a case file, one after the other
