@@ -332,7 +332,8 @@ nothing.
      - RW
      - 0
      - bits 3:0 BASE (first table entry), bits 12:8 LENGTH (entries, 1 to
-       16), bits 20:16 GROUP (group size, 1 to 16)
+       16), bits 20:16 GROUP (group size, 1 to 16). GROUP is checked at a
+       start and otherwise not used by the engine.
    * - 0x014
      - CREDIT_COUNT
      - R

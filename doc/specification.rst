@@ -366,8 +366,8 @@ in the Integration notes, section Partial sums and credits.
 Sequencer and layer copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer holds two copies of the layer descriptor (PASSES, SLOTS, BASE,
-LENGTH, GROUP), the current one and the next one. Both live in the core domain
+The sequencer holds two copies of the layer descriptor (PASSES, SLOTS, BASE
+and LENGTH), the current one and the next one. Both live in the core domain
 and are reset by ``rst_n`` only, so an AXI reset leaves them and their weight
 loads running. A start makes its copy current when no layer is current, and
 next otherwise. When the current layer has issued its last slot and a next copy
@@ -399,8 +399,8 @@ follows:
 
 * An accepted start raises a request for exactly one AXI cycle, which is two
   core cycles. The core detects its rising edge, so it sees exactly one start,
-  and copies PASSES, SLOTS and SCHEDULE at that edge. Two requests are never
-  adjacent, because every write waits for its response.
+  and copies PASSES, SLOTS, BASE and LENGTH at that edge. Two requests are
+  never adjacent, because every write waits for its response.
 * A STATUS clear uses the same one-cycle request and rising-edge detection.
 * A table write holds its entry, word and data for one AXI cycle, and the core
   writes the table at both core edges that see it, which is harmless.
@@ -676,7 +676,8 @@ stage enters and leaves reset a fixed number of edges after the pin:
    * - ``rst_q3``
      - engine
      - ``rst_q2``
-     - the end of the port hold and of RESETTING
+     - the egress's copies of the last cell's valid and swap bits, while it
+       is 0, and the end of the port hold
    * - ``axi_rst_q1``
      - at the ``axi_aresetn`` pin
      - ``axi_aresetn``
@@ -686,7 +687,8 @@ stage enters and leaves reset a fixed number of edges after the pin:
 port hold is ``~rst_n | ~rst_q1 | ~rst_q2 | ~rst_q3 | test_mode``. While it is
 1, the ``act_ready``, ``wgt_ready`` and ``psum_valid`` registers take 0 and
 ``psum_credit`` is not counted. STATUS.RESETTING is a core register that takes
-the OR of the same four reset terms. The AXI hold is
+``~rst_n | ~rst_q1 | ~rst_q2``. It leaves ``rst_q3`` out, so it falls one edge
+before the ports reopen. The AXI hold is
 ``~axi_aresetn | ~axi_rst_q1 | test_mode`` and forces every AXI handshake output
 register to 0.
 
