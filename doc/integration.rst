@@ -333,17 +333,17 @@ the engine never stalls a slot once issued.
 CREDITS is an integration parameter in ``conv_pkg`` (64 today). It must equal
 the number of partial-sum slots that the accumulator partition can hold. A
 credit returned by the accumulator becomes usable by the engine at most
-N + 23 + D cycles after the edge that issued its slot, where D is the number of
+N + 22 + D cycles after the edge that issued its slot, where D is the number of
 cycles from the edge at which the accumulator first samples ``psum_valid``
 high to the edge at which the engine samples the matching ``psum_credit`` high
 (1 for an accumulator that registers its credit). Full rate needs
 
 .. math::
 
-   \mathrm{CREDITS} \ge N + 23 + D
+   \mathrm{CREDITS} \ge N + 22 + D
 
-which is 43 + D at COLS = 10, so the present 64 credits cover an accumulator
-with D up to 21. With fewer credits the rate drops to CREDITS / (N + 23 + D) of
+which is 42 + D at COLS = 10, so the present 64 credits cover an accumulator
+with D up to 22. With fewer credits the rate drops to CREDITS / (N + 22 + D) of
 full.
 
 Lane map and weight stream
@@ -421,11 +421,13 @@ show that no layout reaches the bound of 240; the best layout gives 221.5, and
 stand open (see Open items).
 
 The bench's layers have lines of 80 pixels, so each pass has 80 slots. A pass
-needs at least L_min = 78 slots to follow the previous one without bubbles,
-because the next pass's weights load only after the previous swap has left
-the array. A layer whose passes have S < 78 slots runs at S / 78 of the rate
-in the table. The rates also assume that the activations and weights keep up
-and that credits are free.
+of at least L_min = 78 slots is followed by the next without bubbles, because
+the next pass's weights load only after the previous swap has left the array.
+L_min holds two slots of margin, since the engine needs 76 with every row
+unmasked and fewer with masked rows. A layer whose passes have S < 76 slots
+runs at about S / 76 of the rate in the table with every row unmasked, faster
+with masked rows, and at no less than S / 78 in any case. The rates also
+assume that the activations and weights keep up and that credits are free.
 
 Scan
 ----

@@ -320,13 +320,17 @@ shadow weight. The engine registers ``act_out_valid[3] & act_out_swap[3]`` of
 swap is outstanding.
 
 The bubble-free pass length L_min (Engine interface, section Loading and double
-buffering) follows from this wait. A slot accepted at E reaches the last cell
-at E + N + 17, and the engine registers its passage one edge later. The load
-then takes B + 16R beats, and four register stages remain to carry the last row
-into the tiles and report the finished load to the sequencer. The sum is
-N + B + 16R + 22 cycles, and the design must not need more. A pass of S slots
-therefore takes max(S, L_min) cycles. If you map a layer into passes shorter
-than L_min, it loses the fraction 1 − S/L_min of its rate.
+buffering) follows from this wait. A slot accepted at E issues at E + 1,
+reaches the last cell at E + N + 17, and the engine registers its passage one
+edge later. The next load starts at E + N + 19 and takes B + 16R beats, the
+last at E + N + B + 16R + 19 when the stream keeps up. The next pass's first
+slot issues two edges after that beat, N + B + 16R + 20 cycles after the first
+slot of the pass before. A masked row takes one cycle and no beat, so at
+R = 2 a load with masked rows ends sooner. L_min = N + B + 16R + 22 is the
+bound, with two cycles of margin over the design, and the design must not need
+more. A pass of S slots therefore takes at most max(S, L_min) cycles. If you
+map a layer into passes shorter than L_min, it keeps at least the fraction
+S/L_min of its rate.
 
 Loads run ahead of issue by one pass at most. The first pass of a queued layer
 loads under the last pass of the running one in the same way.
@@ -463,8 +467,9 @@ Three limits follow, and the bound is the smallest of them:
    U(g) \le \min\Big(N \min(16, 9g),\ 16 \min(N, 9g),\ \frac{9g \cdot N}{\lceil 9g/16 \rceil}\Big)
 
 useful MACs per slot. For a 1 x 1 kernel, g takes the place of 9g. Passes
-shorter than L_min lower the figure by S/L_min, and fill and drain do not
-count (a rate is measured from a layer's first to its last partial-sum slot).
+shorter than L_min lower the figure to no less than S/L_min of it, and fill
+and drain do not count (a rate is measured from a layer's first to its last
+partial-sum slot).
 
 A layout is a round of P passes that covers S output lines and repeats one
 round lower. The round makes all 144·g·S terms of its lines, so the layout runs
