@@ -316,10 +316,11 @@ register on its own clock. Either may be asserted alone.
      - the whole core domain, so a running and a queued layer go on with their
        loads
 
-The Engine interface, section Resets, gives each edge. A transfer at the first
-low edge still completes, and its slot or beat is lost. ``rst_n`` must reset
-the accumulator partition together with the engine, so that both sides
-restart from a full credit count.
+The Engine interface, section Resets, gives each edge and the order of the
+two resets at power-up. A transfer at the first low edge still completes, and
+its slot or beat is lost. ``rst_n`` must reset the accumulator partition
+together with the engine, so that both sides restart from a full credit
+count.
 
 Partial sums and credits
 ------------------------

@@ -163,8 +163,11 @@ clock given in the table.
 
 A transfer on a valid/ready port happens at a rising edge of ``clk`` at which
 both are high. ``act_data`` and ``wgt_data`` must hold while valid is high and
-ready is low. The engine never withdraws ``act_ready`` or ``wgt_ready`` once
-raised unless a reset or ``test_mode`` intervenes.
+ready is low. ``act_valid`` and ``wgt_valid`` may fall without a transfer. The
+engine never withdraws ``act_ready`` or ``wgt_ready`` once raised unless a
+reset or ``test_mode`` intervenes. ``act_ready`` is high while the two-entry
+ingress has room, whether or not a layer runs, and slots taken while no layer
+runs become the first slots of the layer started next.
 
 Data flow
 ---------
@@ -173,7 +176,8 @@ A layer runs as a sequence of passes. Each pass first loads the weights and
 biases of the whole array from the weight stream, then takes SLOTS activation
 slots, and gives one partial-sum slot for each. The array never stalls: a
 cycle without a slot to issue sends a bubble through the array, which gives no
-partial-sum slot.
+partial-sum slot. A slot issues at the edge at which it leaves the ingress for
+the array.
 
 For one slot of a pass, with the pass's row lanes ``row_lane[r]``, weights
 ``W[r][c]`` and biases ``bias[c]``:
@@ -232,14 +236,18 @@ which is 78 slots at N = 20. After a shorter pass, at most L_min − S bubbles
 come between the last slot of a pass of S slots and the first slot of the next
 pass.
 
+A layer started from idle (BUSY = 0) issues its first slot at most
+B + 16R + 4 cycles after the edge at which its START takes effect (40 at
+N = 20), when the weight stream keeps up and a slot and a credit are there.
+
 Latency
 -------
 
 A slot taken at edge E (the edge at which ``act_valid`` and ``act_ready`` are
-both high) with weights loaded, the layer running and a credit free, is
-registered by row 0 of the array at edge E + 3, which counts as four cycles
-(the ingress register, two crossbar registers and the row-0 cell). Its
-partial sums leave with ``psum_valid`` high in the cycle after edge
+both high) with weights loaded, the layer running and a credit free, issues
+at E + 1 and is registered by row 0 of the array at edge E + 3, which counts
+as four cycles (the ingress register, two crossbar registers and the row-0
+cell). Its partial sums leave with ``psum_valid`` high in the cycle after edge
 E + 3 + N + 17, that is 40 cycles after E at N = 20. The latency from input
 to row 0 (act_latency_cycles) is therefore the measured latency to
 ``psum_valid`` less N + 16 cycles.
@@ -248,12 +256,18 @@ Credits
 -------
 
 After reset the engine holds CREDITS credits. It spends one when it issues a
-slot into the array and gets one back at each edge at which ``psum_credit`` is
-high. No slot is issued while the count is zero, so at most CREDITS
-partial-sum slots are unanswered at any time. A credit returned while the
-count already equals CREDITS is dropped and sets the CREDIT_OVERFLOW error.
+slot into the array and gets one back for each edge at which it samples
+``psum_credit`` high. No slot is issued while the count is zero, so at most
+CREDITS partial-sum slots are unanswered at any time. A credit returned while
+the count already equals CREDITS is dropped and sets the CREDIT_OVERFLOW error.
 The round trip from issue to the credit's return must be covered by CREDITS
 for full rate (about 40 cycles plus the accumulator's own delay at N = 20).
+
+``psum_credit`` sampled high at edge C is counted at edge C + 1, and a slot
+can spend it from edge C + 2. A credit counted at the edge that issues a slot
+is added before that slot is taken off, so it still overflows a full count.
+CREDIT_COUNT drops by one at each edge that issues a slot and rises by one at
+each edge that counts a credit.
 
 Lane map
 --------
@@ -382,9 +396,16 @@ changes it, so software counts completions by difference. BUSY, QUEUED,
 DONE_COUNT and CREDIT_OVERFLOW live in the core domain, are cleared by
 ``rst_n`` only, and are read live.
 
+QUEUED falls at the edge that issues the running layer's last slot. A start
+that the core takes at that same edge is held as the next layer for one cycle
+and then runs. DONE_COUNT counts a layer at the edge after which
+``psum_valid`` is high for the layer's last slot, and BUSY falls at that edge
+when no later layer has been started.
+
 CREDIT_OVERFLOW is cleared by writing STATUS with bit 16 set. A clear takes
-effect in the core within one core cycle of the write. An overflow in the
-same core cycle as the clear wins, so the bit stays 1.
+effect in the core within one core cycle of the write. An overflowing credit
+sampled at or after the edge at which the clear's write takes effect leaves
+the bit set, and one sampled earlier is cleared.
 
 Starting a layer
 ----------------
@@ -412,8 +433,9 @@ AXI4-Lite behaviour
 The block handles one write and one read at a time, each on its own.
 ``axi_awready`` and ``axi_wready`` are register outputs, high while that
 channel's buffer is empty; a write takes effect at the first edge at which
-both its address and its data are held, and ``axi_bvalid`` rises after that
-edge. Both buffers empty at the edge at which the response is taken.
+both its address and its data are held (one AXI edge after the later of its
+two handshakes), and ``axi_bvalid`` rises after that edge. Both buffers empty
+at the edge at which the response is taken.
 ``axi_arready`` is high while no read is pending; the read data are sampled
 at the edge that accepts the address, and ``axi_rvalid`` rises after it.
 
@@ -425,6 +447,10 @@ read accepted after the write's response returns the new value.
 
 Resets
 ------
+
+At power-up, assert both resets, and release ``rst_n`` no earlier than
+``axi_aresetn``. Before its first reset the register block holds no defined
+state and can raise a start, which only a core still in reset drops.
 
 **Core reset alone.** Let ``rst_n`` be sampled low at edges E0 to Ek and high
 from E(k+1). ``rst_n`` is registered at its pin, again beside each tile row,
@@ -497,14 +523,17 @@ Requests that meet
      - SLVERR; nothing changes
    * - AXI write and read of one register at one edge
      - the read returns the old value
-   * - STATUS clear and a new overflow in one core cycle
-     - the overflow wins
+   * - STATUS clear and an overflowing credit sampled at the edge at which
+       the clear's write takes effect
+     - the overflow wins; CREDIT_OVERFLOW stays 1
    * - credit pulse while the count equals CREDITS
      - dropped; CREDIT_OVERFLOW set
    * - credit pulse during a core reset
      - ignored
    * - table write to an entry used by a running or queued layer
      - takes effect for loads and passes that start after it; the order
-       against a load in progress is free
+       against a load in progress is free. The row mask of an entry that a
+       running or queued layer has yet to load must not change, because the
+       weight stream must match the mask that the load reads.
    * - AXI reset during a load of a queued layer
      - the load goes on; the queued layer runs as started

@@ -362,10 +362,12 @@ Credits
 
 The credit counter starts at CREDITS. It drops by one for each issued slot and
 rises by one for each counted ``psum_credit`` pulse, which is registered at its
-pin. A counted credit that meets a full count is dropped and sets
-CREDIT_OVERFLOW. The counter may live in the sequencer or in the egress, and its
-"credit free" flag may be registered. How many credits full rate needs is given
-in the Integration notes, section Partial sums and credits.
+pin in the egress. A counted credit that meets a full count is dropped and sets
+CREDIT_OVERFLOW. The counter lives in the sequencer, which adds a counted
+credit before it takes off a slot issued at the same edge. The issue tests a
+registered flag that the count is above zero (``credit_ok_q``) rather than the
+count itself. How many credits full rate needs is given in the Integration
+notes, section Partial sums and credits.
 
 Sequencer and layer copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
