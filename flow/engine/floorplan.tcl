@@ -78,11 +78,14 @@ proc choose_channel {size step first count} {
 # Bands around the tile array. The west and north bands are wider than the
 # 20 um of the plan: at 20 um the global routes asked for several times the
 # tracks there are where the crossbar's lane bus, the west tiles' scan wires
-# and the nets between the two bands meet at the north-west corner.
+# and the nets between the two bands meet at the north-west corner. At
+# 23.76 um, with the tile rows 8.64 um apart, the repaired north band filled
+# 70 to 77% of its area east of x = 80 um, and detailed routing left about
+# 6,800 violations where the channel between the tile columns meets it.
 set west_band [snap_near 25.0 $x_step]
 set east_strip [snap_near 5.0 $x_step]
 set south_band [snap_near 20.0 $y_step]
-set north_band [snap_near 24.0 $y_step]
+set north_band [snap_near 26.0 $y_step]
 set channel_x [choose_channel $tile_width $x_step $west_band 2]
 set channel_y [choose_channel $tile_height $y_step $south_band 4]
 
