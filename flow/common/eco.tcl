@@ -116,13 +116,29 @@ proc unwired_nets {} {
   return $count
 }
 
+# Router violations that the route stage left, from its summary
+proc routed_markers {} {
+  set file $::reports/route.summary.rpt
+  if {![file exists $file]} {
+    error "no route summary $file"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^router_markers (\d+)$} $text -> markers]} {
+    error "no router_markers line in $file"
+  }
+  return $markers
+}
+
 # Time the routed level from its extracted wires, repair it where any corner
 # misses setup by less than the setup margin or hold by less than the
-# trigger, after drv_script in each round, and route the changed
-# nets again. The new cells are placed with every other cell held in place,
-# after new_cells_script has run. The summary gives the slack before and
-# after and what changed.
-proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_cells_script {drv_script {}}} {
+# trigger, or where drv_pending returns a count above zero, after drv_script
+# in each round, and route the changed nets again. The new cells are placed
+# with every other cell held in place, after new_cells_script has run. The
+# summary gives the slack before and after and what changed.
+proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_cells_script {drv_script {}}
+                           {drv_pending {}}} {
   set summary $::reports/eco.summary.rpt
   file delete -force $summary
   extract_wires $::flow_dir/eco_before.spef
@@ -137,9 +153,10 @@ proc repair_routed_timing {setup_margin hold_trigger hold_margin top_layer new_c
   set added 0
   set resized 0
   set nets 0
-  set markers 0
+  set markers [routed_markers]
   set full_routes 0
-  for {set round 1} {$round <= 2 && [timing_missed $setup_margin $hold_trigger]} {incr round} {
+  for {set round 1} {$round <= 2 && ([timing_missed $setup_margin $hold_trigger]
+                                     || ($drv_pending ne {} && [uplevel #0 $drv_pending] > 0))} {incr round} {
     set before [cell_masters]
     remove_fillers
     uplevel #0 $drv_script

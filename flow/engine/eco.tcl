@@ -14,22 +14,36 @@ set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]
 
-# Give the driver of every pin over its slew limit the largest buffer of its
-# threshold, the trees of scan_en and test_mode included, which the
-# functional mode holds constant. Sign-off checks slew in every mode, and
-# detailed routing had left one net of the scan enable's tree at 476 ps
-# against 320 ps (a BUFx2 driving 113 um of detoured wire). A full repair of
-# slew and length here added 401 buffers and cost 590 ps of setup.
-proc size_slow_drivers {} {
+# Pins over their slew limit in any mode, the trees of scan_en and test_mode
+# included, which the functional mode holds constant
+proc slew_violators {} {
   set controls [get_ports {scan_en test_mode}]
   unset_case_analysis $controls
   with_output_to_variable report { report_check_types -max_slew -violators }
   set_case_analysis 0 $controls
-  set sized {}
+  set pins {}
   foreach line [split $report \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
     }
+  }
+  return $pins
+}
+
+proc slew_violator_count {} {
+  set count [llength [slew_violators]]
+  puts "$count pins over their slew limit"
+  return $count
+}
+
+# Give the driver of every pin over its slew limit the largest buffer of its
+# threshold. Sign-off checks slew in every mode, and detailed routing had
+# left one net of the scan enable's tree at 476 ps against 320 ps (a BUFx2
+# driving 113 um of detoured wire). A full repair of slew and length here
+# added 401 buffers and cost 590 ps of setup.
+proc size_slow_drivers {} {
+  set sized {}
+  foreach name [slew_violators] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
@@ -57,8 +71,9 @@ proc size_slow_drivers {} {
 # 14.5 ps more. Sign-off now counts from the mean as a number, which this
 # session reads 11 to 29 ps tighter at the inputs (run record "Port budgets
 # as numbers"); the margin stays so that the layout does not change. New
-# cells join the band that they stand in.
-repair_routed_timing 30 0 5 M7 assign_by_location size_slow_drivers
+# cells join the band that they stand in. A pin over its slew limit starts a
+# round too, since sign-off fails it even where timing is met.
+repair_routed_timing 30 0 5 M7 assign_by_location size_slow_drivers slew_violator_count
 
 check_supplies $reports/eco
 save_stage
