@@ -942,10 +942,10 @@ logic near the pins and the array edges it serves:
      - ``column_deskew`` and ``psum_egress``, each column's registers under the
        column
    * - vertical channel
-     - 10 um
+     - at most 10 um (9.936 um, 23 sites of 0.432 um)
      - the activation crossing from ``u_tile_R_0`` to ``u_tile_R_1``
    * - horizontal channels
-     - 10 um
+     - at most 10 um (8.64 um, four row steps of 2.16 um)
      - the partial-sum and weight crossings, and the control nets of each tile
        row
    * - east strip
@@ -984,17 +984,25 @@ The tile's size sets the instances' offsets to the bumps. VDD and VSS bumps
 alternate on a 60 um pitch, so two instances whose positions differ by a
 multiple of 60 um in both directions see the same bumps, with the rails
 possibly exchanged. Offsets are therefore compared modulo 60 um. The four rows
-of a column lie H + 10 um apart and the two columns W + 10 um apart. The
-floorplan requires the four row offsets and the two column offsets to lie at
-least 6 um apart modulo 60 um, so that rounding to the placement grid cannot
-bring two instances onto one offset. A 50 um tile fails, since its rows lie
-exactly 60 um apart.
+of a column lie H plus the horizontal channel apart and the two columns W plus
+the vertical channel. The floorplan requires the four row offsets and the two
+column offsets to lie at least 6 um apart modulo 60 um, so that rounding to
+the placement grid cannot bring two instances onto one offset. A 50 um tile
+fails with 10 um channels, since its rows lie exactly 60 um apart.
 
-The floorplan script therefore starts from the height of a 2:1 rectangle of the
-right area and moves it in steps of 2.16 um (eight rows and 45 M4 tracks) until
-the rule holds. It then fits the width to the area in steps of 0.432 um (eight
-sites and nine M5 tracks), widens it further if the column offsets need it, and
-reports the offsets of every row and column.
+The tile's floorplan script therefore starts from the height of a 2:1
+rectangle of the right area and moves it in steps of 2.16 um (eight rows and
+45 M4 tracks) until the rule holds with 10 um channels. It then fits the width
+to the area in steps of 0.432 um (eight sites and nine M5 tracks), widens it
+further if the column offsets need it, and reports the offsets of every row
+and column.
+
+The engine's floorplan script takes each channel as the widest on its grid
+(2.16 um in y, 0.432 um in x) that is at most 10 um, at least 8 um and keeps
+the offsets apart. With the 43.2 um tile that gives 8.64 um between the rows,
+whose offsets then lie at least 8.16 um apart, and 9.936 um between the
+columns. The floorplan check measures the ten channels between the placed
+tiles and fails on any wider than 10 um.
 
 Power grid
 ----------
@@ -1017,9 +1025,16 @@ IR drop
 ~~~~~~~
 
 The limit is 3% per rail in every tile instance at 1.25 times the workload's
-power. Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% at
-the workload's power, which is what the sign-off's ir check analyses. Tile and
-engine drops add, and the 2.4% is split between them:
+power. The workload's power is taken over its sustained dense layer alone,
+while every cell is busy: from the layer's first partial sum to the transfer
+of its last slot, which bench run workload prints as ``sustained_from_ns``
+and ``sustained_to_ns`` (762 to 1814 ns). The probe layer, the lone slots,
+the idle cycles and the drain before and after it are left out. Both levels'
+sign-off configurations take power over that window, and the thermal
+estimate and the per-instance drop use the same power. Static drop is linear
+in current, so the limit is 3% / 1.25 = 2.4% at the workload's power, which
+is what the sign-off's ir check analyses. Tile and engine drops add, and the
+2.4% is split between them:
 
 .. list-table::
    :header-rows: 1
@@ -1337,5 +1352,7 @@ and where it runs.
      - with the reference model, outside CI
 
 The bench prints the rates of the mapping table and ``act_latency_cycles``, and
-the sign-off's goals check holds them to the locked goals. You find in runs/
+the sign-off's goals check holds them to the locked goals. Bench run workload
+also prints the window of its sustained dense layer, over which sign-off
+takes power (section IR drop). You find in runs/
 which of these checks have run and what they gave.
