@@ -67,6 +67,59 @@ proc align_tile_clocks {} {
   return $added
 }
 
+# Clock each clock gate that the tree reaches more than 30 ps after the
+# earliest gate of its group (gates whose names differ only in their indices)
+# from the clock net of the nearest gate of the group that the tree reaches
+# within 10 ps of the earliest, by the late arrival at the slow corner. The
+# tree of the layout with 8.64 um channels fed the bias bank's beat 3 gate
+# 87 ps after the beat gate beside it and the gates of columns 0 to 2 78 ps
+# after that of column 12, so sign-off found their registers up to 70 ps
+# after the mean arrival of the port registers (limit 45.5 ps).
+proc align_gate_clocks {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]} group
+    dict lappend groups $group [list $inst [get_property $pin arrival_max_rise]]
+  }
+  set moved 0
+  dict for {group gates} $groups {
+    set sorted [lsort -real -index 1 $gates]
+    set earliest [lindex $sorted 0 1]
+    set early [lmap entry $sorted { expr {[lindex $entry 1] - $earliest <= 10 ? [lindex $entry 0] : [continue]} }]
+    foreach entry $sorted {
+      lassign $entry inst arrival
+      if {$arrival - $earliest <= 30} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set nearest ""
+      foreach other $early {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < $least} {
+          set nearest $other
+          set least $distance
+        }
+      }
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm CLK] getNet]
+      puts [format "Clocked %s from the net of %s, %.1f um away: %.1f ps after the earliest" [$inst getName] \
+        [$nearest getName] [microns $least] [expr {$arrival - $earliest}]]
+      incr moved
+    }
+  }
+  puts "Clocked $moved gates from an earlier gate's net"
+  return $moved
+}
+
 # Build both trees. The tiles' clock pins are sinks, and the tree counts the
 # insertion delay that their timing view gives, so that a tile's registers are
 # clocked with the top's. The tool include bounds the skew and lets a tree end
@@ -75,6 +128,9 @@ proc align_tile_clocks {} {
 build_clock_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[align_gate_clocks]} {
+  estimate_parasitics -placement
+}
 if {[llength [align_tile_clocks]]} {
   assign_by_location
   detailed_placement
