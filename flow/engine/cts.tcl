@@ -67,56 +67,92 @@ proc align_tile_clocks {} {
   return $added
 }
 
-# Clock each clock gate that the tree reaches more than 30 ps after the
-# earliest gate of its group (gates whose names differ only in their indices)
-# from the clock net of the nearest gate of the group that the tree reaches
-# within 10 ps of the earliest, by the late arrival at the slow corner. The
-# tree of the layout with 8.64 um channels fed the bias bank's beat 3 gate
-# 87 ps after the beat gate beside it and the gates of columns 0 to 2 78 ps
-# after that of column 12, so sign-off found their registers up to 70 ps
-# after the mean arrival of the port registers (limit 45.5 ps).
+# Clock each clock gate whose own registers the tree reaches more than 30 ps
+# after the mean arrival of the top's core registers from the clock net of
+# the nearest gate of its group (gates whose names differ only in their
+# indices) that would bring them within 30 ps of the mean, by the late
+# arrival at the slow corner. The tree of the layout with 8.64 um channels
+# fed the bias bank's beat 3 gate 87 ps after the beat gate beside it and the
+# gates of columns 0 to 2 about 70 ps after the other columns', so sign-off
+# found their registers up to 70 ps after the mean arrival of the port
+# registers (limit 45.5 ps).
 proc align_gate_clocks {} {
-  set groups [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICGx* [[$inst getMaster] getName]]} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ICGx* [[$inst getMaster] getName]]
+        && [regexp {^(.*\.)[^.]+\.[^.]+$} [$inst getName] -> prefix]} {
+      dict set gates $prefix $inst
+    }
+  }
+
+  # Mean arrival of the core registers, and the latest of each gate's own
+  set sum 0.0
+  set count 0
+  set latest [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICGx* [$master getName]] || [$inst findITerm CLK] eq "NULL"
+        || [string match u_axi_regs.* [$inst getName]]} {
       continue
     }
-    set pin [get_pins -quiet "[$inst getName]/CLK"]
-    if {$pin eq ""} {
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    set name [$inst getName]
+    set prefix [string range $name 0 [string last . $name]]
+    if {[dict exists $gates $prefix] && (![dict exists $latest $prefix] || $arrival > [dict get $latest $prefix])} {
+      dict set latest $prefix $arrival
+    }
+  }
+  set mean [expr {$sum / $count}]
+
+  # Group the gates, each with its clock arrival and its registers' lead
+  set groups [dict create]
+  dict for {prefix inst} $gates {
+    if {![dict exists $latest $prefix]} {
       continue
     }
     regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {[*]} group
-    dict lappend groups $group [list $inst [get_property $pin arrival_max_rise]]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    dict lappend groups $group [list $inst $arrival [expr {[dict get $latest $prefix] - $mean}]]
   }
   set moved 0
-  dict for {group gates} $groups {
-    set sorted [lsort -real -index 1 $gates]
-    set earliest [lindex $sorted 0 1]
-    set early [lmap entry $sorted { expr {[lindex $entry 1] - $earliest <= 10 ? [lindex $entry 0] : [continue]} }]
-    foreach entry $sorted {
-      lassign $entry inst arrival
-      if {$arrival - $earliest <= 30} {
+  dict for {group members} $groups {
+    foreach member $members {
+      lassign $member inst arrival late
+      if {$late <= 30} {
         continue
       }
       lassign [$inst getLocation] x y
       set nearest ""
-      foreach other $early {
-        lassign [$other getLocation] other_x other_y
+      foreach other $members {
+        lassign $other other_inst other_arrival
+        set expected [expr {$late - ($arrival - $other_arrival)}]
+        if {$other_inst eq $inst || abs($expected) > 30} {
+          continue
+        }
+        lassign [$other_inst getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$nearest eq "" || $distance < $least} {
-          set nearest $other
+          set nearest $other_inst
           set least $distance
+          set shift [expr {$arrival - $other_arrival}]
         }
+      }
+      if {$nearest eq ""} {
+        puts [format "No gate of %s brings the registers of %s within 30 ps (%.1f ps late)" $group [$inst getName] $late]
+        continue
       }
       set iterm [$inst findITerm CLK]
       $iterm disconnect
       $iterm connect [[$nearest findITerm CLK] getNet]
-      puts [format "Clocked %s from the net of %s, %.1f um away: %.1f ps after the earliest" [$inst getName] \
-        [$nearest getName] [microns $least] [expr {$arrival - $earliest}]]
+      puts [format "Clocked %s from the net of %s, %.1f um away: its registers %.1f ps after the mean, %.1f ps earlier now" \
+        [$inst getName] [$nearest getName] [microns $least] $late $shift]
       incr moved
     }
   }
-  puts "Clocked $moved gates from an earlier gate's net"
+  puts [format "Clocked %d gates from an earlier gate's net; core registers' mean arrival %.1f ps" $moved $mean]
   return $moved
 }
 
