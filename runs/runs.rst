@@ -118,6 +118,16 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      a cell's inputs one by one
 57   engine, release build at 6bb9333    +40.0     0         +5.9       0         0      6,192.4     release_run_10
      (sign-off)
+58   engine, routed, channels 8.64 um,   +33.4     0         +0.7       0         6762   --          engine_channels_01
+     north band 23.76 um (ECO stage)
+59   engine, make signoff at 30b57c4     +31.1     0         +5.0       0         0      6,205.7     engine_channels_01
+     (sign-off, port registers failed)
+60   engine, gates onto the earliest     +55.5     0         +5.9       0         0      --          engine_channels_01
+     sibling's net (final timing)
+61   engine, trial: keep-out moved to    +44.5     0         +6.1       0         0      --          engine_channels_01
+     the windowed estimate's place
+62   engine, release build at c77ae9f    +62.1     0         +5.2       0         0      6,422.4     release_run_11
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -259,3 +269,11 @@ setting was kept to the sessions that only report and the engine's views.
 Run 57 is the ``make signoff`` build of run record "Release build 10", with
 the layouts of run 55; the flow's final timing now equals sign-off's within
 0.1 ps at both levels.
+
+Runs 58 to 61 lay the engine out with channels of at most 10 um and take
+sign-off's power over the workload's sustained dense layer (run record
+"Channels at most 10 um, and power over the sustained layer"). Run 58 did
+not route on the old north band, run 59 failed sign-off's port register
+check on a late bias bank clock gate, run 60 moved gates that were not late,
+and run 61 moved the monitor keep-out and was not kept. Run 62 is the
+``make signoff`` build of run record "Release build 11".
