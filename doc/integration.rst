@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The engine (``conv_engine``) is a hardened block of 224.2 x 248.4 um that
+The engine (``conv_engine``) is a hardened block of 224.2 x 244.1 um that
 computes grouped convolutions on an array of 16 x 20 INT8 multiply-accumulate
 cells at 1.1 GHz. It takes activations and weights from the buffer partition
 on its west edge, gives partial sums to the accumulator partition on its south
@@ -80,8 +80,8 @@ For flat timing of the chip through the engine, link ``conv_engine.v`` over
 ``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight
 tile instances (``read_spef -path``). The kit has a single extraction rule set,
 so the three SPEF files of a level are the same extraction, run once in each
-corner's session. In release build 10 the three files of each level differ
-only in their date line: none of the engine's 44,589 nets and none of the
+corner's session. In release build 11 the three files of each level differ
+only in their date line: none of the engine's 46,869 nets and none of the
 tile's 17,398 differs in total capacitance or resistance. (The layout tool's
 own extractor, which the flow used before release build 9, did not repeat
 itself exactly: up to 1.4% in total resistance on 5 of 45,876 nets.) The
@@ -107,8 +107,8 @@ register nearest the mean instead (run record "Port budgets as numbers").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` of the release build (commit 6bb9333, run record
-"Release build 10"). Both sessions read the same func constraints without port
+``make views-engine`` of the release build (commit c77ae9f, run record
+"Release build 11"). Both sessions read the same func constraints without port
 drivers, and the table gives the view's slack less the flat slack at each
 port, for the ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan
 ports. A positive figure means that the view is optimistic. At a port the
@@ -130,47 +130,47 @@ one that ``flow/views/compare_ports.py`` wrote in that run.
    * - SS
      - input setup
      - 544
-     - 0.68 (``scan_in[135]``)
-     - 0.10 (``axi_araddr[11]``)
+     - 0.68 (``scan_in[147]``)
+     - 0.14 (``axi_araddr[11]``)
    * - SS
      - input hold
      - 544
-     - 0.01 (``axi_wdata[9]``)
-     - 0.84 (``scan_in[135]``)
+     - 0.01 (``wgt_data[115]``)
+     - 0.83 (``scan_in[143]``)
    * - SS
      - clock to output, late
      - 744
-     - -0.12 (``scan_out[221]``)
-     - 2.21 (``scan_out[150]``)
+     - -0.12 (``axi_rdata[8]``)
+     - 2.50 (``scan_out[18]``)
    * - SS
      - clock to output, early
      - 744
-     - 0.74 (``scan_out[107]``)
-     - 0.45 (``psum_data[278]``)
+     - 0.47 (``scan_out[1]``)
+     - 0.55 (``psum_data[182]``)
    * - FF
      - input setup
      - 544
-     - 0.60 (``scan_in[100]``)
-     - 0.08 (``axi_araddr[10]``)
+     - 0.59 (``scan_in[151]``)
+     - 0.10 (``axi_araddr[11]``)
    * - FF
      - input hold
      - 544
-     - 0.03 (``scan_in[76]``)
-     - 0.82 (``scan_in[110]``)
+     - 0.01 (``scan_in[199]``)
+     - 0.81 (``scan_in[148]``)
    * - FF
      - clock to output, late
      - 744
-     - -0.07 (``axi_rdata[2]``)
-     - 1.64 (``scan_out[107]``)
+     - -0.28 (``psum_data[347]``)
+     - 1.64 (``scan_out[133]``)
    * - FF
      - clock to output, early
      - 744
-     - 0.59 (``scan_out[150]``)
-     - 0.46 (``scan_out[86]``)
+     - 0.44 (``scan_out[151]``)
+     - 0.34 (``scan_out[5]``)
 
 No view is optimistic by more than 1 ps, but the views are optimistic at the
 scan ports: the scan inputs by up to 0.68 ps in setup, and the scan outputs by
-up to 0.74 ps in their early clock-to-output arc, which their hold checks use.
+up to 0.47 ps in their early clock-to-output arc, which their hold checks use.
 Elsewhere no port is optimistic by more than 0.01 ps. Keep 1 ps of margin on
 the scan ports when you time them by the views.
 
@@ -250,13 +250,13 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in release build 10 (run record "Release build 10") gave +40.0 ps of
-setup slack (func, SS) and +5.9 ps of hold slack (func, FF). In the same run
-the engine's core clock reached the top's registers 303 to 390 ps after the
-clock pin at SS (the flow's final latency report), and its port registers
-lay within 21.3 ps of the mean, inside the 45.5 ps that the clock check
-allows. Flat timing of the same layout meets setup and hold in every mode at
-SS and FF (+14.9 ps and +5.8 ps) and every tile budget row.
+in release build 11 (run record "Release build 11") gave +62.1 ps of setup
+slack (func, SS) and +5.2 ps of hold slack (func, FF). In the same run the
+engine's core clock reached the top's registers 405 to 532 ps after the clock
+pin at SS (the flow's final latency report), and its port registers lay
+within 42.0 ps of the mean, inside the 45.5 ps that the clock check allows.
+Flat timing of the same layout meets setup and hold in every mode at SS and
+FF (+14.9 ps and +5.3 ps) but misses five tile budget rows (see Open items).
 
 Clocks
 ------
@@ -512,8 +512,8 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 46 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on the release build (run record "Release build 10"), the
-estimate gives:
+is smallest. Read on the release build (run record "Release build 11"), over
+the workload's sustained dense layer, the estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
    :header-rows: 1
@@ -523,25 +523,29 @@ estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (59.5, 30.5) um
+     - (64.5, 37.5) um
      - ``u_tile_3_0``
-     - 19.4 um
+     - 14.0 um
    * - 50 um
-     - (92.5, 75.5) um, at the south edge of ``u_tile_2_0``
+     - (107.5, 89.5) um
      - ``u_tile_2_0``
-     - 13.4 um
+     - 18.9 um
    * - 100 um
-     - (105.5, 103.5) um
+     - (111.5, 103.5) um
      - ``u_tile_2_0``
-     - 17.6 um
+     - 24.0 um
 
 The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
 peak, not a temperature, and at 25 um it places the peak nearer
 ``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
-within 20 um of the spot at each length. On the release build it finds a place
-1.2 um to the north-west that would bring the worst distance from 19.4 to
-18.5 um, which is not worth a new tile layout.
+within 20 um of the spot at each length, and the release build misses it at
+100 um by 4.0 um. Its search gives a place 4.4 um east and 5.4 um north that
+would bring the worst distance to 18.6 um, but a trial that moved the
+keep-out so far rebuilt the tile, whose power map then moved the spot at
+25 um to 23.3 um from it (run record "Channels at most 10 um, and power over
+the sustained layer"). The keep-out therefore stays where it is, and the
+miss is open.
 
 The monitor's wires leave the keep-out upwards. Over each keep-out the
 abstract obstructs M5 to M7 only where a wire, via or strap of the engine or
@@ -567,7 +571,7 @@ fails where a keep-out has none.
    M7 are obstructed in full. A via stack can rise wherever M5 to M7 are free
    and M8 carries no strap: the white areas and those in violet alone. Drawn
    by ``make doc/engine_keepout_access.png`` from the abstract of release
-   build 10 (run record "Release build 10").
+   build 11 (run record "Release build 11").
 
 Power
 -----
@@ -575,7 +579,7 @@ Power
 The engine's grid assumes VDD and VSS bumps alternating on a 60 um grid, with
 the first bump centre 30 um from the engine's south-west corner in each
 direction, VDD where the sum of the column and row indices is even, and a
-20 um footprint on M9. Over the 224.2 x 248.4 um engine that gives 16 bumps.
+20 um footprint on M9. Over the 224.2 x 244.1 um engine that gives 16 bumps.
 ``signoff/engine_bumps.py`` writes the bump map with its feed points from the
 routed engine:
 
@@ -618,21 +622,22 @@ followpins on M1 and M2. If the chip places the engine at another offset to
 its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
-On the workload (bench run workload, TT) the engine draws 73.6 mW (engine
-sign-off in release build 10, run record "Release build 10"). In the
-same run the engine's own static drop, from the bumps to the tiles' pins, was
-1.17% (8.2 mV) against its share of 1.9%.
+Over the workload's sustained dense layer (bench run workload, from 762 to
+1814 ns, TT) the engine draws 114.4 mW (engine sign-off in release build 11,
+run record "Release build 11"). In the same run the engine's own static
+drop, from the bumps to the tiles' pins, was 1.64% (11.5 mV) against its
+share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
 the workload's power. Each figure below is 1.25 times the sum of the engine's
 worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
-The table comes from ``make instance-drop`` on the engine's sign-off in the
-release build 10 (run record "Release build 10", the tiles' workload power
-counted in the engine's drop) and the tile's own drop of 0.114% (VDD) and
-0.109% (VSS) from the tile's sign-off in the same build, 6.44 mW a tile. The
-worst is 1.379% (``u_tile_3_0``, VDD).
+The table comes from ``make instance-drop`` on the engine's sign-off in
+release build 11 (run record "Release build 11", the tiles' power over the
+same window counted in the engine's drop) and the tile's own drop of 0.132%
+(VDD) and 0.122% (VSS) from the tile's sign-off in the same build, 11.18 mW
+a tile. The worst is 2.219% (``u_tile_3_0``, VDD).
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -641,29 +646,29 @@ worst is 1.379% (``u_tile_3_0``, VDD).
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - 1.038%
-     - 1.114%
+     - 1.714%
+     - 1.756%
    * - ``u_tile_0_1``
-     - 1.167%
-     - 1.002%
+     - 1.896%
+     - 1.670%
    * - ``u_tile_1_0``
-     - 1.239%
-     - 0.955%
+     - 2.069%
+     - 1.534%
    * - ``u_tile_1_1``
-     - 1.069%
-     - 1.140%
+     - 1.811%
+     - 1.886%
    * - ``u_tile_2_0``
-     - 1.059%
-     - 1.151%
+     - 1.725%
+     - 1.899%
    * - ``u_tile_2_1``
-     - 1.226%
-     - 1.053%
+     - 2.049%
+     - 1.759%
    * - ``u_tile_3_0``
-     - 1.379%
-     - 1.082%
+     - 2.219%
+     - 1.718%
    * - ``u_tile_3_1``
-     - 1.185%
-     - 1.296%
+     - 1.925%
+     - 2.101%
 
 Tile pin order
 --------------
@@ -677,7 +682,7 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. Its sign-off in release build 10 gave
+The engine is not signed off. Its sign-off in release build 11 gave
 SIGNOFF OPEN, with every check passed and three throughput goals open. These
 items stand open in the project's list of open items, each with its figure:
 
@@ -702,13 +707,45 @@ items stand open in the project's list of open items, each with its figure:
      - 144
      - no depthwise layout can give more than 72
 
-Flat timing (``make flat-timing``) of release build 10 met setup and hold
-in every mode at SS and FF and all 88 tile budget rows, the closest by
-2.0 ps (hold, ``psum_out`` of ``u_tile_3_0``) and 2.8 ps (setup,
-``scan_out`` of ``u_tile_2_1``; run record "Release build 10"). These rows
-depend on the tiles being clocked together: the engine's flow puts a buffer
-before the clock pin of each tile that its tree reaches more than 15 ps
-before the others (two in the release build), so if you rebuild the engine,
-run flat timing again.
+Flat timing (``make flat-timing``) of release build 11 meets setup and hold
+in every mode at SS and FF (+14.9 ps and +5.3 ps), but five of the 88 tile
+budget rows are missed, so each tile's own sign-off does not cover these
+pins in the engine (run record "Release build 11"):
+
+.. list-table:: Tile budget rows missed in release build 11
+   :header-rows: 1
+
+   * - instance and pins
+     - measured
+     - budget
+   * - ``u_tile_0_0`` ``act_in`` (``act_in_swap[3]``)
+     - 229.9 ps after the tile's mean clock
+     - 210 ps
+   * - ``u_tile_1_0`` ``act_in`` (``act_in_swap[3]``)
+     - 228.4 ps
+     - 210 ps
+   * - ``u_tile_2_0`` ``act_in`` (``act_in_swap[0]``)
+     - 219.2 ps
+     - 210 ps
+   * - ``u_tile_0_0`` ``psum_in`` (``psum_in_data[67]``)
+     - 216.9 ps
+     - 210 ps
+   * - ``u_tile_3_0`` ``psum_out`` hold (six bits)
+     - held until 38.6 ps after the tile's mean clock
+     - 25 ps
+
+The paths themselves meet timing, since each tile's actual timing is better
+than its budgets. The rows depend on how late the engine's tree clocks the
+top's registers against the tiles: in this build the tiles' mean arrivals lie
+5.0 to 21.3 ps before the mean of the top's core registers. If you rebuild
+the engine, run flat timing again.
+
+Two more of the project's checks miss on release build 11. The thermal
+estimate finds the hottest spot at 100 um of spreading 24.0 um from the
+nearest keep-out, over the check's 20 um (see Monitor keep-out). The
+engine's timing by the tile views reads the hold of ``psum_in`` of
+``u_tile_0_0`` at SS 7.5 ps tighter than flat timing, over the check's
+5 ps; the views are pessimistic there, so timing by the views stays safe on
+that path.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

@@ -742,6 +742,13 @@ shifts. In capture the gates follow their functional enables. The gates hold
 the activation, product and partial-sum registers of a bubble, the shadow
 weights outside a load and the active weights outside a swap.
 
+At the engine, the clock tree stage moves a gate whose own registers the
+tree reaches more than 30 ps after the mean arrival of the top's core
+registers onto the clock net of the nearest gate of its group (gates whose
+names differ only in their indices) that brings them within 30 ps, so that
+the port registers stay within the 45.5 ps that sign-off's clock check
+allows.
+
 Chain length
 ~~~~~~~~~~~~
 
@@ -853,8 +860,11 @@ lengths, the nearest keep-out must contain the hottest spot or its edge must
 lie within 20 um of it. The tolerance stands for the estimate's own
 uncertainty. Because the spot moves by up to 46 um with the spreading length,
 no place comes nearer than about 17 um to all three spots, and the rest of
-the tolerance allows for the cells that each new layout moves: release build
-10 reads 19.4, 13.4 and 17.6 um, 0.6 um inside the tolerance at 25 um.
+the tolerance allows for the cells that each new layout moves. The estimate
+reads sign-off's power over the workload's sustained dense layer (section IR
+drop). Release build 11 reads 14.0, 18.9 and 24.0 um, so it misses the
+tolerance at 100 um, and the keep-out is open (Integration notes, section
+Open items).
 
 .. figure:: engine_heat_map.png
 
@@ -862,13 +872,13 @@ the tolerance allows for the cells that each new layout moves: release build
    (left to right), each drawn in steps of 2% of its own peak, with the tile
    outlines in grey, the eight keep-outs in white and the hottest spot in
    green. Drawn by ``make doc/engine_heat_map.png`` from the engine of release
-   build 10 (run 57 of the table of runs).
+   build 11 (run 62 of the table of runs).
 
 .. figure:: tile_layout_keepout.png
 
    The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
    by ``make doc/tile_layout_keepout.png`` from the tile of release build 9
-   (run 55 of the table of runs), which release build 10 keeps.
+   (run 55 of the table of runs), which release builds 10 and 11 keep.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -1200,9 +1210,11 @@ The engine's tree is built with a skew bound of 20 ps, and the tree builder
 balances each tile's clock pin with the insertion delay of the tile's view.
 That still left some tiles' registers clocked about 30 ps before the others,
 so after the tree a buffer is put before the clock pin of every tile that the
-tree reaches more than 15 ps before the tiles' median. In release build 10
-(two such buffers) the tiles' mean arrivals then lie within 18.2 ps of each
-other at SS (338.1 to 356.3 ps, flat timing).
+tree reaches more than 15 ps before the tiles' median. In release build 11
+(two such buffers) the tiles' mean arrivals then lie within 16.3 ps of each
+other at SS (435.0 to 451.3 ps, flat timing), but 5.0 to 21.3 ps before the
+mean of the top's core registers (456.3 ps), and five budget rows are missed
+(Integration notes, section Open items).
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
 a few ps worse than the tile alone. The engine's ECO stage repairs setup to

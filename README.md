@@ -12,53 +12,59 @@ the integration notes and the design review are in `doc/`.
 
 ![Routed engine](doc/engine_layout.png)
 
-*The routed engine of the release build (224.2 x 248.4 um): eight tiles, the
+*The routed engine of the release build (224.2 x 244.1 um): eight tiles, the
 west band with the ingress, crossbar and skew registers, the north band with
 the loader, bias bank, tap table and register block (the sequencer and the
 weight loader's input entries in its north-west corner), and the south band
 with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
 
-**Status: the tile is signed off; the engine passes every check and stays
-open on its throughput goals alone.** The figures come from release build 10,
-`make signoff` on a fresh clone of commit `6bb9333`, run in one go in 59
-minutes (run record "Release build 10"). The tile gave SIGNOFF PASS. The
-engine gave SIGNOFF OPEN: every check passed, and the three throughput goals
-that its list of open items holds stayed open. Every project check passed,
-among them flat timing of the engine with its eight tiles, which meets all 88
-tile budget rows. Release build 10 has the layouts of release build 9 (tag
-`v1.4` on `34d7280`); since then the final timing of each mode, flat timing,
-the timing by the views and the engine's hand-off views time the inputs of
-one cell that carry one signal one by one, as sign-off does, so the flow's
-final figures equal sign-off's within 0.1 ps at both levels (run record
-"Inputs that carry one signal"). Release build 10 is tagged `v1.5`.
-Releases 1.0 (tag `v1.0` on `0282e20`), 1.1 (`v1.1` on `4ffb548`), 1.2
-(`v1.2` on `9bddc1e`) and 1.3 (`v1.3` on `2516fba`) predate them.
-`runs/runs.rst` has the table of runs, `runs/release_run_10.rst` the report
-lines. The commits after `6bb9333` change documents, the run records and
-two pictures drawn from the same layouts.
+**Status: the tile is signed off; the engine passes every check of the
+sign-off command and stays open on its throughput goals alone; three of the
+project's own checks fail on the release build.** The figures come from
+release build 11, `make signoff` on a fresh clone of commit `c77ae9f`, run in
+one go in 101 minutes (run record "Release build 11"). The tile gave
+SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
+throughput goals that its list of open items holds stayed open. Release
+build 11 lays the engine out with channels of at most 10 um between its
+tiles (8.64 um between the tile rows, 9.936 um between the columns) and a
+north band one row step taller, and both levels take sign-off power over
+the workload's sustained dense layer alone (run record "Channels at most 10
+um, and power over the sustained layer"). On its layouts flat timing of the
+engine with its eight tiles meets setup and hold in every mode but misses
+five of the 88 tile budget rows, the engine's timing by the tile views
+reads one hold path 7.5 ps tighter than flat timing (5 ps allowed), and the
+thermal estimate finds the hottest spot 24.0 um from the nearest keep-out at
+100 um of spreading, over its 20 um tolerance. All three stand in the open
+items below.
+Release build 11 is not tagged as a release. The last release is release
+build 10 (tag `v1.5` on `6bb9333`), whose channels were 10.8 um and whose
+power was the whole workload run's. Releases 1.0 (tag `v1.0` on `0282e20`)
+to 1.4 (`v1.4` on `34d7280`) predate it. `runs/runs.rst` has the table of
+runs, `runs/release_run_11.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, tile | 909 ps, every mode, SS and FF | setup +4.1 ps (SS), hold +8.7 ps (FF) | tile sign-off |
 | flow's final timing against sign-off, tile | within a few ps | +4.1 ps setup, +8.7 ps hold (equal) | `make modes-tile` |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +40.0 ps (SS), hold +5.9 ps (FF) | engine sign-off |
-| flow's final timing against sign-off, engine | within a few ps | +40.1 ps setup, +5.8 ps hold (0.1 ps from sign-off in every mode, SS and FF) | `make modes-engine` |
-| slew, engine | 320 ps | 273.5 ps (`u_tile_0_0/wgt_in_data[76]`, SS) | engine sign-off |
-| port registers from the mean clock arrival, engine | 45.5 ps | 21.3 ps | engine sign-off |
-| flat timing, engine with eight tiles | 909 ps | setup +14.9 ps (SS), hold +5.8 ps (FF), every mode | `make flat-timing` |
-| tile budgets in flat timing | 88 rows | 88 met, the closest by 2.0 ps (hold) and 2.8 ps (setup) | `make flat-timing` |
-| views against flat timing | the same slack within a few ps | within 2.2 ps on twelve listed paths, every mode, SS and FF | `make view-agreement` |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +62.1 ps (SS), hold +5.2 ps (FF) | engine sign-off |
+| flow's final timing against sign-off, engine | within a few ps | +62.3 ps setup, +5.3 ps hold (0.2 ps from sign-off) | `make modes-engine` |
+| slew, engine | 320 ps | 221.2 ps (`clkbuf_0_clk/A`, SS) | engine sign-off |
+| port registers from the mean clock arrival, engine | 45.5 ps | 42.0 ps (`u_weight_loader.beats_left[0]`, SS) | engine sign-off |
+| channels between tiles | 10 um | 8.64 um between rows, 9.936 um between columns | `make check-floorplan` |
+| flat timing, engine with eight tiles | 909 ps | setup +14.9 ps (SS), hold +5.3 ps (FF), every mode | `make flat-timing` |
+| tile budgets in flat timing | 88 rows | 83 met, 5 missed (open) | `make flat-timing` |
+| views against flat timing | the same slack within a few ps | within 7.5 ps on twelve listed paths, over the 5 ps tolerance (open) | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 221, bound 240, out of reach (open) | bench run grouped_g4 |
 | grouped 3x3, g = 8 | 256 MACs/cycle | 246, at most 246.9 within 16 passes (open) | bench run grouped_g8 |
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
-| static drop, tile's own | 0.5% | 0.11% | tile sign-off |
-| static drop, engine | 1.9% | 1.17% (8.2 mV) | engine sign-off |
-| static drop per tile instance at 1.25x | 3% | at most 1.379% (`u_tile_3_0`, VDD) | `make instance-drop` |
-| monitor keep-out at the hottest spot | in the hottest tile | keep-out within 19.4 um of the estimated peak at 25, 50 and 100 um of spreading | `make thermal` (an estimate) |
-| outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 55,693 um2 | sign-off |
-| SLVT share, tile / engine | 32% | 7.9% / 6.9% | `make slvt-share` |
+| static drop, tile's own (sustained layer) | 0.5% | 0.132% (11.18 mW) | tile sign-off |
+| static drop, engine (sustained layer) | 1.9% | 1.64% (11.5 mV, 114.4 mW) | engine sign-off |
+| static drop per tile instance at 1.25x | 3% | at most 2.219% (`u_tile_3_0`, VDD) | `make instance-drop` |
+| monitor keep-out at the hottest spot | within 20 um at 25, 50 and 100 um of spreading | 14.0 and 18.9 um at 25 and 50 um, 24.0 um at 100 um (open) | `make thermal` (an estimate) |
+| outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 54,724.7 um2 | sign-off |
+| SLVT share, tile / engine | 32% | 7.9% / 9.3% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 
 The RTL is frozen at commit `b302e2d`: later RTL changes need a reason from a
@@ -69,16 +75,16 @@ report, a review or a failing test.
 Closed: the RTL and its bench, which pass with mutants (each level's check
 catches all 30), coverage and gate-level runs at both levels; both levels
 from RTL to GDS in one `make signoff`; flat timing of the engine with its
-eight tiles, setup and hold in every mode and all 88 tile budget rows; every
-check of the sign-off command at both levels in one `make signoff` of one
-commit; the agreement of the engine's timing by the tile views with flat
-timing; the port budgets read alike by the flow's final timing, flat timing,
-the hand-off constraints and sign-off; the flow's final timing of each mode,
-equal to sign-off's within 0.1 ps at both levels; the ECO stage at both levels; the
-monitor keep-out at the place that the thermal estimate gives at three
-spreading lengths; the four-state reset check, the scan shift simulation of
-both levels, the floorplan and scan check and the SLVT share on the final
-layouts; equivalence of the flow's netlists with the RTL; the tile pin
+eight tiles, setup and hold in every mode; every check of the sign-off
+command at both levels in one `make signoff` of one commit, with sign-off
+power taken over the workload's sustained dense layer; channels of at most
+10 um between the tiles, which the floorplan check judges; the port
+budgets read alike by the flow's final timing, flat timing, the hand-off
+constraints and sign-off; the flow's final timing of each mode, within
+0.2 ps of sign-off's at both levels; the ECO stage at both levels; the
+four-state reset check, the scan shift simulation of both levels, the
+floorplan and scan check, the per-instance drop and the SLVT share on the
+final layouts; equivalence of the flow's netlists with the RTL; the tile pin
 order, checked against the tile's abstract; the hand-off views of both
 levels (`make views-tile`, `make views-engine`), built in the release build.
 
@@ -100,14 +106,23 @@ Open (the throughput goals are also listed, with their figures, in
   the flow did: with 10 ps, sign-off of the first build of "Release build 2"
   failed by 14.5 ps on `rst_n`. The budgets are now numbers that both read
   alike, but a smaller margin would change the layout, so it stays.
-- The last tile budget rows are met by steps that depend on the clock tree
-  that is built (a buffer before each tile clock pin that the tree reaches
-  over 15 ps early). Each change to the engine's netlist moved the tree by
-  10 to 30 ps in the trials (run record "Clock alignment and the last budget
-  rows"), and release build 9, whose engine was synthesized again (release
-  build 10 has the same layouts), left the closest rows 2.0 ps (hold, `u_tile_3_0` `psum_out`) and 2.8 ps (setup,
-  `u_tile_2_1` `scan_out`) from their budgets, against 12.6 ps in release
-  build 8: a later build can miss one.
+- Flat timing of release build 11 misses five of the 88 tile budget rows,
+  though every path meets setup and hold: `act_in` of `u_tile_0_0`,
+  `u_tile_1_0` and `u_tile_2_0` (229.9, 228.4 and 219.2 ps against 210 ps,
+  the swap and valid marks of the row skew chains), `psum_in` of
+  `u_tile_0_0` (216.9 ps against 210 ps) and the hold of `psum_out` of
+  `u_tile_3_0` into the column deskew (-38.6 ps against -25 ps, six bits).
+  The rows depend on the clock tree: in this build flat timing reads the
+  top's core registers clocked 456.3 ps after the clock pin on average at
+  SS and the tiles' registers 435.0 to 451.3 ps, and the layout tool reads
+  the swap mark register of row 3 of `u_tile_0_0` 35 ps after the top's
+  mean; release build 10 met every row with 2.0 ps to spare. The
+  tree's root buffer stands in the south band, 225 um from the clock pin,
+  and the tree builder fed some clock gates late, which the tree stage now
+  mends for gates whose registers are late (run record "Channels at most
+  10 um, and power over the sustained layer"). Meeting the rows needs the
+  tiles clocked later than the top's registers, or the marks' paths
+  shortened, which was not tried.
 - The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
   (inputs) tighter than sign-off does after its clock tree, so the route
   stage's slack on those ports differs from sign-off's by that much.
@@ -129,17 +144,38 @@ Open (the throughput goals are also listed, with their figures, in
   the register nearest the mean, which reads 3 to 29 ps tighter than the
   number at most ports and up to 17 ps looser at the engine's AXI read
   outputs (each with 28.9 ps or more of slack in release build 8).
-- The thermal check allows 20 um, since no place lies nearer all three
-  estimated peaks.
+- The thermal check fails on release build 11: over the workload's
+  sustained layer the hottest spot at 100 um of spreading
+  lies 24.0 um from the nearest keep-out (20 um allowed), and
+  the search's best place gives 18.6 um. A trial that moved the
+  keep-out to the best place of the first windowed map moved the tile's
+  power map with it (23.3 um at 25 um, best 20.8 um), so no place was found
+  that meets 20 um on both, and the keep-out stays where it was.
+- The engine's timing by the tile views reads the hold of `psum_in` of
+  `u_tile_0_0` in capture and shift at SS 7.5 ps tighter than flat timing
+  (150.9 against 158.4 ps of slack), over the check's 5 ps. The views are
+  pessimistic there: the tile's views keep the layout stages' timing of
+  inputs of one cell that carry one signal as switching together (2.2 ps on
+  the same path in release build 10).
+- The engine's own drop over the sustained layer is 1.64% of its
+  1.9% share; the window raised it from 1.17% in release build 10.
+- The tree stage moves a clock gate onto a sibling's net where its own
+  registers arrive more than 30 ps after the top's mean; the weight
+  loader's two input entries (37 to 41 ps after the mean in the layout
+  tool's reading) have no sibling that would bring them nearer.
+- The Engine interface's table of the core reset lists the egress among the
+  logic reset at E1 to E(k+1). Its mark registers are reset from `rst_q3`,
+  at E3 to E(k+3), and its port registers are held by the port hold; the
+  table has not been corrected.
 - The monitor's wires leave the keep-out by a via stack through the free
   tracks of M5 to M7, which the abstract leaves open over each keep-out
   between the wires that cross it, up to M8 between the straps. No track is
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `1de9784` in 10.3 minutes on a fresh clone of
-an otherwise idle machine (10.6 minutes at `6bb9333`, beside the release
-build's layout stages).
+CI (18 steps) passed at commit `c77ae9f` in 15.7 minutes on a fresh clone,
+beside the sign-off steps of release build 11 (10.3 minutes at `1de9784` on
+an otherwise idle machine).
 
 ## Using the repository
 
@@ -162,7 +198,8 @@ the project's own checks, among them flat timing and the agreement of the
 engine's timing by the tile views with it (`make flat-timing`,
 `make view-agreement`). A sign-off step counts as passed only on SIGNOFF
 PASS, so while the engine's goals are open the target ends with
-`16 passed, 1 failed` and a non-zero status. Other targets: `make test` (the bench alone),
+`14 passed, 4 failed` on release build 11 (the engine's sign-off, flat
+timing, the view agreement and the thermal estimate) and a non-zero status. Other targets: `make test` (the bench alone),
 `make place-tile`, `make gds-tile`, `make views-tile`, `make modes-tile`,
 `make place-engine`, `make eco-engine`, `make gds-engine`, `make views-engine`,
 `make modes-engine` and `make doc/conv_tile_pin_order.txt`. Every stage keeps
