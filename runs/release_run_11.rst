@@ -148,5 +148,5 @@ frame with a worst distance of 18.6 um; run 61 of the table of runs showed
 that a tile laid out with the keep-out moved so far moves its own power map
 with it.
 
-Not run in this build: ``make views-engine-faults``, which plants a fault
-in each of the views' checks.
+``make views-engine-faults``, run on the same clone after the build, found
+each of its four planted faults in the views' checks.
