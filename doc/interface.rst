@@ -467,11 +467,11 @@ and once more inside each tile:
        ``psum_credit`` is ignored from E0
    * - E1 to E(k+1)
      - the engine's own logic is reset: ingress, crossbar and skew valids,
-       loader, bias bank control, deskew valids, egress, sequencer (both
-       layer copies), credits to CREDITS, BUSY, QUEUED, DONE_COUNT and
-       CREDIT_OVERFLOW
+       loader, bias bank control, sequencer (both layer copies), credits to
+       CREDITS, BUSY, QUEUED, DONE_COUNT and CREDIT_OVERFLOW
    * - E3 to E(k+3)
-     - the tiles' valid, swap and control bits are reset
+     - the tiles' valid, swap and control bits, and the egress's copies of
+       the last cell's valid and swap bits, are reset
    * - E(k+4)
      - ``act_ready`` and ``wgt_ready`` may rise again; ``psum_credit`` is
        counted again from this edge

@@ -707,9 +707,9 @@ in its runs ``core_reset`` and ``axi_reset``, with an access in the first cycle
 after each reset ends.
 
 A core reset alone clears the valid, swap and control bits of the array, the
-skew and deskew valid bits, the loader, the bias bank's control, the egress,
-both layer copies, the credit count, BUSY, QUEUED, DONE_COUNT and
-CREDIT_OVERFLOW. It leaves the weights, the biases, the data registers and the
+skew valid bits, the loader, the bias bank's control, the egress's copies of
+the last cell's valid and swap bits, both layer copies, the credit count,
+BUSY, QUEUED, DONE_COUNT and CREDIT_OVERFLOW. It leaves the weights, the biases, the data registers and the
 tap table as they are, since every layer loads its own. An AXI reset alone
 returns PASSES, SLOTS and SCHEDULE to 0 and drops a transaction in flight. It
 does not touch the core domain, so a running layer and a queued one go on with

@@ -5,9 +5,11 @@ Release build 11
 build folder, in one go, from 05:25 to 07:07 UTC on 2026-12-23
 (101 minutes; CI ran beside its engine sign-off). The tile gave
 SIGNOFF PASS. The engine gave SIGNOFF OPEN with every check passed and only
-the three throughput goals open. Two of the project's own checks failed:
-flat timing on five tile budget rows and the thermal estimate at one
-spreading length. The make target ends with ``16 passed, 3 failed``.
+the three throughput goals open. Three of the project's own checks failed:
+flat timing on five tile budget rows, the view agreement on one path by
+7.5 ps, and the thermal estimate at one spreading length. Of the target's 18
+steps, 14 passed and 4 failed (the engine's sign-off, which counts as failed
+while it is OPEN, and the three own checks).
 
 Since release build 10 (commit ``6bb9333``) the engine's channels between
 tile rows are 8.64 um instead of 10.8 um, its north band is one row step

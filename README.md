@@ -163,10 +163,6 @@ Open (the throughput goals are also listed, with their figures, in
   registers arrive more than 30 ps after the top's mean; the weight
   loader's two input entries (37 to 41 ps after the mean in the layout
   tool's reading) have no sibling that would bring them nearer.
-- The Engine interface's table of the core reset lists the egress among the
-  logic reset at E1 to E(k+1). Its mark registers are reset from `rst_q3`,
-  at E3 to E(k+3), and its port registers are held by the port hold; the
-  table has not been corrected.
 - The monitor's wires leave the keep-out by a via stack through the free
   tracks of M5 to M7, which the abstract leaves open over each keep-out
   between the wires that cross it, up to M8 between the straps. No track is
