@@ -88,8 +88,8 @@ final layouts; equivalence of the flow's netlists with the RTL; the tile pin
 order, checked against the tile's abstract; the hand-off views of both
 levels (`make views-tile`, `make views-engine`), built in the release build.
 
-Open (the throughput goals are also listed, with their figures, in
-`signoff/pending`):
+Open (the throughput goals and the three own checks that miss are also
+listed, with their figures, in `signoff/pending`):
 
 - The grouped and depthwise throughput goals, each below its required figure
   with no layout on this array able to reach it: g = 4 at 221 (the layout
