@@ -70,11 +70,8 @@ and the tiles' views of that corner loaded, from the func constraints without
 port drivers. A driver on the clock ports would otherwise be counted into every
 arc. The arcs count from the clock edge at ``clk`` and ``axi_aclk`` and hold
 the engine's clock tree, so you time the engine with ideal clocks at its pins
-and add only the chip's own tree. The engine's views time the inputs of one
-cell that carry one signal one by one, as OpenSTA does; the tile's views, which
-the engine is built against, time them as switching together, which reads the
-hold constraint of some tile inputs up to 6.2 ps larger (run record "Inputs
-that carry one signal").
+and add only the chip's own tree. The views of both levels time the inputs
+of one cell that carry one signal one by one, as OpenSTA does.
 
 For flat timing of the chip through the engine, link ``conv_engine.v`` over
 ``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight

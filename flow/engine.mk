@@ -10,11 +10,11 @@ VIEW_LEF_CORNER := SS
 # that holds hardened blocks names their abstracts in VIEW_BLOCK_LEFS_LEVEL
 # and their views of a corner in VIEW_BLOCK_LIBS_LEVEL_CORNER.
 # VIEW_TIMING_LEVEL names the timing setting that the level's views are
-# written with. The engine's time a cell's inputs that carry one signal one
-# by one, as sign-off does. The tile's are written with the setting of the
-# stages that built the tile, since the engine is synthesized and laid out
-# against them (run record "Inputs that carry one signal").
-VIEW_TIMING_tile :=
+# written with. Both levels' views time a cell's inputs that carry one signal
+# one by one, as sign-off and flat timing do. With the layout stages' setting,
+# the tile's views read the hold of psum_in of u_tile_0_0 7.5 ps tighter than
+# flat timing on release build 11.
+VIEW_TIMING_tile := $(PNR_TIMING_HOOK)
 VIEW_TIMING_engine := $(PNR_TIMING_HOOK)
 define level_view
 $(BUILD)/views/$(1)/$(2)_$(5).sha: FORCE $(VIEW_BLOCK_LEFS_$(1)) $(VIEW_BLOCK_LIBS_$(1)_$(5))
