@@ -1,7 +1,8 @@
 # Timing setting of the layout tool for the sessions that only report: the
-# final timing of each sign-off mode, the engine's port slack flat and by its
-# views, flat timing and timing by the views. Each sources this file, named
-# by PNR_TIMING_HOOK (exported by tools.mk), right after its thread count.
+# final timing of each sign-off mode, the views of both levels, the engine's
+# port slack flat and by its views, flat timing and timing by the views. Each
+# sources this file, named by PNR_TIMING_HOOK (exported by tools.mk), right
+# after its thread count.
 #
 # Inputs of one cell that carry one signal are timed one by one, as OpenSTA,
 # and so sign-off, times them. The tool's default times them as switching
