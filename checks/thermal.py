@@ -211,6 +211,9 @@ def main():
     parser.add_argument("--search", action="store_true", help="also report the best keep-out place")
     parser.add_argument("--clearance-um", type=float, default=5.0,
                         help="least distance of a searched keep-out from the tile's edges")
+    # Development: score the search over other builds' tile maps as well; the verdict reads only --tile-def
+    parser.add_argument("--search-tile", nargs=2, action="append", default=[], metavar=("DEF", "POWER"),
+                        help="another tile layout and its power that the search also scores")
     parser.add_argument("--png", required=True)
     parser.add_argument("--png-scale", type=int, default=2, help="pixels per grid step")
     args = parser.parse_args()
@@ -223,6 +226,14 @@ def main():
         core, site, row_height = row_grid(tile)
         print(f"reading the tile power {args.tile_power}", flush=True)
         tile_cells = cell_centres(tile, read_power(args.tile_power), sizes)
+        other_tiles = []
+        for other_def, other_power in args.search_tile if args.search else []:
+            print(f"reading the tile layout {other_def} and its power {other_power} for the search", flush=True)
+            other = Layout(other_def)
+            if (other.width, other.height) != (tile.width, tile.height):
+                raise CannotRun(f"{other_def}: outline {other.width} x {other.height} um, "
+                                f"not the tile's {tile.width} x {tile.height} um")
+            other_tiles.append((other_def, cell_centres(other, read_power(other_power), sizes)))
         print(f"reading the engine layout {args.engine_def}", flush=True)
         engine = Layout(args.engine_def)
         copies = blocks_of(engine, args.block)
@@ -243,28 +254,31 @@ def main():
     rows = int(math.ceil(engine.height / grid))
     watts = numpy.zeros((rows, columns))
 
-    def deposit(points):
+    def deposit(target, points):
         points = numpy.asarray(points, float).reshape(-1, 3)
         index_x = numpy.clip(((points[:, 0] - engine.die[0]) / grid).astype(int), 0, columns - 1)
         index_y = numpy.clip(((points[:, 1] - engine.die[1]) / grid).astype(int), 0, rows - 1)
-        numpy.add.at(watts, (index_y, index_x), points[:, 2])
+        numpy.add.at(target, (index_y, index_x), points[:, 2])
 
     def placed_box(x, y, orient, box):
         corners = [transform(orient, box[i], box[j], tile.width, tile.height) for i, j in ((0, 1), (2, 3))]
         return (x + min(c[0] for c in corners), y + min(c[1] for c in corners),
                 x + max(c[0] for c in corners), y + max(c[1] for c in corners))
 
+    def deposit_tiles(target, cells):
+        for x, y, orient in copies.values():
+            deposit(target, [(x + px, y + py, w) for px, py, w in
+                             ((*transform(orient, cx, cy, tile.width, tile.height), w) for cx, cy, w in cells)])
+
     outlines, keepouts, frames = {}, {}, []
+    deposit_tiles(watts, tile_cells)
     for name, (x, y, orient) in copies.items():
         width, height = placed_size(orient, tile.width, tile.height)
         outlines[name] = (x, y, x + width, y + height)
-        moved = [(x + px, y + py, w) for px, py, w in
-                 ((*transform(orient, cx, cy, tile.width, tile.height), w) for cx, cy, w in tile_cells)]
-        deposit(moved)
         keepouts[name] = placed_box(x, y, orient, keepout_box)
         frames.append(lambda spot, x=x, y=y, orient=orient:
                       to_local(orient, spot[0] - x, spot[1] - y, tile.width, tile.height))
-    deposit(engine_cells)
+    deposit(watts, engine_cells)
     tile_mw = 1e3 * sum(w for _, _, w in tile_cells)
     engine_mw = 1e3 * sum(w for _, _, w in engine_cells)
     density = watts / (grid * grid)
@@ -283,11 +297,14 @@ def main():
     def centre_of(box):
         return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
+    def hottest(spread):
+        peak_y, peak_x = numpy.unravel_index(numpy.argmax(spread), spread.shape)
+        return peak_x, peak_y, (engine.die[0] + (peak_x + 0.5) * grid, engine.die[1] + (peak_y + 0.5) * grid)
+
     maps, spots, results = [], [], []
     for length in args.spreading_um:
         spread = gaussian_blur(density, length / grid)
-        peak_y, peak_x = numpy.unravel_index(numpy.argmax(spread), spread.shape)
-        spot = (engine.die[0] + (peak_x + 0.5) * grid, engine.die[1] + (peak_y + 0.5) * grid)
+        peak_x, peak_y, spot = hottest(spread)
 
         def level(point):
             index_x = min(int((point[0] - engine.die[0]) / grid), columns - 1)
@@ -330,24 +347,54 @@ def main():
     # Best place over every length, with the power map held as it is
     local_box = keepout_box
     if args.search:
-        best, tried = search(spots, frames, keepout_box, core, site, row_height, tile.die, args.clearance_um)
+        # Spots of the other tile maps, each over the same engine cells
+        other_spots = []
+        for other_def, other_cells in other_tiles:
+            other_watts = numpy.zeros((rows, columns))
+            deposit_tiles(other_watts, other_cells)
+            deposit(other_watts, engine_cells)
+            other_spots.append((other_def, [hottest(gaussian_blur(other_watts / (grid * grid), length / grid))[2]
+                                            for length in args.spreading_um]))
+        every_spot = spots + [spot for _, found in other_spots for spot in found]
+
+        best, tried = search(every_spot, frames, keepout_box, core, site, row_height, tile.die, args.clearance_um)
         print()
+        over = "over the power map as it is"
+        if other_spots:
+            over += f" and {len(other_spots)} more tile map{'s' if len(other_spots) > 1 else ''}"
         print(f"Search: {tried} places of the {keepout_box[2] - keepout_box[0]:.3f} x "
               f"{keepout_box[3] - keepout_box[1]:.3f} um keep-out on the grid of {site:g} um sites and "
-              f"{row_height:g} um rows, at least {args.clearance_um:g} um inside the tile's edges, "
-              f"over the power map as it is")
+              f"{row_height:g} um rows, at least {args.clearance_um:g} um inside the tile's edges, {over}")
+
+        def placed_in(spot):
+            name = next((name for name, box in outlines.items() if box_distance(spot, box) == 0.0), None)
+            if name is None:
+                return "({:.1f}, {:.1f}) um outside the tiles".format(*spot)
+            return "({:.1f}, {:.1f}) um in {} at ({:.1f}, {:.1f})".format(
+                *spot, name, *frames[list(copies).index(name)](spot))
+
+        def distances_to(box, found):
+            return [min(box_distance(spot, placed_box(x, y, orient, box)) for x, y, orient in copies.values())
+                    for spot in found]
+
+        def per_length(distances):
+            return ", ".join(f"{length:g} um: {distance:.1f}" for length, distance in zip(args.spreading_um, distances))
+
         for what, box in (("present", keepout_box), ("best", best)):
-            distances = []
-            for spot in spots:
-                distances.append(min(box_distance(spot, placed_box(x, y, orient, box))
-                                     for x, y, orient in copies.values()))
-            per_length = ", ".join(f"{length:g} um: {distance:.1f}"
-                                   for length, distance in zip(args.spreading_um, distances))
+            distances = distances_to(box, spots)
             print(f"  {what:<8} keep-out ({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}) um, "
                   f"centre ({(box[0] + box[2]) / 2:.3f}, {(box[1] + box[3]) / 2:.3f}) um in the tile's frame; "
-                  f"distance to its edge {per_length}; worst {max(distances):.1f} um")
-        if max(min(box_distance(spot, placed_box(x, y, orient, best)) for x, y, orient in copies.values())
-               for spot in spots) == 0.0:
+                  f"distance to its edge {per_length(distances)}; worst {max(distances):.1f} um")
+        for other_def, found in other_spots:
+            print(f"  map of {other_def}: hottest spots {', '.join(placed_in(spot) for spot in found)}")
+            for what, box in (("present", keepout_box), ("best", best)):
+                distances = distances_to(box, found)
+                print(f"    {what:<8} distance to its edge {per_length(distances)}; worst {max(distances):.1f} um")
+        if other_spots:
+            for what, box in (("present", keepout_box), ("best", best)):
+                print(f"  {what:<8} worst over the {len(other_spots) + 1} maps "
+                      f"{max(distances_to(box, every_spot)):.1f} um")
+        if max(distances_to(best, every_spot)) == 0.0:
             print("  one place contains the hottest spot at every length")
         else:
             print("  no place contains the hottest spot at every length; the best one minimizes the worst distance")
