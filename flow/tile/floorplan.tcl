@@ -248,8 +248,8 @@ if {$unplaced > 0} {
 
 # Keep-out for the monitor, centred where the thermal estimate places it in the
 # tile's own frame and snapped outwards to sites and rows
-set keepout_x 58.48
-set keepout_y 19.98
+set keepout_x 62.91
+set keepout_y 25.38
 set half 5.0
 set keepout [list \
   [expr {$core_llx + floor(($keepout_x - $half - $core_llx) / $site_width) * $site_width}] \
