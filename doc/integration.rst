@@ -501,19 +501,20 @@ Monitor keep-out
 Every tile has a 10 x 10 um keep-out for the chip's thermal and process
 monitor, at the same place in each tile. It holds no cells and no wiring on M1
 to M4, and the tile's M5 and M6 straps cross it. It is snapped outwards to
-sites and rows, from (53.460, 14.850) to (63.504, 25.110) um in the tile's
-frame, with its centre at (58.48, 19.98) um. It lies 14.9 um from the tile's
-south edge and covers no pin. In the engine's abstract each of the eight
+sites and rows, from (57.888, 20.250) to (67.932, 30.510) um in the tile's
+frame, with its centre at (62.91, 25.38) um. It lies 12.7 um from the tile's
+north edge and covers no pin. In the engine's abstract each of the eight
 keep-outs is an opening on M1 to M4, placed with its tile instance, and open
 on M5 to M7 between the wires that cross it.
 
 The place comes from the project's thermal estimate (``make thermal``), which
 spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
-The hottest spot moves by up to 46 um in the tile's frame with the length, so
+The hottest spot moves by up to 48 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on the release build (run record "Release build 11"), over
-the workload's sustained dense layer, the estimate gives:
+is smallest. Read on run 63, the tile routed with this keep-out, over the
+engine of release build 11 and the workload's sustained dense layer (run
+record "Keep-out over the sustained layer"), the estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
    :header-rows: 1
@@ -523,29 +524,27 @@ the workload's sustained dense layer, the estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (64.5, 37.5) um
+     - (65.5, 37.5) um
      - ``u_tile_3_0``
-     - 14.0 um
+     - 17.6 um
    * - 50 um
-     - (107.5, 89.5) um
+     - (107.5, 88.5) um
      - ``u_tile_2_0``
-     - 18.9 um
+     - 14.8 um
    * - 100 um
      - (111.5, 103.5) um
      - ``u_tile_2_0``
-     - 24.0 um
+     - 18.6 um
 
 The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
 peak, not a temperature, and at 25 um it places the peak nearer
 ``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
-within 20 um of the spot at each length, and the release build misses it at
-100 um by 4.0 um. Its search gives a place 4.4 um east and 5.4 um north that
-would bring the worst distance to 18.6 um, but a trial that moved the
-keep-out so far rebuilt the tile, whose power map then moved the spot at
-25 um to 23.3 um from it (run record "Channels at most 10 um, and power over
-the sustained layer"). The keep-out therefore stays where it is, and the
-miss is open.
+within 20 um of the spot at each length, and the search over the same map
+returns this place. At 25 um the peak over ``u_tile_3_1`` is within 0.5% of
+that over ``u_tile_3_0``, and an engine whose own cells tip it there fails the
+check wherever the keep-out lies. When you rebuild the engine, run
+``make thermal`` again.
 
 The monitor's wires leave the keep-out upwards. Over each keep-out the
 abstract obstructs M5 to M7 only where a wire, via or strap of the engine or

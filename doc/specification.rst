@@ -806,9 +806,9 @@ south pins, and each row from its west pins to its east pins.
 
 The keep-out for the thermal and process monitor is 10 x 10 um. It is a hard
 placement blockage with routing blockages on M1 to M4, at the same place in
-every tile. Its centre is at (58.48, 19.98) um in the tile's frame, and it is
+every tile. Its centre is at (62.91, 25.38) um in the tile's frame, and it is
 snapped outwards to sites and rows, which makes it 186 sites by 38 rows from
-(53.460, 14.850) to (63.504, 25.110) um. The rows that touch it are cut at its
+(57.888, 20.250) to (67.932, 30.510) um. The rows that touch it are cut at its
 edges, so that rails and taps stop there.
 
 The place comes from the project's thermal estimate (``make thermal``). The
@@ -825,46 +825,45 @@ with it:
      - instance
      - in the tile's frame
    * - 25 um
-     - (62.5, 29.5) um
+     - (65.5, 37.5) um
      - ``u_tile_3_0``
-     - (37.4, 10.1) um
+     - (40.4, 18.1) um
    * - 50 um
-     - (89.5, 73.5) um
+     - (107.5, 88.5) um
      - ``u_tile_2_0``
-     - (64.4, 0.1) um, on the south edge
+     - (82.4, 17.2) um
    * - 100 um
-     - (104.5, 103.5) um
+     - (111.5, 103.5) um
      - ``u_tile_2_0``
-     - (79.4, 30.1) um
+     - (86.4, 32.2) um
 
-No 10 um keep-out can hold all three spots, because those at 25 and 100 um
-lie 46 um apart in the tile's frame. The place is therefore the one with the
-smallest worst distance over the three lengths from the spot to the edge of
-the nearest keep-out, among all places on the site and row grid at least 5 um
-inside the tile's edges. With the power map of the last sign-off runs of both
-levels held fixed, that distance is 16.7, 14.8 and 16.7 um at 25, 50 and
-100 um. The former place, one cell in from the tile's south-east corner, gave
-39.5, 13.9 and 13.6 um. Routed with the new place and read with its own
-sign-off power, the tile gives 17.0, 16.3 and 17.6 um, and a new search over
-that map finds no place better by more than 0.3 um (run record Thermal
-keep-out in runs/).
+The spots are those of run 63, the tile routed with this keep-out and read
+with its own sign-off power, over the engine of release build 11 (run record
+"Keep-out over the sustained layer"). No 10 um keep-out can hold all three
+spots, because those at 25 and 100 um lie 48 um apart in the tile's frame.
+The place is therefore the one with the smallest worst distance over the
+three lengths from the spot to the edge of the nearest keep-out, among all
+places on the site and row grid at least 5 um inside the tile's edges. On
+run 63 that distance is 17.6, 14.8 and 18.6 um at 25, 50 and 100 um, and the
+search over the same map returns this place.
 
-The keep-out lies 14.9 um from the tile's south edge and farther from the
+The keep-out lies 12.7 um from the tile's north edge and farther from the
 others, so it covers no pin or pin access, and the channel crossings, which
 end at the tile's edges, pass clear of it. The M5 and M6 straps cross it
-unchanged. It moves inside the core only, so the outline and its 58% stay as
+unchanged. It lies inside the core only, so the outline and its 58% stay as
 they are.
 
 The thermal check holds every layout to this rule: at each of the three
 lengths, the nearest keep-out must contain the hottest spot or its edge must
 lie within 20 um of it. The tolerance stands for the estimate's own
-uncertainty. Because the spot moves by up to 46 um with the spreading length,
-no place comes nearer than about 17 um to all three spots, and the rest of
-the tolerance allows for the cells that each new layout moves. The estimate
-reads sign-off's power over the workload's sustained dense layer (section IR
-drop). Release build 11 reads 14.0, 18.9 and 24.0 um, so it misses the
-tolerance at 100 um, and the keep-out is open (Integration notes, section
-Open items).
+uncertainty. Because the spot moves by up to 48 um with the spreading length,
+no place comes nearer than 18.6 um to all three spots, so the tolerance
+leaves 1.4 um for the cells that each new layout moves. The estimate reads
+sign-off's power over the workload's sustained dense layer (section IR drop).
+At 25 um the peaks over ``u_tile_3_0`` and ``u_tile_3_1`` differ by less than
+0.5%. Where the engine's own cells tip it into ``u_tile_3_1``, as the engine
+of run 61 does, no place passes (20.7 um at best), so the check must be read
+again on every engine build.
 
 .. figure:: engine_heat_map.png
 
