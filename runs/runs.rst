@@ -128,6 +128,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      the windowed estimate's place
 62   engine, release build at c77ae9f    +62.1     0         +5.2       0         0      6,422.4     release_run_11
      (sign-off)
+63   tile, keep-out at the search's      +9.0      0         +8.8       0         0      2,392.7     thermal_keepout_02
+     place (final timing)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -277,3 +279,7 @@ not route on the old north band, run 59 failed sign-off's port register
 check on a late bias bank clock gate, run 60 moved gates that were not late,
 and run 61 moved the monitor keep-out and was not kept. Run 62 is the
 ``make signoff`` build of run record "Release build 11".
+
+Run 63 routes the tile with the monitor keep-out centred at (62.91, 25.38) um
+and times it in the flow's sign-off modes. Of sign-off's checks only power
+ran on it (run record "Keep-out over the sustained layer").
