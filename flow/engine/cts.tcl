@@ -23,48 +23,251 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 assign_by_location
 detailed_placement
 
-# Put a clock buffer before each tile clock pin that the tree reaches more
-# than 15 ps before the tiles' median, by the late arrival at the slow
-# corner. With the skew bound at 20 ps the tree
-# still clocked u_tile_3_0 31 ps before the median, and flat timing found its
-# partial-sum outputs to the column deskew registers below it holding 11 ps
-# short of the tile's 25 ps hold budget at SS.
-proc align_tile_clocks {} {
-  set block [ord::get_db_block]
-  set arrivals {}
-  foreach pin [get_pins u_tile_*/clk] {
-    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+# Insertion delay of the tile's slow view at a clock slew, from the table of
+# its latest clock tree path
+proc tile_insertion {slew} {
+  set path [lsearch -inline -glob $::env(LIB_FILES) */conv_tile_SS.lib]
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]
+      || ![regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template] $text -> index]} {
+    error "no clock tree path table in $path"
   }
-  set sorted [lsort -real -index 1 $arrivals]
-  set count [llength $sorted]
-  set median [expr {([lindex $sorted [expr {($count - 1) / 2}] 1] + [lindex $sorted [expr {$count / 2}] 1]) / 2.0}]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set added {}
-  foreach entry $sorted {
-    lassign $entry name arrival
-    set lead [expr {$median - $arrival}]
-    puts [format "Clock of %s at %.1f ps, %.1f ps before the tiles' median" $name $arrival $lead]
-    if {$lead <= 15} {
+  set slews [split $index ,]
+  set delays [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && [lindex $slews $i] < $slew} {incr i} {}
+  set low [lindex $slews [expr {$i - 1}]]
+  set high [lindex $slews $i]
+  set share [expr {double($slew - $low) / ($high - $low)}]
+  return [expr {[lindex $delays [expr {$i - 1}]] + $share * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
+}
+
+# Late clock arrival of a register, or nothing for cells that are no core register
+proc register_arrival {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICGx* [$master getName]] || [$inst findITerm CLK] eq "NULL"
+      || [string match u_axi_regs.* [$inst getName]]} {
+    return ""
+  }
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# Mean late clock arrival of the top's core registers
+proc core_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set arrival [register_arrival $inst]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Mean late clock arrival of the top's registers that launch into a tile's data
+# inputs or capture its data outputs, and their count
+proc neighbour_mean {tile} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins $tile/*] {
+    if {[regexp {^(clk|scan_|rst_n)} [get_property $pin lib_pin_name]]} {
       continue
     }
-    set tile [string range $name 0 end-4]
-    set iterm [[$block findInst $tile] findITerm clk]
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $master "${tile}_clock_delay"]
-    set delayed [odb::dbNet_create $block "${tile}_clock_delayed"]
-    $delayed setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $delayed
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set sum 0.0
+  set count 0
+  foreach cell [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                  [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    set clock [get_pins -quiet $name/CLK]
+    if {$name eq "" || $clock eq "" || [string match ICGx* [get_property $cell ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $clock arrival_max_rise]}]
+    incr count
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
+# Lead of a tile's registers on a reference, by its clock pin and its view
+proc tile_lead {tile reference} {
+  set pin [get_pins $tile/clk]
+  expr {$reference - [get_property $pin arrival_max_rise] - [tile_insertion [get_property $pin slew_max_rise]]}
+}
+
+# Ungated nets of the core clock's tree beside a point: {net arrival
+# distance}, nearest first
+proc clock_nets_near {x y reach} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_*_clk [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest <= $reach} {
+      lappend found [list $net [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise] $nearest]
+    }
+  }
+  lsort -integer -index 2 $found
+}
+
+# Clock every tile's registers within 5 ps of the top's registers that its data
+# pins meet (of the top's core mean for a tile that meets fewer than 16), by
+# the late arrival at the slow corner and the insertion delay of its slow view.
+# Each tile is fed through one or two delay buffers from the nearest clock net
+# of the tree that is early enough, the buffers' cells picked by the timer.
+# The tree of the layout with 8.64 um channels clocked the top's registers 5 to
+# 21 ps after the tiles, and that of a layout with the tile views written one
+# by one clocked two tiles 40 ps after them; flat timing missed the tiles'
+# budgets both ways.
+proc align_tile_clocks {} {
+  set ::tile_delay_count 0
+  set block [ord::get_db_block]
+  set masters {}
+  foreach name {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L
+                BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    lappend masters [[ord::get_db] findMaster $name]
+  }
+  set core_mean [core_register_mean]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set tile [$inst getName]
+    lassign [neighbour_mean $tile] reference count
+    if {$count < 16} {
+      set reference $core_mean
+    }
+    set lead [tile_lead $tile $reference]
+    puts [format "Clock of %s: registers %.1f ps before the %.1f ps of %d neighbouring registers" $tile $lead $reference $count]
+    if {abs($lead) <= 5} {
+      continue
+    }
+
+    # Try the five nearest nets that arrive 8 to 60 ps before the pin should
+    set iterm [$inst findITerm clk]
+    set original [$iterm getNet]
     set box [$iterm getBBox]
-    $buffer setLocation [expr {[$box xMin] - [dbu 1.0]}] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
+    set target [expr {[get_property [get_pins $tile/clk] arrival_max_rise] + $lead}]
+    set feeds {}
+    foreach entry [clock_nets_near [$box xMin] [$box yMin] [dbu 60.0]] {
+      lassign $entry net arrival
+      if {$arrival >= $target - 60 && $arrival <= $target - 8 && [llength $feeds] < 5} {
+        lappend feeds $net
+      }
+    }
+    set best [list $original {} $lead]
+    foreach feed $feeds {
+      set chain {}
+      set source $feed
+      set result inf
+      for {set index 0} {$index < 2 && $result > 5} {incr index} {
+        set name "${tile}_clock_delay_[incr ::tile_delay_count]"
+        set buffer [odb::dbInst_create $block [lindex $masters 0] $name]
+        set delayed [odb::dbNet_create $block "${name}_net"]
+        $delayed setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $delayed
+        $iterm connect $delayed
+        $buffer setLocation [expr {[$box xMin] - [dbu 1.0] - $index * [dbu 2.0]}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+
+        # Keep the cell that brings the registers nearest the reference
+        set chosen ""
+        foreach master $masters {
+          $buffer swapMaster $master
+          estimate_parasitics -placement
+          set trial [tile_lead $tile $reference]
+          if {$chosen eq "" || abs($trial) < abs($result_of_chosen)} {
+            set chosen $master
+            set result_of_chosen $trial
+          }
+        }
+        $buffer swapMaster $chosen
+        set result $result_of_chosen
+        lappend chain [list $buffer $delayed]
+        set source $delayed
+      }
+      puts [format "  from %s through %d buffers: %.1f ps" [$feed getName] [llength $chain] $result]
+      if {abs($result) < abs([lindex $best 2])} {
+        foreach link [lindex $best 1] {
+          lassign $link buffer delayed
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delayed
+        }
+        set best [list $feed $chain $result]
+      } else {
+        foreach link $chain {
+          lassign $link buffer delayed
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $delayed
+        }
+      }
+
+      # Put the best chain back in place
+      $iterm disconnect
+      set links [lindex $best 1]
+      if {[llength $links]} {
+        $iterm connect [lindex $links end 1]
+      } else {
+        $iterm connect [lindex $best 0]
+      }
+      estimate_parasitics -placement
+    }
+    foreach link [lindex $best 1] {
+      lappend added [lindex $link 0]
+    }
+    puts [format "Clocked %s from %s through %d buffers: registers %.1f ps before the reference" \
+      $tile [[lindex $best 0] getName] [llength [lindex $best 1]] [lindex $best 2]]
   }
   global_connect
-  puts "Delayed the clocks of [llength $added] tiles"
+  puts "Added [llength $added] tile clock buffers"
   return $added
+}
+
+# Place the tree's root beside the clock pin. The tree builder can put it
+# where its first branch begins, and in the layout with 8.64 um channels it
+# stood in the south band, 225 um from the pin, which drove that wire with a
+# slew of 142 ps.
+proc place_clock_root {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  foreach iterm [[$port getNet] getITerms] {
+    set root [$iterm getInst]
+    lassign [$root getLocation] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    puts [format "Clock root %s stands %.1f um from the clock pin" [$root getName] [microns $distance]]
+    if {$distance > [dbu 20.0]} {
+      set core [$block getCoreArea]
+      $root setLocation [$pin_box xMin] [expr {[$core yMax] - [[$root getMaster] getHeight]}]
+      $root setPlacementStatus PLACED
+      puts "Moved [$root getName] beside the clock pin"
+      return 1
+    }
+  }
+  return 0
 }
 
 # Clock each clock gate whose own registers the tree reaches more than 30 ps
@@ -156,13 +359,16 @@ proc align_gate_clocks {} {
   return $moved
 }
 
-# Build both trees. The tiles' clock pins are sinks, and the tree counts the
-# insertion delay that their timing view gives, so that a tile's registers are
-# clocked with the top's. The tool include bounds the skew and lets a tree end
+# Build both trees. The tiles' clock pins are sinks, whose insertion delay the
+# tree takes from their timing view. The tool include bounds the skew and lets a tree end
 # later where paths into it would otherwise miss hold: built alone, the
 # register block's tree ended about 190 ps before the core's.
 build_clock_tree
 set_propagated_clock [all_clocks]
+if {[place_clock_root]} {
+  assign_by_location
+  detailed_placement
+}
 estimate_parasitics -placement
 if {[align_gate_clocks]} {
   estimate_parasitics -placement
