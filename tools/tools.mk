@@ -24,8 +24,9 @@ SYNTH_EFFORT_tile := medium
 # their mean arrival; unbounded, the tree spent 22.8 ps of skew on timing.
 CTS_OPTIONS_tile := -max_skew 15
 # The engine's tree waits 300 ps for its inputs, so that the AXI tree does not
-# end about 190 ps before the core tree and cost the scan outputs 118 ps. Its
-# bound keeps the top's registers near the tiles' mean arrival, which the
-# tiles' port budgets count from: at 40 ps, two builds put the top's mean 3
-# and 16 ps after the tiles' mean.
-CTS_OPTIONS_engine := -max_skew 20 -latency_for_inputs 300
+# end about 190 ps before the core tree and cost the scan outputs 118 ps. It
+# has no skew on purpose (-max_skew 0), which also keeps repair off the tree:
+# bounded at 20 ps, the tree builder put its root in the south or west band,
+# 225 to 275 um from the clock pin, and clocked the north band up to 60 ps
+# after the others. The tree stage aligns the tiles afterwards.
+CTS_OPTIONS_engine := -max_skew 0 -latency_for_inputs 300
