@@ -12,6 +12,7 @@ source flow/engine/regions.tcl
 load_design conv_engine
 set ::clock_tree_built 1
 load_constraints
+read_sdc constraints/engine_scan_ends.sdc
 set_propagated_clock [all_clocks]
 
 # Pins over their slew limit in any mode, the trees of scan_en and test_mode
