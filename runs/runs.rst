@@ -130,6 +130,14 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      (sign-off)
 63   tile, keep-out at the search's      +9.0      0         +8.8       0         0      2,392.7     thermal_keepout_02
      place (final timing)
+64   engine, tile views one by one       +14.9     0         +5.7       0         0      --          engine_clock_tree_01
+     (flat timing)
+65   engine, tiles clocked with their    +21.2     0         +2.9       0         0      --          engine_clock_tree_01
+     neighbours (flat timing)
+66   engine, tree with no skew on        +21.2     0         +5.3       0         0      --          engine_clock_tree_01
+     purpose (flat timing)
+67   engine, ECO holds the tile scan     +21.2     0         +5.2       0         0      --          engine_clock_tree_01
+     ends (flat timing)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -283,3 +291,10 @@ and run 61 moved the monitor keep-out and was not kept. Run 62 is the
 Run 63 routes the tile with the monitor keep-out centred at (62.91, 25.38) um
 and times it in the flow's sign-off modes. Of sign-off's checks only power
 ran on it (run record "Keep-out over the sustained layer").
+
+Runs 64 to 67 build the engine with the tile's views written one by one,
+then with the tiles' clocks aligned with the top's registers around them,
+a tree with no skew on purpose rooted at the clock pin, and an ECO stage
+that also holds the tile scan ends (run record "Engine tree at the clock
+pin, tiles with their neighbours"). Their figures are flat timing's, and
+run 67 meets all 88 tile budget rows.
