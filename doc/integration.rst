@@ -300,9 +300,10 @@ register on its own clock. Either may be asserted alone.
      - ``act_ready``, ``wgt_ready`` and ``psum_valid`` low from the first edge
        that samples it low, and ``psum_credit`` ignored, until 4 edges after
        the last low sample
-     - the valid, swap and control bits of the array, the skew and the
-       deskew, the loader, the bias bank's control, the egress, both layer
-       copies, the credit count, BUSY, QUEUED, DONE_COUNT and CREDIT_OVERFLOW
+     - the valid, swap and control bits of the array, the skew valid bits,
+       the loader, the bias bank's control, the egress's copies of the last
+       cell's valid and swap bits, both layer copies, the credit count, BUSY,
+       QUEUED, DONE_COUNT and CREDIT_OVERFLOW
      - the weights, the biases, the data registers and the tap schedule table,
        which every layer loads afresh
    * - ``axi_aresetn``
