@@ -138,6 +138,8 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      purpose (flat timing)
 67   engine, ECO holds the tile scan     +21.2     0         +5.2       0         0      --          engine_clock_tree_01
      ends (flat timing)
+68   engine, release build at 2efb583    +25.9     0         +5.3       0         0      6,275.8     release_run_12
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -298,3 +300,6 @@ a tree with no skew on purpose rooted at the clock pin, and an ECO stage
 that also holds the tile scan ends (run record "Engine tree at the clock
 pin, tiles with their neighbours"). Their figures are flat timing's, and
 run 67 meets all 88 tile budget rows.
+
+Run 68 is the ``make signoff`` build of run record "Release build 12", with
+the layouts of runs 63 and 67.
