@@ -77,9 +77,9 @@ For flat timing of the chip through the engine, link ``conv_engine.v`` over
 ``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight
 tile instances (``read_spef -path``). The kit has a single extraction rule set,
 so the three SPEF files of a level are the same extraction, run once in each
-corner's session. In release build 11 the three files of each level differ
-only in their date line: none of the engine's 46,869 nets and none of the
-tile's 17,398 differs in total capacitance or resistance. (The layout tool's
+corner's session. In release build 12 the three files of each level differ
+only in their date line, over the engine's 45,567 nets and the tile's
+17,230. (The layout tool's
 own extractor, which the flow used before release build 9, did not repeat
 itself exactly: up to 1.4% in total resistance on 5 of 45,876 nets.) The
 index states the figures of each build.
@@ -104,8 +104,8 @@ register nearest the mean instead (run record "Port budgets as numbers").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` of the release build (commit c77ae9f, run record
-"Release build 11"). Both sessions read the same func constraints without port
+``make views-engine`` of the release build (commit 2efb583, run record
+"Release build 12"). Both sessions read the same func constraints without port
 drivers, and the table gives the view's slack less the flat slack at each
 port, for the ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan
 ports. A positive figure means that the view is optimistic. At a port the
@@ -127,47 +127,47 @@ one that ``flow/views/compare_ports.py`` wrote in that run.
    * - SS
      - input setup
      - 544
-     - 0.68 (``scan_in[147]``)
-     - 0.14 (``axi_araddr[11]``)
+     - 0.62 (``scan_in[133]``)
+     - 0.01 (``act_data[114]``)
    * - SS
      - input hold
      - 544
-     - 0.01 (``wgt_data[115]``)
-     - 0.83 (``scan_in[143]``)
+     - 0.00 (``act_data[0]``)
+     - 0.84 (``scan_in[133]``)
    * - SS
      - clock to output, late
      - 744
-     - -0.12 (``axi_rdata[8]``)
-     - 2.50 (``scan_out[18]``)
+     - -0.13 (``axi_rdata[4]``)
+     - 1.95 (``scan_out[140]``)
    * - SS
      - clock to output, early
      - 744
-     - 0.47 (``scan_out[1]``)
-     - 0.55 (``psum_data[182]``)
+     - 0.54 (``scan_out[147]``)
+     - 0.72 (``axi_bvalid``)
    * - FF
      - input setup
      - 544
-     - 0.59 (``scan_in[151]``)
-     - 0.10 (``axi_araddr[11]``)
+     - 0.63 (``scan_in[151]``)
+     - 0.01 (``act_data[9]``)
    * - FF
      - input hold
      - 544
-     - 0.01 (``scan_in[199]``)
-     - 0.81 (``scan_in[148]``)
+     - 0.00 (``act_data[0]``)
+     - 0.78 (``scan_in[136]``)
    * - FF
      - clock to output, late
      - 744
-     - -0.28 (``psum_data[347]``)
-     - 1.64 (``scan_out[133]``)
+     - -0.06 (``axi_rdata[15]``)
+     - 1.63 (``scan_out[140]``)
    * - FF
      - clock to output, early
      - 744
-     - 0.44 (``scan_out[151]``)
-     - 0.34 (``scan_out[5]``)
+     - 0.57 (``scan_out[143]``)
+     - 0.41 (``axi_bvalid``)
 
 No view is optimistic by more than 1 ps, but the views are optimistic at the
-scan ports: the scan inputs by up to 0.68 ps in setup, and the scan outputs by
-up to 0.47 ps in their early clock-to-output arc, which their hold checks use.
+scan ports: the scan inputs by up to 0.63 ps in setup, and the scan outputs by
+up to 0.57 ps in their early clock-to-output arc, which their hold checks use.
 Elsewhere no port is optimistic by more than 0.01 ps. Keep 1 ps of margin on
 the scan ports when you time them by the views.
 
@@ -247,13 +247,14 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in release build 11 (run record "Release build 11") gave +62.1 ps of setup
-slack (func, SS) and +5.2 ps of hold slack (func, FF). In the same run the
-engine's core clock reached the top's registers 405 to 532 ps after the clock
+in release build 12 (run record "Release build 12") gave +25.9 ps of setup
+slack (func, SS) and +5.3 ps of hold slack (func, FF). In the same run the
+engine's core clock reached the top's registers 314 to 415 ps after the clock
 pin at SS (the flow's final latency report), and its port registers lay
-within 42.0 ps of the mean, inside the 45.5 ps that the clock check allows.
+within 15.6 ps of the mean, inside the 45.5 ps that the clock check allows.
 Flat timing of the same layout meets setup and hold in every mode at SS and
-FF (+14.9 ps and +5.3 ps) but misses five tile budget rows (see Open items).
+FF (+21.2 ps and +5.2 ps) and every tile budget row, the closest with
+13.5 ps to spare.
 
 Clocks
 ------
@@ -510,9 +511,8 @@ spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
 The hottest spot moves by up to 48 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on run 63, the tile routed with this keep-out, over the
-engine of release build 11 and the workload's sustained dense layer (run
-record "Keep-out over the sustained layer"), the estimate gives:
+is smallest. Read on release build 12 over the workload's sustained dense
+layer (run record "Release build 12"), the estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
    :header-rows: 1
@@ -522,27 +522,27 @@ record "Keep-out over the sustained layer"), the estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (65.5, 37.5) um
-     - ``u_tile_3_0``
-     - 17.6 um
+     - (162.5, 34.5) um
+     - ``u_tile_3_1``
+     - 23.0 um
    * - 50 um
-     - (107.5, 88.5) um
+     - (109.5, 89.5) um
      - ``u_tile_2_0``
-     - 14.8 um
+     - 16.6 um
    * - 100 um
-     - (111.5, 103.5) um
+     - (112.5, 103.5) um
      - ``u_tile_2_0``
-     - 18.6 um
+     - 19.6 um
 
 The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
-peak, not a temperature, and at 25 um it places the peak nearer
-``u_tile_3_0``. The thermal check holds every layout to a nearest keep-out
-within 20 um of the spot at each length, and the search over the same map
-returns this place. At 25 um the peak over ``u_tile_3_1`` is within 0.5% of
-that over ``u_tile_3_0``, and an engine whose own cells tip it there fails the
-check wherever the keep-out lies. When you rebuild the engine, run
-``make thermal`` again.
+peak, not a temperature. At 25 um the peaks over ``u_tile_3_0`` and
+``u_tile_3_1`` differ by less than 0.5%, and the engine's own cells decide
+which is higher. The thermal check holds every layout to a nearest keep-out
+within 20 um of the spot at each length. Release build 12 misses it at
+25 um, and over its map no place of the keep-out comes within 20 um at all
+three lengths (21.2 um at best), see Open items. When you rebuild the
+engine, run ``make thermal`` again.
 
 The monitor's wires leave the keep-out upwards. Over each keep-out the
 abstract obstructs M5 to M7 only where a wire, via or strap of the engine or
@@ -568,7 +568,7 @@ fails where a keep-out has none.
    M7 are obstructed in full. A via stack can rise wherever M5 to M7 are free
    and M8 carries no strap: the white areas and those in violet alone. Drawn
    by ``make doc/engine_keepout_access.png`` from the abstract of release
-   build 11 (run record "Release build 11").
+   build 12 (run record "Release build 12").
 
 Power
 -----
@@ -620,9 +620,9 @@ its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
 Over the workload's sustained dense layer (bench run workload, from 762 to
-1814 ns, TT) the engine draws 114.4 mW (engine sign-off in release build 11,
-run record "Release build 11"). In the same run the engine's own static
-drop, from the bumps to the tiles' pins, was 1.64% (11.5 mV) against its
+1814 ns, TT) the engine draws 112.6 mW (engine sign-off in release build 12,
+run record "Release build 12"). In the same run the engine's own static
+drop, from the bumps to the tiles' pins, was 1.62% (11.3 mV) against its
 share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
@@ -631,10 +631,10 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in
-release build 11 (run record "Release build 11", the tiles' power over the
-same window counted in the engine's drop) and the tile's own drop of 0.132%
-(VDD) and 0.122% (VSS) from the tile's sign-off in the same build, 11.18 mW
-a tile. The worst is 2.219% (``u_tile_3_0``, VDD).
+release build 12 (run record "Release build 12", the tiles' power over the
+same window counted in the engine's drop) and the tile's own drop of 0.207%
+(VDD) and 0.246% (VSS) from the tile's sign-off in the same build, 11.0 mW
+a tile. The worst is 2.279% (``u_tile_3_0``, VDD).
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -643,29 +643,29 @@ a tile. The worst is 2.219% (``u_tile_3_0``, VDD).
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - 1.714%
-     - 1.756%
+     - 1.776%
+     - 1.874%
    * - ``u_tile_0_1``
-     - 1.896%
-     - 1.670%
+     - 1.973%
+     - 1.810%
    * - ``u_tile_1_0``
-     - 2.069%
-     - 1.534%
+     - 2.128%
+     - 1.664%
    * - ``u_tile_1_1``
-     - 1.811%
-     - 1.886%
+     - 1.879%
+     - 2.014%
    * - ``u_tile_2_0``
-     - 1.725%
-     - 1.899%
+     - 1.790%
+     - 2.026%
    * - ``u_tile_2_1``
-     - 2.049%
-     - 1.759%
+     - 2.112%
+     - 1.889%
    * - ``u_tile_3_0``
-     - 2.219%
-     - 1.718%
+     - 2.279%
+     - 1.854%
    * - ``u_tile_3_1``
-     - 1.925%
-     - 2.101%
+     - 1.989%
+     - 2.233%
 
 Tile pin order
 --------------
@@ -679,7 +679,7 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. Its sign-off in release build 11 gave
+The engine is not signed off. Its sign-off in release build 12 gave
 SIGNOFF OPEN, with every check passed and three throughput goals open. These
 items stand open in the project's list of open items, each with its figure:
 
@@ -704,45 +704,19 @@ items stand open in the project's list of open items, each with its figure:
      - 144
      - no depthwise layout can give more than 72
 
-Flat timing (``make flat-timing``) of release build 11 meets setup and hold
-in every mode at SS and FF (+14.9 ps and +5.3 ps), but five of the 88 tile
-budget rows are missed, so each tile's own sign-off does not cover these
-pins in the engine (run record "Release build 11"):
+The thermal estimate also misses on release build 12. At 25 um of
+spreading the hottest spot lies over ``u_tile_3_1``, 23.0 um from the
+nearest keep-out (20 um allowed), and over that build's power map no place
+of the 10 um keep-out comes within 20 um of the spots at all three lengths,
+which lie up to 52 um apart in the tile's frame (21.2 um at best). The place
+was judged over the tile maps of three builds (run records "Channels at
+most 10 um, and power over the sustained layer", "Keep-out over the
+sustained layer" and "Release build 12"). It passes over release build 11's
+engine and misses where the engine's own cells tip the peak at 25 um into
+the east tile of the south row (see Monitor keep-out).
 
-.. list-table:: Tile budget rows missed in release build 11
-   :header-rows: 1
-
-   * - instance and pins
-     - measured
-     - budget
-   * - ``u_tile_0_0`` ``act_in`` (``act_in_swap[3]``)
-     - 229.9 ps after the tile's mean clock
-     - 210 ps
-   * - ``u_tile_1_0`` ``act_in`` (``act_in_swap[3]``)
-     - 228.4 ps
-     - 210 ps
-   * - ``u_tile_2_0`` ``act_in`` (``act_in_swap[0]``)
-     - 219.2 ps
-     - 210 ps
-   * - ``u_tile_0_0`` ``psum_in`` (``psum_in_data[67]``)
-     - 216.9 ps
-     - 210 ps
-   * - ``u_tile_3_0`` ``psum_out`` hold (six bits)
-     - held until 38.6 ps after the tile's mean clock
-     - 25 ps
-
-The paths themselves meet timing, since each tile's actual timing is better
-than its budgets. The rows depend on how late the engine's tree clocks the
-top's registers against the tiles: in this build the tiles' mean arrivals lie
-5.0 to 21.3 ps before the mean of the top's core registers. If you rebuild
-the engine, run flat timing again.
-
-Two more of the project's checks miss on release build 11. The thermal
-estimate finds the hottest spot at 100 um of spreading 24.0 um from the
-nearest keep-out, over the check's 20 um (see Monitor keep-out). The
-engine's timing by the tile views reads the hold of ``psum_in`` of
-``u_tile_0_0`` at SS 7.5 ps tighter than flat timing, over the check's
-5 ps; the views are pessimistic there, so timing by the views stays safe on
-that path.
+Flat timing of release build 12 meets every one of the 88 tile budget rows,
+and the engine's timing by the tile views agrees with it within 2.0 ps. If
+you rebuild the engine, run both again.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

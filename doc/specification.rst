@@ -825,27 +825,26 @@ with it:
      - instance
      - in the tile's frame
    * - 25 um
-     - (65.5, 37.5) um
-     - ``u_tile_3_0``
-     - (40.4, 18.1) um
+     - (162.5, 34.5) um
+     - ``u_tile_3_1``
+     - (35.5, 15.1) um
    * - 50 um
-     - (107.5, 88.5) um
+     - (109.5, 89.5) um
      - ``u_tile_2_0``
-     - (82.4, 17.2) um
+     - (84.4, 18.2) um
    * - 100 um
-     - (111.5, 103.5) um
+     - (112.5, 103.5) um
      - ``u_tile_2_0``
-     - (86.4, 32.2) um
+     - (87.4, 32.2) um
 
-The spots are those of run 63, the tile routed with this keep-out and read
-with its own sign-off power, over the engine of release build 11 (run record
-"Keep-out over the sustained layer"). No 10 um keep-out can hold all three
-spots, because those at 25 and 100 um lie 48 um apart in the tile's frame.
-The place is therefore the one with the smallest worst distance over the
-three lengths from the spot to the edge of the nearest keep-out, among all
-places on the site and row grid at least 5 um inside the tile's edges. On
-run 63 that distance is 17.6, 14.8 and 18.6 um at 25, 50 and 100 um, and the
-search over the same map returns this place.
+The spots are those of release build 12 (run record "Release build 12"). No
+10 um keep-out can hold all three spots, because those at 25 and 100 um lie
+52 um apart in the tile's frame. The place was therefore chosen as the one
+with the smallest worst distance over the three lengths from the spot to
+the edge of the nearest keep-out, among all places on the site and row grid
+at least 5 um inside the tile's edges, over the tile routed with it and the
+engine of release build 11 (17.6, 14.8 and 18.6 um at 25, 50 and 100 um, run
+record "Keep-out over the sustained layer").
 
 The keep-out lies 12.7 um from the tile's north edge and farther from the
 others, so it covers no pin or pin access, and the channel crossings, which
@@ -856,28 +855,27 @@ they are.
 The thermal check holds every layout to this rule: at each of the three
 lengths, the nearest keep-out must contain the hottest spot or its edge must
 lie within 20 um of it. The tolerance stands for the estimate's own
-uncertainty. Because the spot moves by up to 48 um with the spreading length,
-no place comes nearer than 18.6 um to all three spots, so the tolerance
-leaves 1.4 um for the cells that each new layout moves. The estimate reads
-sign-off's power over the workload's sustained dense layer (section IR drop).
-At 25 um the peaks over ``u_tile_3_0`` and ``u_tile_3_1`` differ by less than
-0.5%. Where the engine's own cells tip it into ``u_tile_3_1``, as the engine
-of run 61 does, no place passes (20.7 um at best), so the check must be read
-again on every engine build.
+uncertainty. The estimate reads sign-off's power over the workload's
+sustained dense layer (section IR drop). At 25 um the peaks over
+``u_tile_3_0`` and ``u_tile_3_1`` differ by less than 0.5%, and the engine's
+own cells decide which is higher. In release build 12 the peak lies over
+``u_tile_3_1``, 23.0 um from the nearest keep-out, and over that map no
+place comes within 20 um of all three spots (21.2 um at best), so the check
+fails there (Integration notes, section Open items).
 
 .. figure:: engine_heat_map.png
 
    Estimated heat map of the engine at spreading lengths of 25, 50 and 100 um
    (left to right), each drawn in steps of 2% of its own peak, with the tile
    outlines in grey, the eight keep-outs in white and the hottest spot in
-   green. Drawn by ``make doc/engine_heat_map.png`` from the engine of release
-   build 11 (run 62 of the table of runs).
+   green. Drawn by ``make doc/engine_heat_map.png`` from the layouts of release
+   build 12 (run 68 of the table of runs).
 
 .. figure:: tile_layout_keepout.png
 
    The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
-   by ``make doc/tile_layout_keepout.png`` from the tile of release build 9
-   (run 55 of the table of runs), which release builds 10 and 11 keep.
+   by ``make doc/tile_layout_keepout.png`` from the tile of release build 12
+   (run 68 of the table of runs).
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -1205,15 +1203,18 @@ All eight instances are one layout, so each tile must accept data from a
 neighbour that is clocked earlier than itself. An output that holds 25 ps
 past its tile's mean arrival meets an input that accepts data 10 ps before
 its own, as long as the engine's tree keeps neighbouring tiles within 35 ps.
-The engine's tree is built with a skew bound of 20 ps, and the tree builder
-balances each tile's clock pin with the insertion delay of the tile's view.
-That still left some tiles' registers clocked about 30 ps before the others,
-so after the tree a buffer is put before the clock pin of every tile that the
-tree reaches more than 15 ps before the tiles' median. In release build 11
-(two such buffers) the tiles' mean arrivals then lie within 16.3 ps of each
-other at SS (435.0 to 451.3 ps, flat timing), but 5.0 to 21.3 ps before the
-mean of the top's core registers (456.3 ps), and five budget rows are missed
-(Integration notes, section Open items).
+The engine's tree has no skew on purpose, and its root stands beside the
+clock pin. The tree builder balances each tile's clock pin with the insertion
+delay of the tile's view, which still leaves a tile 10 to 20 ps off the
+top's registers around it. After the tree, every tile whose registers lie
+more than 5 ps from the mean arrival of the top's registers that launch into
+its data inputs or capture its data outputs is fed through one delay buffer
+from the nearest net of the tree that brings it closest. The two middle
+tiles, whose data pins meet only other tiles, are held to the mean of the
+top's core registers. In release build 12 the tiles' mean arrivals lie
+within 18.3 ps of each other at SS (351.0 to 369.3 ps, flat timing), around
+the top's core mean of 352.2 ps, and every budget row is met with at least
+13.5 ps to spare.
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
 a few ps worse than the tile alone. The engine's ECO stage repairs setup to

@@ -16,55 +16,55 @@ the integration notes and the design review are in `doc/`.
 west band with the ingress, crossbar and skew registers, the north band with
 the loader, bias bank, tap table and register block (the sequencer and the
 weight loader's input entries in its north-west corner), and the south band
-with the deskew and egress. Drawn by `make doc/engine_layout.png`.*
+with the deskew and egress. Drawn by `make doc/engine_layout.png` from release build 12.*
 
 **Status: the tile is signed off; the engine passes every check of the
-sign-off command and stays open on its throughput goals alone; three of the
-project's own checks fail on the release build.** The figures come from
-release build 11, `make signoff` on a fresh clone of commit `c77ae9f`, run in
-one go in 101 minutes (run record "Release build 11"). The tile gave
-SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check passed, and the three
-throughput goals that its list of open items holds stayed open. Release
-build 11 lays the engine out with channels of at most 10 um between its
-tiles (8.64 um between the tile rows, 9.936 um between the columns) and a
-north band one row step taller, and both levels take sign-off power over
-the workload's sustained dense layer alone (run record "Channels at most 10
-um, and power over the sustained layer"). On its layouts flat timing of the
-engine with its eight tiles meets setup and hold in every mode but misses
-five of the 88 tile budget rows, the engine's timing by the tile views
-reads one hold path 7.5 ps tighter than flat timing (5 ps allowed), and the
-thermal estimate finds the hottest spot 24.0 um from the nearest keep-out at
-100 um of spreading, over its 20 um tolerance. All three stand in the open
-items below.
-Release build 11 is not tagged as a release. The last release is release
+sign-off command and stays open on its throughput goals alone; one of the
+project's own checks, the thermal estimate, fails on the release build.**
+The figures come from release build 12, `make signoff` on a fresh clone of
+commit `2efb583`, run in one go in 80 minutes (run record "Release build
+12"). The tile gave SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check
+passed, and the three throughput goals that its list of open items holds
+stayed open. In release build 12 the engine's clock tree has its root beside
+the clock pin and no skew on purpose, each tile is clocked with the top's
+registers around it, and the tile's views time the inputs of one cell that
+carry one signal one by one (run record "Engine tree at the clock pin, tiles
+with their neighbours"); flat timing of the engine with its eight tiles
+meets every one of the 88 tile budget rows and the view agreement passes.
+The monitor keep-out sits at the thermal search's place (run record
+"Keep-out over the sustained layer"), but at 25 um of spreading the hottest
+spot of this build lies 23.0 um from it, over the 20 um tolerance, and no
+place of the keep-out meets the tolerance on this build's power map. It
+stands in the open items below.
+Release build 12 is not tagged as a release. The last release is release
 build 10 (tag `v1.5` on `6bb9333`), whose channels were 10.8 um and whose
 power was the whole workload run's. Releases 1.0 (tag `v1.0` on `0282e20`)
 to 1.4 (`v1.4` on `34d7280`) predate it. `runs/runs.rst` has the table of
-runs, `runs/release_run_11.rst` the report lines.
+runs, `runs/release_run_12.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, tile | 909 ps, every mode, SS and FF | setup +4.1 ps (SS), hold +8.7 ps (FF) | tile sign-off |
-| flow's final timing against sign-off, tile | within a few ps | +4.1 ps setup, +8.7 ps hold (equal) | `make modes-tile` |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +62.1 ps (SS), hold +5.2 ps (FF) | engine sign-off |
-| flow's final timing against sign-off, engine | within a few ps | +62.3 ps setup, +5.3 ps hold (0.2 ps from sign-off) | `make modes-engine` |
-| slew, engine | 320 ps | 221.2 ps (`clkbuf_0_clk/A`, SS) | engine sign-off |
-| port registers from the mean clock arrival, engine | 45.5 ps | 42.0 ps (`u_weight_loader.beats_left[0]`, SS) | engine sign-off |
+| core clock, tile | 909 ps, every mode, SS and FF | setup +9.0 ps (SS), hold +8.8 ps (FF) | tile sign-off |
+| flow's final timing against sign-off, tile | within a few ps | +9.0 ps setup, +8.8 ps hold (equal) | `make modes-tile` |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +25.9 ps (SS), hold +5.3 ps (FF) | engine sign-off |
+| flow's final timing against sign-off, engine | within a few ps | +25.9 ps setup, +5.2 ps hold (0.1 ps from sign-off) | `make modes-engine` |
+| slew, engine | 320 ps | 219.3 ps (`wire57074/A`, SS) | engine sign-off |
+| port registers from the mean clock arrival, engine | 45.5 ps | 15.6 ps (`u_weight_loader.g_entry[1].entry_q[91]`, SS) | engine sign-off |
 | channels between tiles | 10 um | 8.64 um between rows, 9.936 um between columns | `make check-floorplan` |
-| flat timing, engine with eight tiles | 909 ps | setup +14.9 ps (SS), hold +5.3 ps (FF), every mode | `make flat-timing` |
-| tile budgets in flat timing | 88 rows | 83 met, 5 missed (open) | `make flat-timing` |
-| views against flat timing | the same slack within a few ps | within 7.5 ps on twelve listed paths, over the 5 ps tolerance (open) | `make view-agreement` |
+| flat timing, engine with eight tiles | 909 ps | setup +21.2 ps (SS), hold +5.2 ps (FF), every mode | `make flat-timing` |
+| tile budgets in flat timing | 88 rows | 88 met, the closest with 13.5 ps to spare | `make flat-timing` |
+| views against flat timing | the same slack within 5 ps | within 2.0 ps on the listed paths | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 221, bound 240, out of reach (open) | bench run grouped_g4 |
 | grouped 3x3, g = 8 | 256 MACs/cycle | 246, at most 246.9 within 16 passes (open) | bench run grouped_g8 |
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
-| static drop, tile's own (sustained layer) | 0.5% | 0.132% (11.18 mW) | tile sign-off |
-| static drop, engine (sustained layer) | 1.9% | 1.64% (11.5 mV, 114.4 mW) | engine sign-off |
-| static drop per tile instance at 1.25x | 3% | at most 2.219% (`u_tile_3_0`, VDD) | `make instance-drop` |
-| monitor keep-out at the hottest spot | within 20 um at 25, 50 and 100 um of spreading | 14.0 and 18.9 um at 25 and 50 um, 24.0 um at 100 um (open) | `make thermal` (an estimate) |
+| static drop, tile's own (sustained layer) | 0.5% | 0.246% (VSS; 11.0 mW) | tile sign-off |
+| static drop, engine (sustained layer) | 1.9% | 1.62% (11.3 mV, 112.6 mW) | engine sign-off |
+| static drop per tile instance at 1.25x | 3% | at most 2.279% (`u_tile_3_0`, VDD) | `make instance-drop` |
+| monitor keep-out at the hottest spot | within 20 um at 25, 50 and 100 um of spreading | 23.0 um at 25 um (open), 16.6 and 19.6 um at 50 and 100 um | `make thermal` (an estimate) |
 | outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 54,724.7 um2 | sign-off |
-| SLVT share, tile / engine | 32% | 7.9% / 9.3% | `make slvt-share` |
+| SLVT share, tile / engine | 32% | 8.0% / 8.5% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 
 The RTL is frozen at commit `b302e2d`: later RTL changes need a reason from a
@@ -75,7 +75,8 @@ report, a review or a failing test.
 Closed: the RTL and its bench, which pass with mutants (each level's check
 catches all 30), coverage and gate-level runs at both levels; both levels
 from RTL to GDS in one `make signoff`; flat timing of the engine with its
-eight tiles, setup and hold in every mode; every check of the sign-off
+eight tiles, setup and hold in every mode and all 88 tile budget rows; the
+agreement of the engine's timing by the tile views with flat timing; every check of the sign-off
 command at both levels in one `make signoff` of one commit, with sign-off
 power taken over the workload's sustained dense layer; channels of at most
 10 um between the tiles, which the floorplan check judges; the port
@@ -88,8 +89,8 @@ final layouts; equivalence of the flow's netlists with the RTL; the tile pin
 order, checked against the tile's abstract; the hand-off views of both
 levels (`make views-tile`, `make views-engine`), built in the release build.
 
-Open (the throughput goals and the three own checks that miss are also
-listed, with their figures, in `signoff/pending`):
+Open (the throughput goals and the thermal estimate are also listed, with
+their figures, in `signoff/pending`):
 
 - The grouped and depthwise throughput goals, each below its required figure
   with no layout on this array able to reach it: g = 4 at 221 (the layout
@@ -106,72 +107,57 @@ listed, with their figures, in `signoff/pending`):
   the flow did: with 10 ps, sign-off of the first build of "Release build 2"
   failed by 14.5 ps on `rst_n`. The budgets are now numbers that both read
   alike, but a smaller margin would change the layout, so it stays.
-- Flat timing of release build 11 misses five of the 88 tile budget rows,
-  though every path meets setup and hold: `act_in` of `u_tile_0_0`,
-  `u_tile_1_0` and `u_tile_2_0` (229.9, 228.4 and 219.2 ps against 210 ps,
-  the swap and valid marks of the row skew chains), `psum_in` of
-  `u_tile_0_0` (216.9 ps against 210 ps) and the hold of `psum_out` of
-  `u_tile_3_0` into the column deskew (-38.6 ps against -25 ps, six bits).
-  The rows depend on the clock tree: in this build flat timing reads the
-  top's core registers clocked 456.3 ps after the clock pin on average at
-  SS and the tiles' registers 435.0 to 451.3 ps, and the layout tool reads
-  the swap mark register of row 3 of `u_tile_0_0` 35 ps after the top's
-  mean; release build 10 met every row with 2.0 ps to spare. The
-  tree's root buffer stands in the south band, 225 um from the clock pin,
-  and the tree builder fed some clock gates late, which the tree stage now
-  mends for gates whose registers are late (run record "Channels at most
-  10 um, and power over the sustained layer"). Meeting the rows needs the
-  tiles clocked later than the top's registers, or the marks' paths
-  shortened, which was not tried.
-- The engine's flow times the tiles' scan ends 60 ps (outputs) and 40 ps
-  (inputs) tighter than sign-off does after its clock tree, so the route
-  stage's slack on those ports differs from sign-off's by that much.
+- The thermal estimate misses on release build 12: at 25 um of spreading
+  the hottest spot lies over `u_tile_3_1`, 23.0 um from the nearest
+  keep-out (20 um allowed). At 25 um the peaks over `u_tile_3_0` and
+  `u_tile_3_1` differ by less than 0.5% and the engine's own cells decide
+  which is higher; the spots at 25 and 100 um lie up to 52 um apart in the
+  tile's frame, and over this build's map no place of the 10 um keep-out
+  comes within 20 um at all three lengths (21.2 um at best). The place was
+  judged over the maps of three builds: the trial of run 61, the fixed
+  point and the search over several tile maps of run 63, which passed over
+  release build 11's engine, and release build 12 (run records "Channels at
+  most 10 um, and power over the sustained layer", "Keep-out over the
+  sustained layer", "Release build 12").
+- The engine's flow and its ECO stage time the tiles' scan ends 60 ps
+  (outputs) and 40 ps (inputs) tighter than sign-off does after its clock
+  tree, so their slack on those ports differs from sign-off's by that much.
 - The flow extracts the routed wires with OpenROAD's extractor, as sign-off
   does, reads the port budgets as numbers alike, and its final timing of
   each mode times the inputs of one cell that carry one signal one by one,
   as sign-off's timer does (run records "Flow extraction as in sign-off",
   "Port budgets as numbers", "Inputs that carry one signal"): its final
   figures equal sign-off's within 0.1 ps at both levels. The stages that
-  build the layouts, and the tile's views, keep the layout tool's default,
+  build the layouts keep the layout tool's default,
   which times such inputs as switching together and read the engine's worst
   setup path 5.8 ps slower than sign-off in release build 9; with the
   setting in every stage the engine's detailed routing did not close and
   its hold missed by 16.6 ps, so the repair still works from that tighter
-  reading. The tile's views read the hold constraint of some inputs up to
-  6.2 ps larger than one by one (`psum_in_data[238]`, SS), which is why the
-  agreement of the views with flat timing went from 1.4 to 2.2 ps. The
+  reading. The
   repair, which loads both corners at once, still counts the budgets from
   the register nearest the mean, which reads 3 to 29 ps tighter than the
   number at most ports and up to 17 ps looser at the engine's AXI read
   outputs (each with 28.9 ps or more of slack in release build 8).
-- The thermal check fails on release build 11: over the workload's
-  sustained layer the hottest spot at 100 um of spreading
-  lies 24.0 um from the nearest keep-out (20 um allowed), and
-  the search's best place gives 18.6 um. A trial that moved the
-  keep-out to the best place of the first windowed map moved the tile's
-  power map with it (23.3 um at 25 um, best 20.8 um), so no place was found
-  that meets 20 um on both, and the keep-out stays where it was.
-- The engine's timing by the tile views reads the hold of `psum_in` of
-  `u_tile_0_0` in capture and shift at SS 7.5 ps tighter than flat timing
-  (150.9 against 158.4 ps of slack), over the check's 5 ps. The views are
-  pessimistic there: the tile's views keep the layout stages' timing of
-  inputs of one cell that carry one signal as switching together (2.2 ps on
-  the same path in release build 10).
-- The engine's own drop over the sustained layer is 1.64% of its
-  1.9% share; the window raised it from 1.17% in release build 10.
-- The tree stage moves a clock gate onto a sibling's net where its own
-  registers arrive more than 30 ps after the top's mean; the weight
-  loader's two input entries (37 to 41 ps after the mean in the layout
-  tool's reading) have no sibling that would bring them nearer.
+- The engine's own drop over the sustained layer is 1.62% of its
+  1.9% share.
+- The tree stage's rules (the root moved beside the clock pin, a clock gate
+  moved onto a sibling's net where its registers are more than 30 ps late,
+  each tile fed through a delay buffer to within 5 ps of the top's
+  registers around it) were tried on two placements and one release build.
+  In release build 12 the root stood 3.5 um from the pin, no gate was
+  moved, and one tile (`u_tile_3_0`) stayed 9.9 ps after its reference,
+  the best that the tried nets gave.
+- The tile's own drop rose to 0.246% (VSS) at a clock buffer beside the
+  moved keep-out, within its 0.5%; it was not examined further.
 - The monitor's wires leave the keep-out by a via stack through the free
   tracks of M5 to M7, which the abstract leaves open over each keep-out
   between the wires that cross it, up to M8 between the straps. No track is
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `c77ae9f` in 15.7 minutes on a fresh clone,
-beside the sign-off steps of release build 11 (10.3 minutes at `1de9784` on
-an otherwise idle machine).
+CI (18 steps) passed at commit `2efb583` in 13.4 minutes on a fresh clone,
+beside the first steps of release build 12 (10.3 minutes at `1de9784` on an
+otherwise idle machine).
 
 ## Using the repository
 
@@ -194,8 +180,8 @@ the project's own checks, among them flat timing and the agreement of the
 engine's timing by the tile views with it (`make flat-timing`,
 `make view-agreement`). A sign-off step counts as passed only on SIGNOFF
 PASS, so while the engine's goals are open the target ends with
-`14 passed, 4 failed` on release build 11 (the engine's sign-off, flat
-timing, the view agreement and the thermal estimate) and a non-zero status. Other targets: `make test` (the bench alone),
+`16 passed, 2 failed` on release build 12 (the engine's sign-off and the
+thermal estimate) and a non-zero status. Other targets: `make test` (the bench alone),
 `make place-tile`, `make gds-tile`, `make views-tile`, `make modes-tile`,
 `make place-engine`, `make eco-engine`, `make gds-engine`, `make views-engine`,
 `make modes-engine` and `make doc/conv_tile_pin_order.txt`. Every stage keeps
