@@ -14,10 +14,9 @@ The tree builder stood the root of the engine's tree in the south band,
 235 um (Manhattan) from the clock pin on the north edge. From there the
 trunk ran north again, and the tree's latency at SS reached 262 to 534 ps
 against 163 to 374 ps in release build 10. Its skew bound of 20 ps did not
-bound it::
-
-  [INFO CTS-0911] The tree is balanced: 47 ps are kept back for what cells, legalizing and routing may add to a tree with skew on purpose (they mostly add less), which takes up the limit of 20 ps. A limit of about 56 ps leaves room.
-  [WARNING CTS-0912] The tree of core_clk has a skew of 88.0 ps, and routing may add 28.0 ps. That passes -max_skew.
+bound it: the tree builder reported that its reserve for routing took up
+the whole bound, and it built the core clock's tree with 88 ps of skew,
+which it still counted as within the bound.
 
 Flat timing then read the top's core registers at 456.3 ps on average and
 the tiles' registers at 435.0 to 451.3 ps, so data that the top launches
@@ -50,47 +49,47 @@ tile's data pins, over the eight tiles, as the tree stage reads them.
 .. list-table::
    :header-rows: 1
 
-   * - tree options
+   * - tree built with
      - placement
      - root from the clock pin
      - spread over the tiles' neighbours
-   * - ``-max_skew 20`` (release build 11)
+   * - a skew bound of 20 ps (release build 11)
      - release build 11
      - 235 um
      - 41 ps
-   * - ``-max_skew 20``
+   * - a skew bound of 20 ps
      - run 63's tile
      - 276 um
      - 60 ps
-   * - ``-max_skew 40``
+   * - a skew bound of 40 ps
      - run 63's tile
      - 1 um
      - 16 ps
-   * - ``-max_skew 60``
+   * - a skew bound of 60 ps
      - run 63's tile
      - 225 um
      - 7 ps, latency 85 ps longer
-   * - ``-max_skew 0``
+   * - no skew on purpose
      - run 63's tile
      - 4 um
      - 12 ps
-   * - ``-max_skew 0``
+   * - no skew on purpose
      - release build 11
      - 26 um
      - 11 ps
 
-``-no_tree_balance`` and ``-latency_for_inputs trees`` left the core tree as
-it was. Building the tree without the tiles' pins and joining them after it
+Turning off the tree's wait for a later tree, or letting the tree wait for
+other trees alone and not for late inputs, left the core tree as it was. Building the tree without the tiles' pins and joining them after it
 spread the neighbours over 98 ps, and a root buffer placed at the pin before
-the tree, with the tree built behind it, gave slews of 2.1 ns. ``-max_skew
-0`` asks for no skew on purpose and keeps repair off the tree. It rooted the
+the tree, with the tree built behind it, gave slews of 2.1 ns. A tree with no skew on purpose, which repair also
+leaves alone, rooted the
 tree near the pin on both placements and, on release build 11's placement,
 brought the tree's latency from 262 to 534 ps down to 156 to 353 ps.
 
 Fix
 ---
 
-- The engine's tree is built with ``-max_skew 0``. A root that still stands
+- The engine's tree is built with no skew on purpose. A root that still stands
   more than 20 um from the clock pin is moved beside it before the tiles are
   aligned.
 - After the tree, every tile whose registers lie more than 5 ps from the
@@ -146,7 +145,7 @@ the runs table.
      - 87 of 88 (``psum_out`` hold of ``u_tile_3_0``, -30.3 ps)
      - 1.4 ps
    * - 66
-     - as 65, ``-max_skew 0``
+     - as 65, no skew on purpose
      - 350.9 to 369.3 ps
      - 86 of 88 (``scan_out`` of ``u_tile_3_0`` and ``u_tile_3_1``)
      - 1.9 ps

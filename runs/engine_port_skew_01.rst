@@ -24,7 +24,7 @@ tree then ran from the gate at x = 50 um to a buffer at x = 111 um and on to
 leaf buffers as far as x = 187 um, and the far leaves arrived 41 ps after the
 near ones. At the clock tree stage the same registers read 365 to 398 ps
 (estimate), and routing added about 20 ps on the long branches. Tree options
-did not help: ``-max_skew 60`` gave a tree of 95 ps skew, building without
+did not help: a skew bound of 60 ps gave a tree of 95 ps skew, building without
 timing 59 ps, no useful skew or gate copies changed nothing, and the layout
 tool's own tree repair on the routed engine took the skew from 99 to 88 ps
 only.
