@@ -214,6 +214,13 @@ def main():
     # Development: score the search over other builds' tile maps as well; the verdict reads only --tile-def
     parser.add_argument("--search-tile", nargs=2, action="append", default=[], metavar=("DEF", "POWER"),
                         help="another tile layout and its power that the search also scores")
+    # Development: search again with the tile's map modelled for each place, as the keep-out's own hole moves
+    parser.add_argument("--search-moved", action="store_true",
+                        help="also search over a model of the tile's map with its keep-out moved to each place")
+    parser.add_argument("--moved-step-um", type=float, default=1.0, help="step of the places of --search-moved")
+    parser.add_argument("--shares", action="store_true",
+                        help="also print the tile's power by 10 um strips and the engine's cells that weigh most "
+                             "at the spot of the shortest length")
     parser.add_argument("--png", required=True)
     parser.add_argument("--png-scale", type=int, default=2, help="pixels per grid step")
     args = parser.parse_args()
@@ -398,6 +405,80 @@ def main():
             print("  one place contains the hottest spot at every length")
         else:
             print("  no place contains the hottest spot at every length; the best one minimizes the worst distance")
+
+    # Development: where the power lies. The tile's power in strips 10 um wide
+    # across its width, and the engine's own cells by module, weighted by the
+    # shortest length's Gaussian at its spot.
+    if args.shares:
+        print()
+        strips = numpy.zeros(int(math.ceil(tile.width / 10)))
+        for x, _, w in tile_cells:
+            strips[min(int(x // 10), len(strips) - 1)] += w
+        print("Tile power in strips 10 um wide from the west edge (mW): " +
+              " ".join(f"{1e3 * w:.2f}" for w in strips))
+        length, spot = args.spreading_um[0], spots[0]
+        weights = {}
+        for name, watts in read_power(args.engine_power).items() if args.engine_power else []:
+            if name in copies or name not in engine.components or engine.components[name][1] is None:
+                continue
+            x, y, _ = engine.components[name][1]
+            module = name.split(".")[0].split("/")[0] if name.startswith("u_") else "other cells"
+            weight = watts * math.exp(-((x - spot[0]) ** 2 + (y - spot[1]) ** 2) / (2 * length ** 2))
+            weights[module] = weights.get(module, 0.0) + weight
+        total = sum(weights.values())
+        print(f"Engine's own cells weighted by the {length:g} um Gaussian at ({spot[0]:.1f}, {spot[1]:.1f}) um: "
+              f"{1e3 * total:.3f} mW in all; " +
+              ", ".join(f"{module} {100 * w / total:.0f}%" for module, w in
+                        sorted(weights.items(), key=lambda item: -item[1])[:4] if total))
+
+    # Development: the keep-out's own hole moves the tile's map. For each place
+    # on a coarser grid, the present keep-out is filled with points at the
+    # tile's mean density, the cells and points inside the place's box are
+    # taken out, the tile's power is kept by scaling, and the spots are found
+    # again.
+    if args.search_moved:
+        width = keepout_box[2] - keepout_box[0]
+        height = keepout_box[3] - keepout_box[1]
+        step = args.moved_step_um
+        xs = numpy.arange(tile.die[0] + args.clearance_um, tile.die[2] - args.clearance_um - width + 1e-6, step)
+        ys = numpy.arange(tile.die[1] + args.clearance_um, tile.die[3] - args.clearance_um - height + 1e-6, step)
+        cells = numpy.asarray(tile_cells, float)
+        tile_watts = cells[:, 2].sum()
+        free_area = (tile.die[2] - tile.die[0]) * (tile.die[3] - tile.die[1]) - width * height
+        lattice = 0.25
+        fill = [(x, y) for x in numpy.arange(keepout_box[0] + lattice / 2, keepout_box[2], lattice)
+                for y in numpy.arange(keepout_box[1] + lattice / 2, keepout_box[3], lattice)]
+        fill = numpy.array([(x, y, tile_watts / free_area * lattice * lattice) for x, y in fill])
+        scored = []
+        for x0 in xs:
+            for y0 in ys:
+                box = (x0, y0, x0 + width, y0 + height)
+                points = numpy.concatenate([cells, fill])
+                inside = ((points[:, 0] >= box[0]) & (points[:, 0] <= box[2]) &
+                          (points[:, 1] >= box[1]) & (points[:, 1] <= box[3]))
+                model = points[~inside]
+                model[:, 2] *= tile_watts / model[:, 2].sum()
+                model_watts = numpy.zeros((rows, columns))
+                for x, y, orient in copies.values():
+                    px, py = transform(orient, model[:, 0], model[:, 1], tile.width, tile.height)
+                    deposit(model_watts, numpy.column_stack([x + px, y + py, model[:, 2]]))
+                deposit(model_watts, engine_cells)
+                found = [hottest(gaussian_blur(model_watts / (grid * grid), length / grid))[2]
+                         for length in args.spreading_um]
+                distances = [min(box_distance(spot, placed_box(x, y, orient, box)) for x, y, orient in copies.values())
+                             for spot in found]
+                scored.append((max(distances), box, distances, found))
+        scored.sort(key=lambda entry: entry[0])
+        print()
+        print(f"Search with the hole moved: {len(scored)} places on a {step:g} um grid, at least "
+              f"{args.clearance_um:g} um inside the tile's edges, each over its own modelled tile map")
+        for worst, box, distances, found in scored[:5]:
+            spots_text = ", ".join("({:.1f}, {:.1f})".format(*spot) for spot in found)
+            print(f"  centre ({(box[0] + box[2]) / 2:.3f}, {(box[1] + box[3]) / 2:.3f}) um: distance to its edge "
+                  f"{', '.join(f'{length:g} um: {d:.1f}' for length, d in zip(args.spreading_um, distances))}; "
+                  f"worst {worst:.1f} um; spots {spots_text}")
+        passing = sum(1 for worst, _, _, _ in scored if worst <= args.tolerance_um)
+        print(f"  {passing} of {len(scored)} places lie within {args.tolerance_um:g} um at every length")
 
     # Picture: one panel a length, west to east in the order given. The spread
     # density is drawn in steps of 2% of its peak, tile outlines in grey,
