@@ -509,7 +509,7 @@ on M5 to M7 between the wires that cross it.
 The place comes from the project's thermal estimate (``make thermal``), which
 spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
-The hottest spot moves by up to 48 um in the tile's frame with the length, so
+The hottest spot moves by up to 55 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
 is smallest. Read on release build 12 over the workload's sustained dense
 layer (run record "Release build 12"), the estimate gives:
@@ -538,10 +538,14 @@ The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
 peak, not a temperature. At 25 um the peaks over ``u_tile_3_0`` and
 ``u_tile_3_1`` differ by less than 0.5%, and the engine's own cells decide
-which is higher. The thermal check holds every layout to a nearest keep-out
+which is higher. Outside the keep-out the tile's power is even over its
+width within 5%, so at 25 um the spot lies over the south row, where the
+column deskew in the south band adds to it, and at 100 um it lies at the
+power's centre. The thermal check holds every layout to a nearest keep-out
 within 20 um of the spot at each length. Release build 12 misses it at
 25 um, and over its map no place of the keep-out comes within 20 um at all
-three lengths (21.2 um at best), see Open items. When you rebuild the
+three lengths (21.2 um at best, 21.4 um with the keep-out's hole moved to
+each place), see Open items. When you rebuild the
 engine, run ``make thermal`` again.
 
 The monitor's wires leave the keep-out upwards. Over each keep-out the
@@ -706,14 +710,16 @@ items stand open in the project's list of open items, each with its figure:
 
 The thermal estimate also misses on release build 12. At 25 um of
 spreading the hottest spot lies over ``u_tile_3_1``, 23.0 um from the
-nearest keep-out (20 um allowed), and over that build's power map no place
-of the 10 um keep-out comes within 20 um of the spots at all three lengths,
-which lie up to 52 um apart in the tile's frame (21.2 um at best). The place
-was judged over the tile maps of three builds (run records "Channels at
-most 10 um, and power over the sustained layer", "Keep-out over the
-sustained layer" and "Release build 12"). It passes over release build 11's
-engine and misses where the engine's own cells tip the peak at 25 um into
-the east tile of the south row (see Monitor keep-out).
+nearest keep-out (20 um allowed). The spots at 25 and 100 um lie 52.8 to
+54.6 um apart in the tile's frame, and over that build's power map no place
+of the 10 um keep-out comes within 20 um of the spots at all three lengths
+(21.2 um at best), nor when the keep-out's hole is moved with each place
+(21.4 um). The place passes over release build 11's engine and misses where
+the engine's own cells tip the peak at 25 um into the east tile of the south
+row. Three attempts missed (run records "Channels at most 10 um, and power
+over the sustained layer", "Keep-out over the sustained layer", "Release
+build 12" and "Keep-out against its own hole"), so the keep-out stays where
+it is (see Monitor keep-out).
 
 Flat timing of release build 12 meets every one of the 88 tile budget rows,
 and the engine's timing by the tile views agrees with it within 2.0 ps. If

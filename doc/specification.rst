@@ -839,8 +839,8 @@ with it:
 
 The spots are those of release build 12 (run record "Release build 12"). No
 10 um keep-out can hold all three spots, because those at 25 and 100 um lie
-52 um apart in the tile's frame. The place was therefore chosen as the one
-with the smallest worst distance over the three lengths from the spot to
+52.8 to 54.6 um apart in the tile's frame. The place was therefore chosen as
+the one with the smallest worst distance over the three lengths from the spot to
 the edge of the nearest keep-out, among all places on the site and row grid
 at least 5 um inside the tile's edges, over the tile routed with it and the
 engine of release build 11 (17.6, 14.8 and 18.6 um at 25, 50 and 100 um, run
@@ -860,8 +860,10 @@ sustained dense layer (section IR drop). At 25 um the peaks over
 ``u_tile_3_0`` and ``u_tile_3_1`` differ by less than 0.5%, and the engine's
 own cells decide which is higher. In release build 12 the peak lies over
 ``u_tile_3_1``, 23.0 um from the nearest keep-out, and over that map no
-place comes within 20 um of all three spots (21.2 um at best), so the check
-fails there (Integration notes, section Open items).
+place comes within 20 um of all three spots (21.2 um at best, and 21.4 um
+when the keep-out's hole is moved with each place, run record "Keep-out
+against its own hole"), so the check fails there (Integration notes, section
+Open items).
 
 .. figure:: engine_heat_map.png
 

@@ -101,7 +101,7 @@ The thermal estimate over the sustained layer's power::
 
 At 25 um the peak moved from ``u_tile_3_0`` to ``u_tile_3_1`` with the
 engine's own cells, as run record "Keep-out over the sustained layer"
-foresaw, and in the tile's frame it lies 52 um from the spot at 100 um.
+foresaw, and in the tile's frame it lies 52.8 um from the spot at 100 um.
 Over this map no place of the 10 um keep-out comes within 20 um of all three
 spots (best 21.2 um), so moving the keep-out again cannot pass the check on
 this layout. This is the third place judged over its own tiles' maps after

@@ -303,3 +303,8 @@ run 67 meets all 88 tile budget rows.
 
 Run 68 is the ``make signoff`` build of run record "Release build 12", with
 the layouts of runs 63 and 67.
+
+Run record "Keep-out against its own hole" is an analysis over the layouts
+and power of run 68 and builds nothing, so it has no row: with the keep-out's
+hole moved to each of 1,656 places, none comes within 20 um of the hottest
+spot at all three lengths (21.4 um at best).

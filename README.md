@@ -34,8 +34,9 @@ meets every one of the 88 tile budget rows and the view agreement passes.
 The monitor keep-out sits at the thermal search's place (run record
 "Keep-out over the sustained layer"), but at 25 um of spreading the hottest
 spot of this build lies 23.0 um from it, over the 20 um tolerance, and no
-place of the keep-out meets the tolerance on this build's power map. It
-stands in the open items below.
+place of the keep-out meets the tolerance on this build's power map, also
+when the keep-out's hole is moved with the place (run record "Keep-out
+against its own hole"). It stands in the open items below.
 Release build 12 is not tagged as a release. The last release is release
 build 10 (tag `v1.5` on `6bb9333`), whose channels were 10.8 um and whose
 power was the whole workload run's. Releases 1.0 (tag `v1.0` on `0282e20`)
@@ -109,16 +110,20 @@ their figures, in `signoff/pending`):
   alike, but a smaller margin would change the layout, so it stays.
 - The thermal estimate misses on release build 12: at 25 um of spreading
   the hottest spot lies over `u_tile_3_1`, 23.0 um from the nearest
-  keep-out (20 um allowed). At 25 um the peaks over `u_tile_3_0` and
-  `u_tile_3_1` differ by less than 0.5% and the engine's own cells decide
-  which is higher; the spots at 25 and 100 um lie up to 52 um apart in the
-  tile's frame, and over this build's map no place of the 10 um keep-out
-  comes within 20 um at all three lengths (21.2 um at best). The place was
-  judged over the maps of three builds: the trial of run 61, the fixed
+  keep-out (20 um allowed). Outside the keep-out the tile's power is even
+  over its width within 5%, so at 25 um the spot lies over the south row, where the column deskew
+  in the south band adds to it; the peaks over `u_tile_3_0` and
+  `u_tile_3_1` differ by less than 0.5%. The spot at 100 um lies at the
+  power's centre, 52.8 to 54.6 um from it in the tile's frame. Over this
+  build's map no place of the 10 um keep-out comes within 20 um at all three
+  lengths (21.2 um at best), nor with the keep-out's hole moved to each
+  place (21.4 um). Three attempts missed: the trial of run 61, the fixed
   point and the search over several tile maps of run 63, which passed over
-  release build 11's engine, and release build 12 (run records "Channels at
-  most 10 um, and power over the sustained layer", "Keep-out over the
-  sustained layer", "Release build 12").
+  release build 11's engine and gave 23.0 um in release build 12, and the
+  search with the hole moved (run records "Channels at most 10 um, and power
+  over the sustained layer", "Keep-out over the sustained layer", "Release
+  build 12", "Keep-out against its own hole"). The keep-out stays where it
+  is and the miss stays listed.
 - The engine's flow and its ECO stage time the tiles' scan ends 60 ps
   (outputs) and 40 ps (inputs) tighter than sign-off does after its clock
   tree, so their slack on those ports differs from sign-off's by that much.
@@ -147,8 +152,11 @@ their figures, in `signoff/pending`):
   In release build 12 the root stood 3.5 um from the pin, no gate was
   moved, and one tile (`u_tile_3_0`) stayed 9.9 ps after its reference,
   the best that the tried nets gave.
-- The tile's own drop rose to 0.246% (VSS) at a clock buffer beside the
-  moved keep-out, within its 0.5%; it was not examined further.
+- The tile's own drop rose to 0.207% (VDD) and 0.246% (VSS), within its
+  0.5%, at a clock leaf buffer 0.6 um west of the keep-out: the rows that
+  the keep-out cuts end in rail stubs fed through one via stack each, since
+  no stack stands over the keep-out (run record "Keep-out against its own
+  hole"). The grid was not changed.
 - The monitor's wires leave the keep-out by a via stack through the free
   tracks of M5 to M7, which the abstract leaves open over each keep-out
   between the wires that cross it, up to M8 between the straps. No track is
