@@ -164,8 +164,9 @@ their figures, in `signoff/pending`):
   abstract's read-back check fails where a keep-out has none.
 
 CI (18 steps) passed at commit `2efb583` in 13.4 minutes on a fresh clone,
-beside the first steps of release build 12, and at `c3b1218`, with
-documents only changed since, in 13.3 minutes.
+beside the first steps of release build 12, and at `fd09521`, with
+documents and development options of the thermal estimate only changed
+since, in 13.5 minutes.
 
 ## Using the repository
 
