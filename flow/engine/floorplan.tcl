@@ -302,7 +302,25 @@ define_region corner [list $core_llx $north_floor $band_east $core_ury] {
 define_region north [list [expr {$band_east + 0.54}] $north_floor $core_urx $core_ury] {
   u_weight_loader. u_bias_bank. u_tap_table. u_axi_regs.
 }
-define_region south [list $core_llx $core_lly $core_urx $south_ceiling] {
+# The south band is cut in three along x. The middle part, from 40 to 160 um,
+# holds the deskew of the west tile column's ten columns, 3,480 of the band's
+# 4,560 deskew registers, at about 78% fill, so that most of the band's power
+# lies under the keep-out of u_tile_3_0 and the hottest spot at 25 um of
+# spreading lies beside that keep-out, as the monitor's place requires. The
+# west part holds the egress's handshake and credit registers beside their
+# pins, the east part the rest of the deskew and the egress. Each egress data
+# register then moves into the part over its pin.
+set deskew_west 40.0
+set deskew_east 160.0
+set deskew_prefixes {}
+for {set column 0} {$column < 10} {incr column} {
+  lappend deskew_prefixes "u_column_deskew.g_col\[$column\]."
+}
+define_region south_west [list $core_llx $core_lly [expr {$deskew_west - 0.54}] $south_ceiling] {
+  u_psum_egress.credit_q u_psum_egress.valid_q u_psum_egress.swap_left_q
+}
+define_region south_middle [list $deskew_west $core_lly $deskew_east $south_ceiling] $deskew_prefixes
+define_region south [list [expr {$deskew_east + 0.54}] $core_lly $core_urx $south_ceiling] {
   u_column_deskew. u_psum_egress.
 }
 define_region west_middle \
@@ -328,6 +346,7 @@ for {set row 0} {$row < 4} {incr row} {
 # Assign the named registers and gates, then the logic between them
 assign_named_cells
 assign_port_drivers
+assign_port_registers psum_data*
 assign_input_cone {rst_n test_mode} corner
 
 # Keep the table's lane read, a 16-way AND-OR over its 1,024 lane bits, in the

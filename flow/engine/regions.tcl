@@ -410,3 +410,44 @@ proc assign_port_drivers {} {
   }
   puts "Assigned $assigned gates that drive output ports to the regions at their pins"
 }
+
+# Put each register that drives an output port of the pattern, through the
+# gate that drives the pin, into that gate's region, which is the region
+# nearest the pin (assign_port_drivers)
+proc assign_port_registers {pattern} {
+  set block [ord::get_db_block]
+  set assigned 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isOutputSignal] || [$gate getRegion] eq "NULL"} {
+        continue
+      }
+      set region [$gate getRegion]
+      foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          set inst [$driver getInst]
+          if {![$driver isOutputSignal] || ![movable_cell $inst] || ![[$inst getMaster] isSequential]} {
+            continue
+          }
+          set old [$inst getRegion]
+          if {$old ne $region} {
+            if {$old ne "NULL"} {
+              $old removeInst $inst
+            }
+            $region addInst $inst
+            incr assigned
+          }
+        }
+      }
+    }
+  }
+  puts "Moved $assigned registers that drive $pattern into the regions of their pin drivers"
+}
