@@ -77,8 +77,8 @@ For flat timing of the chip through the engine, link ``conv_engine.v`` over
 ``conv_tile.v`` and read ``conv_tile_CORNER.spef`` once for each of the eight
 tile instances (``read_spef -path``). The kit has a single extraction rule set,
 so the three SPEF files of a level are the same extraction, run once in each
-corner's session. In release build 12 the three files of each level differ
-only in their date line, over the engine's 45,567 nets and the tile's
+corner's session. In release build 13 the three files of each level differ
+only in their date line, over the engine's 44,754 nets and the tile's
 17,230. (The layout tool's
 own extractor, which the flow used before release build 9, did not repeat
 itself exactly: up to 1.4% in total resistance on 5 of 45,876 nets.) The
@@ -104,8 +104,8 @@ register nearest the mean instead (run record "Port budgets as numbers").
 
 The timing views were compared with flat timing of the engine, that is the
 engine's netlist linked over the tile's with both levels' SPEF, in the run of
-``make views-engine`` of the release build (commit 2efb583, run record
-"Release build 12"). Both sessions read the same func constraints without port
+``make views-engine`` of the release build (commit 4f75a79, run record
+"Release build 13"). Both sessions read the same func constraints without port
 drivers, and the table gives the view's slack less the flat slack at each
 port, for the ports ``act_*``, ``wgt_*``, ``psum_*``, ``axi_*`` and the scan
 ports. A positive figure means that the view is optimistic. At a port the
@@ -127,47 +127,47 @@ one that ``flow/views/compare_ports.py`` wrote in that run.
    * - SS
      - input setup
      - 544
-     - 0.62 (``scan_in[133]``)
-     - 0.01 (``act_data[114]``)
+     - 0.55 (``scan_in[120]``)
+     - 0.17 (``axi_awvalid``)
    * - SS
      - input hold
      - 544
-     - 0.00 (``act_data[0]``)
-     - 0.84 (``scan_in[133]``)
+     - 0.00 (``axi_wstrb[3]``)
+     - 0.71 (``scan_in[118]``)
    * - SS
      - clock to output, late
      - 744
-     - -0.13 (``axi_rdata[4]``)
-     - 1.95 (``scan_out[140]``)
+     - -0.13 (``scan_out[221]``)
+     - 1.67 (``scan_out[128]``)
    * - SS
      - clock to output, early
      - 744
-     - 0.54 (``scan_out[147]``)
-     - 0.72 (``axi_bvalid``)
+     - 0.51 (``scan_out[19]``)
+     - 0.44 (``psum_data[104]``)
    * - FF
      - input setup
      - 544
-     - 0.63 (``scan_in[151]``)
-     - 0.01 (``act_data[9]``)
+     - 0.42 (``scan_in[118]``)
+     - 0.08 (``axi_araddr[11]``)
    * - FF
      - input hold
      - 544
-     - 0.00 (``act_data[0]``)
-     - 0.78 (``scan_in[136]``)
+     - 0.01 (``wgt_data[83]``)
+     - 0.52 (``scan_in[78]``)
    * - FF
      - clock to output, late
      - 744
-     - -0.06 (``axi_rdata[15]``)
-     - 1.63 (``scan_out[140]``)
+     - -0.04 (``scan_out[168]``)
+     - 1.33 (``scan_out[125]``)
    * - FF
      - clock to output, early
      - 744
-     - 0.57 (``scan_out[143]``)
-     - 0.41 (``axi_bvalid``)
+     - 0.34 (``scan_out[125]``)
+     - 0.27 (``psum_data[66]``)
 
 No view is optimistic by more than 1 ps, but the views are optimistic at the
-scan ports: the scan inputs by up to 0.63 ps in setup, and the scan outputs by
-up to 0.57 ps in their early clock-to-output arc, which their hold checks use.
+scan ports: the scan inputs by up to 0.55 ps in setup, and the scan outputs by
+up to 0.51 ps in their early clock-to-output arc, which their hold checks use.
 Elsewhere no port is optimistic by more than 0.01 ps. Keep 1 ps of margin on
 the scan ports when you time them by the views.
 
@@ -247,14 +247,14 @@ from one, except the scan chain ends, which run by wire between the north pins
 and the chains in the tiles.
 
 With these budgets and the tiles timed by their views, the engine's sign-off
-in release build 12 (run record "Release build 12") gave +25.9 ps of setup
-slack (func, SS) and +5.3 ps of hold slack (func, FF). In the same run the
-engine's core clock reached the top's registers 314 to 415 ps after the clock
-pin at SS (the flow's final latency report), and its port registers lay
-within 15.6 ps of the mean, inside the 45.5 ps that the clock check allows.
-Flat timing of the same layout meets setup and hold in every mode at SS and
-FF (+21.2 ps and +5.2 ps) and every tile budget row, the closest with
-13.5 ps to spare.
+in release build 13 (run record "Release build 13") gave +43.1 ps of setup
+slack (func, SS) and +7.6 ps of hold slack (func, FF). In the same run the
+flow's final latency report gives the core clock 278 to 379 ps after the
+clock pin at SS, the latest at ``u_tile_2_0``'s clock pin, and the port
+registers lay within 28.0 ps of the mean, inside the 45.5 ps that the clock
+check allows. Flat timing of the same layout meets setup and hold in every
+mode at SS and FF (+21.2 ps and +7.6 ps) and every tile budget row, the
+closest (the hold of ``u_tile_3_0``'s ``psum_out``) with 1.6 ps to spare.
 
 Clocks
 ------
@@ -509,10 +509,10 @@ on M5 to M7 between the wires that cross it.
 The place comes from the project's thermal estimate (``make thermal``), which
 spreads the workload's power map of both levels, bands included, at three
 spreading lengths, because the spreading length in the die is not known well.
-The hottest spot moves by up to 55 um in the tile's frame with the length, so
+The hottest spot moves by up to 40 um in the tile's frame with the length, so
 the keep-out sits where its worst distance to the spot over the three lengths
-is smallest. Read on release build 12 over the workload's sustained dense
-layer (run record "Release build 12"), the estimate gives:
+is small. Read on release build 13 over the workload's sustained dense
+layer (run record "Release build 13"), the estimate gives:
 
 .. list-table:: Hottest spot of the workload's power map
    :header-rows: 1
@@ -522,31 +522,29 @@ layer (run record "Release build 12"), the estimate gives:
      - nearest keep-out
      - from its edge
    * - 25 um
-     - (162.5, 34.5) um
-     - ``u_tile_3_1``
-     - 23.0 um
+     - (77.5, 30.5) um
+     - ``u_tile_3_0``
+     - 10.7 um
    * - 50 um
-     - (109.5, 89.5) um
+     - (107.5, 82.5) um
      - ``u_tile_2_0``
-     - 16.6 um
+     - 17.1 um
    * - 100 um
-     - (112.5, 103.5) um
+     - (111.5, 103.5) um
      - ``u_tile_2_0``
-     - 19.6 um
+     - 18.6 um
 
 The monitor goes in the keep-out of ``u_tile_2_0``, the nearest at 50 and
 100 um, and the other seven keep-outs stay empty. The estimate places the
-peak, not a temperature. At 25 um the peaks over ``u_tile_3_0`` and
-``u_tile_3_1`` differ by less than 0.5%, and the engine's own cells decide
-which is higher. Outside the keep-out the tile's power is even over its
-width within 5%, so at 25 um the spot lies over the south row, where the
-column deskew in the south band adds to it, and at 100 um it lies at the
-power's centre. The thermal check holds every layout to a nearest keep-out
-within 20 um of the spot at each length. Release build 12 misses it at
-25 um, and over its map no place of the keep-out comes within 20 um at all
-three lengths (21.2 um at best, 21.4 um with the keep-out's hole moved to
-each place), see Open items. When you rebuild the
-engine, run ``make thermal`` again.
+peak, not a temperature. Outside the keep-out the tile's power is even over
+its width within 5%, so at 25 um the engine's own cells place the spot: the
+middle part of the south band, from 40 to 160 um, holds the deskew of the
+west tile column under ``u_tile_3_0``'s keep-out and holds the spot beside
+it. At 50 and 100 um the spot lies near the power's centre. The thermal
+check holds every layout to a nearest keep-out within 20 um of the spot at
+each length; release build 13 leaves 2.9 um of that at 50 um and 1.4 um at
+100 um. When you rebuild the engine, or move cells in its south band, run
+``make thermal`` again.
 
 The monitor's wires leave the keep-out upwards. Over each keep-out the
 abstract obstructs M5 to M7 only where a wire, via or strap of the engine or
@@ -572,7 +570,7 @@ fails where a keep-out has none.
    M7 are obstructed in full. A via stack can rise wherever M5 to M7 are free
    and M8 carries no strap: the white areas and those in violet alone. Drawn
    by ``make doc/engine_keepout_access.png`` from the abstract of release
-   build 12 (run record "Release build 12").
+   build 13 (run record "Release build 13").
 
 Power
 -----
@@ -624,9 +622,9 @@ its bump array, every instance's drop changes and the figures below must be
 computed again at that offset.
 
 Over the workload's sustained dense layer (bench run workload, from 762 to
-1814 ns, TT) the engine draws 112.6 mW (engine sign-off in release build 12,
-run record "Release build 12"). In the same run the engine's own static
-drop, from the bumps to the tiles' pins, was 1.62% (11.3 mV) against its
+1814 ns, TT) the engine draws 112.7 mW (engine sign-off in release build 13,
+run record "Release build 13"). In the same run the engine's own static
+drop, from the bumps to the tiles' pins, was 1.67% (11.7 mV) against its
 share of 1.9%.
 
 The limit is a static drop of 3% per rail in every tile instance at 1.25 times
@@ -635,10 +633,10 @@ worst drop at the instance's pins and the tile's own worst drop (Engine
 specification, section IR drop).
 
 The table comes from ``make instance-drop`` on the engine's sign-off in
-release build 12 (run record "Release build 12", the tiles' power over the
+release build 13 (run record "Release build 13", the tiles' power over the
 same window counted in the engine's drop) and the tile's own drop of 0.207%
 (VDD) and 0.246% (VSS) from the tile's sign-off in the same build, 11.0 mW
-a tile. The worst is 2.279% (``u_tile_3_0``, VDD).
+a tile. The worst is 2.349% (``u_tile_3_0``, VDD).
 
 .. list-table:: Worst drop per rail at 1.25 times the workload's power
    :header-rows: 1
@@ -647,29 +645,29 @@ a tile. The worst is 2.279% (``u_tile_3_0``, VDD).
      - VDD
      - VSS
    * - ``u_tile_0_0``
-     - 1.776%
-     - 1.874%
-   * - ``u_tile_0_1``
-     - 1.973%
-     - 1.810%
-   * - ``u_tile_1_0``
-     - 2.128%
-     - 1.664%
-   * - ``u_tile_1_1``
+     - 1.782%
      - 1.879%
-     - 2.014%
+   * - ``u_tile_0_1``
+     - 1.963%
+     - 1.799%
+   * - ``u_tile_1_0``
+     - 2.136%
+     - 1.669%
+   * - ``u_tile_1_1``
+     - 1.878%
+     - 2.012%
    * - ``u_tile_2_0``
-     - 1.790%
-     - 2.026%
+     - 1.803%
+     - 2.016%
    * - ``u_tile_2_1``
-     - 2.112%
-     - 1.889%
+     - 2.111%
+     - 1.890%
    * - ``u_tile_3_0``
-     - 2.279%
-     - 1.854%
+     - 2.349%
+     - 1.817%
    * - ``u_tile_3_1``
-     - 1.989%
-     - 2.233%
+     - 1.978%
+     - 2.242%
 
 Tile pin order
 --------------
@@ -683,7 +681,7 @@ commit that changed it last.
 Open items
 ----------
 
-The engine is not signed off. Its sign-off in release build 12 gave
+The engine is not signed off. Its sign-off in release build 13 gave
 SIGNOFF OPEN, with every check passed and three throughput goals open. These
 items stand open in the project's list of open items, each with its figure:
 
@@ -708,21 +706,8 @@ items stand open in the project's list of open items, each with its figure:
      - 144
      - no depthwise layout can give more than 72
 
-The thermal estimate also misses on release build 12. At 25 um of
-spreading the hottest spot lies over ``u_tile_3_1``, 23.0 um from the
-nearest keep-out (20 um allowed). The spots at 25 and 100 um lie 52.8 to
-54.6 um apart in the tile's frame, and over that build's power map no place
-of the 10 um keep-out comes within 20 um of the spots at all three lengths
-(21.2 um at best), nor when the keep-out's hole is moved with each place
-(21.4 um). The place passes over release build 11's engine and misses where
-the engine's own cells tip the peak at 25 um into the east tile of the south
-row. Three attempts missed (run records "Channels at most 10 um, and power
-over the sustained layer", "Keep-out over the sustained layer", "Release
-build 12" and "Keep-out against its own hole"), so the keep-out stays where
-it is (see Monitor keep-out).
-
-Flat timing of release build 12 meets every one of the 88 tile budget rows,
-and the engine's timing by the tile views agrees with it within 2.0 ps. If
+Flat timing of release build 13 meets every one of the 88 tile budget rows,
+and the engine's timing by the tile views agrees with it within 1.2 ps. If
 you rebuild the engine, run both again.
 
 The route for the monitor's wires (see Monitor keep-out) is open as well.

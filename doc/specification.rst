@@ -825,26 +825,29 @@ with it:
      - instance
      - in the tile's frame
    * - 25 um
-     - (162.5, 34.5) um
-     - ``u_tile_3_1``
-     - (35.5, 15.1) um
+     - (77.5, 30.5) um
+     - ``u_tile_3_0``
+     - (52.4, 11.1) um
    * - 50 um
-     - (109.5, 89.5) um
+     - (107.5, 82.5) um
      - ``u_tile_2_0``
-     - (84.4, 18.2) um
+     - (82.4, 11.2) um
    * - 100 um
-     - (112.5, 103.5) um
+     - (111.5, 103.5) um
      - ``u_tile_2_0``
-     - (87.4, 32.2) um
+     - (86.4, 32.2) um
 
-The spots are those of release build 12 (run record "Release build 12"). No
+The spots are those of release build 13 (run record "Release build 13"). No
 10 um keep-out can hold all three spots, because those at 25 and 100 um lie
-52.8 to 54.6 um apart in the tile's frame. The place was therefore chosen as
-the one with the smallest worst distance over the three lengths from the spot to
-the edge of the nearest keep-out, among all places on the site and row grid
-at least 5 um inside the tile's edges, over the tile routed with it and the
-engine of release build 11 (17.6, 14.8 and 18.6 um at 25, 50 and 100 um, run
-record "Keep-out over the sustained layer").
+40.0 um apart in the tile's frame. The place is the one with the smallest
+worst distance over the three lengths from the spot to the edge of the
+nearest keep-out, among all places on the site and row grid at least 5 um
+inside the tile's edges, that the search gave over the tile routed with it
+and the engine of release build 11 (run record "Keep-out over the sustained
+layer"). Over release build 13 the search's best place would lie 6.4 um
+east and 3.5 um south of it; a tile with the keep-out there changed the
+engine's layout and missed four tile budget rows in flat timing, so the
+keep-out stays (run record "Deskew under the keep-out").
 
 The keep-out lies 12.7 um from the tile's north edge and farther from the
 others, so it covers no pin or pin access, and the channel crossings, which
@@ -856,14 +859,13 @@ The thermal check holds every layout to this rule: at each of the three
 lengths, the nearest keep-out must contain the hottest spot or its edge must
 lie within 20 um of it. The tolerance stands for the estimate's own
 uncertainty. The estimate reads sign-off's power over the workload's
-sustained dense layer (section IR drop). At 25 um the peaks over
-``u_tile_3_0`` and ``u_tile_3_1`` differ by less than 0.5%, and the engine's
-own cells decide which is higher. In release build 12 the peak lies over
-``u_tile_3_1``, 23.0 um from the nearest keep-out, and over that map no
-place comes within 20 um of all three spots (21.2 um at best, and 21.4 um
-when the keep-out's hole is moved with each place, run record "Keep-out
-against its own hole"), so the check fails there (Integration notes, section
-Open items).
+sustained dense layer (section IR drop). The tile's power is even over its
+width within 5% outside the keep-out, so at 25 um the engine's own cells
+place the peak. The middle part of the south band holds the deskew of the
+west tile column under ``u_tile_3_0``'s keep-out (section Engine), which
+holds the spot at 25 um beside that keep-out. In release build 13 the
+nearest keep-out lies 10.7, 17.1 and 18.6 um from the spot at 25, 50 and
+100 um.
 
 .. figure:: engine_heat_map.png
 
@@ -871,13 +873,13 @@ Open items).
    (left to right), each drawn in steps of 2% of its own peak, with the tile
    outlines in grey, the eight keep-outs in white and the hottest spot in
    green. Drawn by ``make doc/engine_heat_map.png`` from the layouts of release
-   build 12 (run 68 of the table of runs).
+   build 13 (run 71 of the table of runs).
 
 .. figure:: tile_layout_keepout.png
 
    The routed tile (92.0 x 43.2 um) with its keep-out outlined in white. Drawn
-   by ``make doc/tile_layout_keepout.png`` from the tile of release build 12
-   (run 68 of the table of runs).
+   by ``make doc/tile_layout_keepout.png`` from the tile of release build 13
+   (run 71 of the table of runs).
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -948,8 +950,12 @@ logic near the pins and the array edges it serves:
        loader's two input entries beside the weight pins
    * - south band
      - about 20 um tall
-     - ``column_deskew`` and ``psum_egress``, each column's registers under the
-       column
+     - ``column_deskew`` and ``psum_egress`` in three parts along x: from 40
+       to 160 um the deskew of columns 0 to 9, which holds most of the band's
+       power under ``u_tile_3_0``'s keep-out; west of it the egress's
+       handshake and credit registers beside their pins; east of it the rest
+       of the deskew and the egress. Each egress data register stands in the
+       part over its pin
    * - vertical channel
      - at most 10 um (9.936 um, 23 sites of 0.432 um)
      - the activation crossing from ``u_tile_R_0`` to ``u_tile_R_1``
@@ -1213,10 +1219,10 @@ more than 5 ps from the mean arrival of the top's registers that launch into
 its data inputs or capture its data outputs is fed through one delay buffer
 from the nearest net of the tree that brings it closest. The two middle
 tiles, whose data pins meet only other tiles, are held to the mean of the
-top's core registers. In release build 12 the tiles' mean arrivals lie
-within 18.3 ps of each other at SS (351.0 to 369.3 ps, flat timing), around
-the top's core mean of 352.2 ps, and every budget row is met with at least
-13.5 ps to spare.
+top's core registers. In release build 13 the tiles' mean arrivals lie
+within 33.1 ps of each other at SS (318.2 to 351.3 ps, flat timing), around
+the top's core mean of 322.9 ps, and every budget row is met, the closest
+(the hold of ``u_tile_3_0``'s ``psum_out``) with 1.6 ps to spare.
 The tile repairs hold with 6 ps beyond these budgets, and its ECO stage runs
 whenever less than 4 ps is left, because flat timing reads hold inside a tile
 a few ps worse than the tile alone. The engine's ECO stage repairs setup to

@@ -140,6 +140,12 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      ends (flat timing)
 68   engine, release build at 2efb583    +25.9     0         +5.3       0         0      6,275.8     release_run_12
      (sign-off)
+69   engine, west column's deskew under  +21.2     0         +7.6       0         0      --          thermal_keepout_04
+     the keep-out (flat timing)
+70   tile and engine, trial: keep-out    +13.7     0         +5.7       0         0      --          thermal_keepout_04
+     at search's place (flat timing)
+71   engine, release build at 4f75a79    +43.1     0         +7.6       0         0      6,289.6     release_run_13
+     (sign-off)
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -308,3 +314,14 @@ Run record "Keep-out against its own hole" is an analysis over the layouts
 and power of run 68 and builds nothing, so it has no row: with the keep-out's
 hole moved to each of 1,656 places, none comes within 20 um of the hottest
 spot at all three lengths (21.4 um at best).
+
+Run 69 cuts the engine's south band in three and puts the deskew of the west
+tile column in its middle part, under ``u_tile_3_0``'s keep-out; over
+sign-off's power the thermal estimate passes at 10.7, 17.1 and 18.6 um, and
+flat timing meets all 88 tile budget rows. Run 70 also moves the keep-out to
+the search's place on run 69 and was not kept: the estimate passes at 14.1,
+11.8 and 13.7 um, but flat timing misses four tile budget rows (run record
+"Deskew under the keep-out").
+
+Run 71 is the ``make signoff`` build of run record "Release build 13", with
+the layouts of run 69; every one of the project's own checks passes on it.

@@ -6,18 +6,18 @@ engine,bench_grouped_g8_macs_per_cycle,246
 engine,bench_grouped_macs_per_cycle,221
 engine,bench_sustained_from_ns,762
 engine,bench_sustained_to_ns,1814
-engine,cell_area_um2,6275.8
+engine,cell_area_um2,6289.64
 engine,core_area_um2,53717.9
 engine,die_area_um2,54724.7
 engine,excepted_endpoints,0
 engine,exceptions,6
-engine,hold_slack_ns,0.005289
+engine,hold_slack_ns,0.0076
 engine,period_ns,0.90909
-engine,power_mw,112.587
-engine,setup_slack_ns,0.025937
+engine,power_mw,112.738
+engine,setup_slack_ns,0.043111
 engine,synth_cells,22072
 engine,timed_endpoints,70568
-engine,wire_length_um,446829
+engine,wire_length_um,391854
 tile,bench_act_latency_cycles,4
 tile,bench_dense_macs_per_cycle,320
 tile,bench_depthwise_macs_per_cycle,72

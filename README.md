@@ -16,56 +16,54 @@ the integration notes and the design review are in `doc/`.
 west band with the ingress, crossbar and skew registers, the north band with
 the loader, bias bank, tap table and register block (the sequencer and the
 weight loader's input entries in its north-west corner), and the south band
-with the deskew and egress. Drawn by `make doc/engine_layout.png` from release build 12.*
+with the deskew and egress, the west tile column's deskew in its middle
+part. Drawn by `make doc/engine_layout.png` from release build 13.*
 
 **Status: the tile is signed off; the engine passes every check of the
-sign-off command and stays open on its throughput goals alone; one of the
-project's own checks, the thermal estimate, fails on the release build.**
-The figures come from release build 12, `make signoff` on a fresh clone of
-commit `2efb583`, run in one go in 80 minutes (run record "Release build
-12"). The tile gave SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check
+sign-off command and stays open on its throughput goals alone; every one of
+the project's own checks passes on the release build.**
+The figures come from release build 13, `make signoff` on a fresh clone of
+commit `4f75a79`, run in one go in 115 minutes (run record "Release build
+13"). The tile gave SIGNOFF PASS. The engine gave SIGNOFF OPEN: every check
 passed, and the three throughput goals that its list of open items holds
-stayed open. In release build 12 the engine's clock tree has its root beside
-the clock pin and no skew on purpose, each tile is clocked with the top's
-registers around it, and the tile's views time the inputs of one cell that
-carry one signal one by one (run record "Engine tree at the clock pin, tiles
-with their neighbours"); flat timing of the engine with its eight tiles
-meets every one of the 88 tile budget rows and the view agreement passes.
-The monitor keep-out sits at the thermal search's place (run record
-"Keep-out over the sustained layer"), but at 25 um of spreading the hottest
-spot of this build lies 23.0 um from it, over the 20 um tolerance, and no
-place of the keep-out meets the tolerance on this build's power map, also
-when the keep-out's hole is moved with the place (run record "Keep-out
-against its own hole"). It stands in the open items below.
-Release build 12 is not tagged as a release. The last release is release
+stayed open. The clone had no lock beside it, so the sign-off command's lock
+check gave N/A there; it passed on a clone of the same commit beside the
+lock and in CI. In release build 13 the engine's south band is cut in three
+placement regions, and its middle part, from 40 to 160 um, holds the deskew
+of the west tile column under `u_tile_3_0`'s monitor keep-out, so that the
+hottest spot at 25 um of spreading lies beside that keep-out (run record
+"Deskew under the keep-out"). The thermal estimate passes at 10.7, 17.1
+and 18.6 um (20 um allowed), flat timing of the engine with its eight tiles
+meets every one of the 88 tile budget rows, and the view agreement passes.
+Release build 13 is not tagged as a release. The last release is release
 build 10 (tag `v1.5` on `6bb9333`), whose channels were 10.8 um and whose
 power was the whole workload run's. Releases 1.0 (tag `v1.0` on `0282e20`)
 to 1.4 (`v1.4` on `34d7280`) predate it. `runs/runs.rst` has the table of
-runs, `runs/release_run_12.rst` the report lines.
+runs, `runs/release_run_13.rst` the report lines.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, tile | 909 ps, every mode, SS and FF | setup +9.0 ps (SS), hold +8.8 ps (FF) | tile sign-off |
 | flow's final timing against sign-off, tile | within a few ps | +9.0 ps setup, +8.8 ps hold (equal) | `make modes-tile` |
-| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +25.9 ps (SS), hold +5.3 ps (FF) | engine sign-off |
-| flow's final timing against sign-off, engine | within a few ps | +25.9 ps setup, +5.2 ps hold (0.1 ps from sign-off) | `make modes-engine` |
-| slew, engine | 320 ps | 219.3 ps (`wire57074/A`, SS) | engine sign-off |
-| port registers from the mean clock arrival, engine | 45.5 ps | 15.6 ps (`u_weight_loader.g_entry[1].entry_q[91]`, SS) | engine sign-off |
+| core clock, engine (tiles by their views) | 909 ps, every mode, SS and FF | setup +43.1 ps (SS), hold +7.6 ps (FF) | engine sign-off |
+| flow's final timing against sign-off, engine | within a few ps | +43.1 ps setup, +7.6 ps hold (equal) | `make modes-engine` |
+| slew, engine | 320 ps | 220.8 ps (`load_slew47822/A`, FF) | engine sign-off |
+| port registers from the mean clock arrival, engine | 45.5 ps | 28.0 ps (`u_act_ingress.entry_valid[0]`, SS) | engine sign-off |
 | channels between tiles | 10 um | 8.64 um between rows, 9.936 um between columns | `make check-floorplan` |
-| flat timing, engine with eight tiles | 909 ps | setup +21.2 ps (SS), hold +5.2 ps (FF), every mode | `make flat-timing` |
-| tile budgets in flat timing | 88 rows | 88 met, the closest with 13.5 ps to spare | `make flat-timing` |
-| views against flat timing | the same slack within 5 ps | within 2.0 ps on the listed paths | `make view-agreement` |
+| flat timing, engine with eight tiles | 909 ps | setup +21.2 ps (SS), hold +7.6 ps (FF), every mode | `make flat-timing` |
+| tile budgets in flat timing | 88 rows | 88 met, the closest with 1.6 ps to spare | `make flat-timing` |
+| views against flat timing | the same slack within 5 ps | within 1.2 ps on the listed paths | `make view-agreement` |
 | dense 1x1 throughput | 256 MACs/cycle | 320 | bench run workload |
 | grouped 3x3, g = 4 | 256 MACs/cycle | 221, bound 240, out of reach (open) | bench run grouped_g4 |
 | grouped 3x3, g = 8 | 256 MACs/cycle | 246, at most 246.9 within 16 passes (open) | bench run grouped_g8 |
 | depthwise 3x3 | 144 MACs/cycle | 72, proven bound 75 (open) | bench run depthwise |
 | activation latency to row 0 | 5 cycles | 4 | bench run workload |
 | static drop, tile's own (sustained layer) | 0.5% | 0.246% (VSS; 11.0 mW) | tile sign-off |
-| static drop, engine (sustained layer) | 1.9% | 1.62% (11.3 mV, 112.6 mW) | engine sign-off |
-| static drop per tile instance at 1.25x | 3% | at most 2.279% (`u_tile_3_0`, VDD) | `make instance-drop` |
-| monitor keep-out at the hottest spot | within 20 um at 25, 50 and 100 um of spreading | 23.0 um at 25 um (open), 16.6 and 19.6 um at 50 and 100 um | `make thermal` (an estimate) |
+| static drop, engine (sustained layer) | 1.9% | 1.67% (11.7 mV, 112.7 mW) | engine sign-off |
+| static drop per tile instance at 1.25x | 3% | at most 2.349% (`u_tile_3_0`, VDD) | `make instance-drop` |
+| monitor keep-out at the hottest spot | within 20 um at 25, 50 and 100 um of spreading | 10.7, 17.1 and 18.6 um | `make thermal` (an estimate) |
 | outlines, tile / engine | 3,976 / 55,700 um2 | 3,975.1 / 54,724.7 um2 | sign-off |
-| SLVT share, tile / engine | 32% | 8.0% / 8.5% | `make slvt-share` |
+| SLVT share, tile / engine | 32% | 8.0% / 7.8% | `make slvt-share` |
 | scan chain balance | 10% | 6.0% (134 to 142 flops) | `make check-floorplan` |
 
 The RTL is frozen at commit `b302e2d`: later RTL changes need a reason from a
@@ -85,13 +83,14 @@ budgets read alike by the flow's final timing, flat timing, the hand-off
 constraints and sign-off; the flow's final timing of each mode, within
 0.2 ps of sign-off's at both levels; the ECO stage at both levels; the
 four-state reset check, the scan shift simulation of both levels, the
-floorplan and scan check, the per-instance drop and the SLVT share on the
-final layouts; equivalence of the flow's netlists with the RTL; the tile pin
+floorplan and scan check, the per-instance drop, the SLVT share and the
+thermal estimate of the monitor keep-out at all three spreading lengths on
+the final layouts; equivalence of the flow's netlists with the RTL; the tile pin
 order, checked against the tile's abstract; the hand-off views of both
 levels (`make views-tile`, `make views-engine`), built in the release build.
 
-Open (the throughput goals and the thermal estimate are also listed, with
-their figures, in `signoff/pending`):
+Open (the throughput goals are also listed, with their figures, in
+`signoff/pending`):
 
 - The grouped and depthwise throughput goals, each below its required figure
   with no layout on this array able to reach it: g = 4 at 221 (the layout
@@ -108,22 +107,20 @@ their figures, in `signoff/pending`):
   the flow did: with 10 ps, sign-off of the first build of "Release build 2"
   failed by 14.5 ps on `rst_n`. The budgets are now numbers that both read
   alike, but a smaller margin would change the layout, so it stays.
-- The thermal estimate misses on release build 12: at 25 um of spreading
-  the hottest spot lies over `u_tile_3_1`, 23.0 um from the nearest
-  keep-out (20 um allowed). Outside the keep-out the tile's power is even
-  over its width within 5%, so at 25 um the spot lies over the south row, where the column deskew
-  in the south band adds to it; the peaks over `u_tile_3_0` and
-  `u_tile_3_1` differ by less than 0.5%. The spot at 100 um lies at the
-  power's centre, 52.8 to 54.6 um from it in the tile's frame. Over this
-  build's map no place of the 10 um keep-out comes within 20 um at all three
-  lengths (21.2 um at best), nor with the keep-out's hole moved to each
-  place (21.4 um). Three attempts missed: the trial of run 61, the fixed
-  point and the search over several tile maps of run 63, which passed over
-  release build 11's engine and gave 23.0 um in release build 12, and the
-  search with the hole moved (run records "Channels at most 10 um, and power
-  over the sustained layer", "Keep-out over the sustained layer", "Release
-  build 12", "Keep-out against its own hole"). The keep-out stays where it
-  is and the miss stays listed.
+- The thermal estimate passes with little of its 20 um tolerance left at
+  the longer lengths: 2.9 um at 50 um and 1.4 um at 100 um, where the spot
+  lies near the power's centre. The search's best place on release build 13
+  would leave 6.8 um at its worst length, but a trial with the keep-out
+  there (run 70) rebuilt the tile, changed the engine's layout and missed
+  four tile budget rows in flat timing (scan outputs of the east tiles by up
+  to 7.2 ps, one activation input by 7.3 ps), for a cause that was not
+  traced, so the keep-out stays at (62.91, 25.38) um (run record "Deskew
+  under the keep-out"). Any change to where the engine's own cells stand in
+  the south band moves the spot at 25 um.
+- The closest tile budget row in flat timing is the hold of `u_tile_3_0`'s
+  `psum_out`, -23.4 ps against its floor of -25 ps (13.5 ps to spare in
+  release build 12): its first deskew registers now stand in the band's
+  dense middle part.
 - The engine's flow and its ECO stage time the tiles' scan ends 60 ps
   (outputs) and 40 ps (inputs) tighter than sign-off does after its clock
   tree, so their slack on those ports differs from sign-off's by that much.
@@ -143,15 +140,17 @@ their figures, in `signoff/pending`):
   the register nearest the mean, which reads 3 to 29 ps tighter than the
   number at most ports and up to 17 ps looser at the engine's AXI read
   outputs (each with 28.9 ps or more of slack in release build 8).
-- The engine's own drop over the sustained layer is 1.62% of its
-  1.9% share.
+- The engine's own drop over the sustained layer is 1.67% of its
+  1.9% share, and its port registers lie within 28.0 ps of their mean
+  clock arrival (45.5 ps allowed; 15.6 ps in release build 12).
 - The tree stage's rules (the root moved beside the clock pin, a clock gate
   moved onto a sibling's net where its registers are more than 30 ps late,
   each tile fed through a delay buffer to within 5 ps of the top's
-  registers around it) were tried on two placements and one release build.
-  In release build 12 the root stood 3.5 um from the pin, no gate was
-  moved, and one tile (`u_tile_3_0`) stayed 9.9 ps after its reference,
-  the best that the tried nets gave.
+  registers around it) were tried on three placements and two release
+  builds. In release build 13 the root stood 29.7 um from the pin and was
+  moved beside it, one bias bank gate was moved, and three tiles
+  (`u_tile_1_1`, `u_tile_2_1`, `u_tile_3_1`) stayed 5.6 to 7.3 ps from their
+  references, the best that the tried nets gave.
 - The tile's own drop rose to 0.207% (VDD) and 0.246% (VSS), within its
   0.5%, at a clock leaf buffer 0.6 um west of the keep-out: the rows that
   the keep-out cuts end in rail stubs fed through one via stack each, since
@@ -163,10 +162,8 @@ their figures, in `signoff/pending`):
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `2efb583` in 13.4 minutes on a fresh clone,
-beside the first steps of release build 12, and at `fd09521`, with
-documents and development options of the thermal estimate only changed
-since, in 13.5 minutes.
+CI (18 steps) passed at commit `4f75a79` in 15.2 minutes on a fresh clone
+with an empty HOME, beside the first steps of release build 13.
 
 ## Using the repository
 
@@ -189,8 +186,8 @@ the project's own checks, among them flat timing and the agreement of the
 engine's timing by the tile views with it (`make flat-timing`,
 `make view-agreement`). A sign-off step counts as passed only on SIGNOFF
 PASS, so while the engine's goals are open the target ends with
-`16 passed, 2 failed` on release build 12 (the engine's sign-off and the
-thermal estimate) and a non-zero status. Other targets: `make test` (the bench alone),
+`17 passed, 1 failed` on release build 13 (the engine's sign-off) and a
+non-zero status. Other targets: `make test` (the bench alone),
 `make place-tile`, `make gds-tile`, `make views-tile`, `make modes-tile`,
 `make place-engine`, `make eco-engine`, `make gds-engine`, `make views-engine`,
 `make modes-engine` and `make doc/conv_tile_pin_order.txt`. Every stage keeps
