@@ -163,7 +163,9 @@ Open (the throughput goals are also listed, with their figures, in
   abstract's read-back check fails where a keep-out has none.
 
 CI (18 steps) passed at commit `4f75a79` in 15.2 minutes on a fresh clone
-with an empty HOME, beside the first steps of release build 13.
+with an empty HOME, beside the first steps of release build 13, and at
+`06e5265`, with run records and documents only changed since, in 14.8
+minutes.
 
 ## Using the repository
 
