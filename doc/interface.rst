@@ -438,6 +438,10 @@ two handshakes), and ``axi_bvalid`` rises after that edge. Both buffers empty
 at the edge at which the response is taken.
 ``axi_arready`` is high while no read is pending; the read data are sampled
 at the edge that accepts the address, and ``axi_rvalid`` rises after it.
+A response waits for the manager: ``axi_bvalid`` with ``axi_bresp``, and
+``axi_rvalid`` with ``axi_rdata`` and ``axi_rresp``, stay unchanged until the
+edge at which ``axi_bready`` or ``axi_rready`` is high, and the channel takes
+no new address or data meanwhile.
 
 A read and a write that meet on one register: a read accepted at the same edge
 at which the write takes effect, or earlier, returns the value from before the

@@ -404,6 +404,34 @@ module conv_engine_tb;
     end
   end
 
+  // A response that the manager holds off keeps its valid, data and response
+  // until it is taken, and the channel takes no new request meanwhile
+  bit r_held;
+  logic [31:0] r_held_data;
+  logic [1:0] r_held_resp;
+  bit b_held;
+  logic [1:0] b_held_resp;
+
+  always @(posedge axi_aclk) begin
+    if (armed && axi_aresetn && !test_mode) begin
+      if (r_held && !axi_rvalid) fail("axi_rvalid fell with axi_rready low");
+      else if (r_held && (axi_rdata !== r_held_data || axi_rresp !== r_held_resp))
+        fail($sformatf("read response changed with axi_rready low: 0x%08h %b, then 0x%08h %b", r_held_data,
+                       r_held_resp, axi_rdata, axi_rresp));
+      if (b_held && !axi_bvalid) fail("axi_bvalid fell with axi_bready low");
+      else if (b_held && axi_bresp !== b_held_resp)
+        fail($sformatf("write response changed with axi_bready low: %b, then %b", b_held_resp, axi_bresp));
+      if (axi_rvalid && axi_arready) fail("axi_arready high with a read response pending");
+      if (axi_bvalid && (axi_awready || axi_wready))
+        fail($sformatf("axi_awready %b axi_wready %b with a write response pending", axi_awready, axi_wready));
+    end
+    r_held = axi_aresetn && !test_mode && axi_rvalid && !axi_rready;
+    r_held_data = axi_rdata;
+    r_held_resp = axi_rresp;
+    b_held = axi_aresetn && !test_mode && axi_bvalid && !axi_bready;
+    b_held_resp = axi_bresp;
+  end
+
   // AXI handshake outputs low from A1 to A(k+2); every response answers a request
   always @(posedge axi_aclk) begin
     axi_parity = int'(cycle % 2);
@@ -764,12 +792,14 @@ module conv_engine_tb;
   logic [3:0] write_strb;
   int write_aw_delay;
   int write_w_delay;
+  int write_b_delay;
   bit write_busy;
   bit write_request;
   bit write_done;
   logic [1:0] write_resp;
   longint write_effect;
   logic [11:0] read_addr;
+  int read_r_delay;
   bit read_busy;
   bit read_request;
   bit read_done;
@@ -802,8 +832,10 @@ module conv_engine_tb;
     bit w_done;
     bit aw_next;
     bit w_next;
+    bit b_next;
     bit finished;
     int waited;
+    int b_waited;
     forever begin
       wait (write_request);
       write_request = 1'b0;
@@ -811,6 +843,7 @@ module conv_engine_tb;
       w_done = 1'b0;
       finished = 1'b0;
       waited = 0;
+      b_waited = 0;
       write_resp = 2'bxx;
       write_effect = -1;
       @(negedge clk);
@@ -819,16 +852,25 @@ module conv_engine_tb;
       axi_wstrb = write_strb;
       axi_awvalid = (write_aw_delay == 0);
       axi_wvalid = (write_w_delay == 0);
+      axi_bready = (write_b_delay == 0);
       while (!finished) begin
         @(posedge axi_aclk);
         waited++;
         aw_next = axi_awvalid;
         w_next = axi_wvalid;
+        b_next = axi_bready;
         if (!axi_aresetn) begin
           aw_next = 1'b0;
           w_next = 1'b0;
           finished = 1'b1;
         end else begin
+          // The response held with axi_bready low for write_b_delay edges;
+          // the effect edge is counted from the edge that first sees it
+          if (axi_bvalid && write_effect < 0) write_effect = cycle - 2;
+          if (axi_bvalid && !axi_bready) begin
+            b_waited++;
+            if (b_waited >= write_b_delay) b_next = 1'b1;
+          end
           if (axi_awvalid && axi_awready) begin
             aw_done = 1'b1;
             aw_next = 1'b0;
@@ -844,7 +886,6 @@ module conv_engine_tb;
           if (axi_bvalid && axi_bready) begin
             if (!aw_done || !w_done) fail($sformatf("write 0x%03h answered before its address and data", write_addr));
             write_resp = axi_bresp;
-            write_effect = cycle - 2;
             finished = 1'b1;
           end else if (waited > 2000) begin
             fail($sformatf("write 0x%03h: no response", write_addr));
@@ -856,6 +897,7 @@ module conv_engine_tb;
         @(negedge clk);
         axi_awvalid = aw_next;
         axi_wvalid = w_next;
+        axi_bready = finished ? 1'b1 : b_next;
       end
       write_done = 1'b1;
     end
@@ -864,23 +906,28 @@ module conv_engine_tb;
   // Read server; the data are those sampled at the accepting edge
   initial begin
     bit ar_next;
+    bit r_next;
     bit finished;
     int waited;
+    int r_waited;
     forever begin
       wait (read_request);
       read_request = 1'b0;
       finished = 1'b0;
       waited = 0;
+      r_waited = 0;
       read_data = 'x;
       read_resp = 2'bxx;
       read_accepted = -1;
       @(negedge clk);
       axi_araddr = read_addr;
       axi_arvalid = 1'b1;
+      axi_rready = (read_r_delay == 0);
       while (!finished) begin
         @(posedge axi_aclk);
         waited++;
         ar_next = axi_arvalid;
+        r_next = axi_rready;
         if (!axi_aresetn) begin
           ar_next = 1'b0;
           finished = 1'b1;
@@ -888,6 +935,11 @@ module conv_engine_tb;
           if (axi_arvalid && axi_arready) begin
             read_accepted = cycle;
             ar_next = 1'b0;
+          end
+          // The data held with axi_rready low for read_r_delay edges
+          if (axi_rvalid && !axi_rready) begin
+            r_waited++;
+            if (r_waited >= read_r_delay) r_next = 1'b1;
           end
           if (axi_rvalid && axi_rready) begin
             if (read_accepted < 0) fail($sformatf("read 0x%03h answered before its address", read_addr));
@@ -902,6 +954,7 @@ module conv_engine_tb;
         end
         @(negedge clk);
         axi_arvalid = ar_next;
+        axi_rready = finished ? 1'b1 : r_next;
       end
       read_done = 1'b1;
     end
@@ -909,7 +962,7 @@ module conv_engine_tb;
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                            output logic [1:0] resp, output longint effect,
-                           input int aw_delay = 0, input int w_delay = 0);
+                           input int aw_delay = 0, input int w_delay = 0, input int b_delay = 0);
     wait (!write_busy);
     write_busy = 1'b1;
     write_addr = addr;
@@ -917,6 +970,7 @@ module conv_engine_tb;
     write_strb = strb;
     write_aw_delay = aw_delay;
     write_w_delay = w_delay;
+    write_b_delay = b_delay;
     write_done = 1'b0;
     write_request = 1'b1;
     wait (write_done);
@@ -926,10 +980,11 @@ module conv_engine_tb;
   endtask
 
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
-                          output longint accepted);
+                          output longint accepted, input int r_delay = 0);
     wait (!read_busy);
     read_busy = 1'b1;
     read_addr = addr;
+    read_r_delay = r_delay;
     read_done = 1'b0;
     read_request = 1'b1;
     wait (read_done);
@@ -939,20 +994,22 @@ module conv_engine_tb;
     read_busy = 1'b0;
   endtask
 
-  task automatic write_reg(logic [11:0] addr, logic [31:0] data, int aw_delay = 0, int w_delay = 0);
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data, int aw_delay = 0, int w_delay = 0,
+                           int b_delay = 0);
     logic [1:0] resp;
     longint effect;
-    axi_write(addr, data, 4'hF, resp, effect, aw_delay, w_delay);
+    axi_write(addr, data, 4'hF, resp, effect, aw_delay, w_delay, b_delay);
     m.last_effect = effect;
     if (resp !== OKAY) fail($sformatf("write 0x%03h = 0x%08h: response %b", addr, data, resp));
     else m.table_write(int'(addr), data);
   endtask
 
-  task automatic expect_reg(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what,
+                            int r_delay = 0);
     logic [31:0] data;
     logic [1:0] resp;
     longint accepted;
-    axi_read(addr, data, resp, accepted);
+    axi_read(addr, data, resp, accepted, r_delay);
     if (resp !== OKAY) fail($sformatf("%s: read of 0x%03h, response %b", what, addr, resp));
     else if ((data & mask) !== (value & mask))
       fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under 0x%08h", what, addr, data, value, mask));
@@ -1569,6 +1626,7 @@ module conv_engine_tb;
     longint effect;
     longint accepted;
     logic [11:0] unmapped [10];
+    int held [5];
     logic [63:0] lanes;
     int base;
     int layer;
@@ -1576,6 +1634,7 @@ module conv_engine_tb;
     bit ok;
     longint e0;
     unmapped = '{12'h01C, 12'h020, 12'h0FC, 12'h200, 12'h208, 12'h300, 12'h404, 12'h80C, 12'hFFC, 12'h0C0};
+    held = '{1, 2, 3, 5, 9};
 
     // Reset values
     expect_reg(A_CTRL, 0, 32'hFFFFFFFF, "CTRL");
@@ -1680,6 +1739,49 @@ module conv_engine_tb;
     end
 
     note("reads meeting writes checked");
+
+    // Responses held off by the manager for 1 to 9 AXI edges, OKAY and
+    // SLVERR, on core, read-only and table registers
+    foreach (held[i]) begin
+      new_value = $urandom;
+      write_reg(12'h1E4, new_value, 0, 0, held[i]);
+      expect_reg(12'h1E4, new_value, 32'hFFFFFFFF, "TAP_LANES_HI[14] after a held write response", held[i]);
+      new_value = 32'(16'($urandom));
+      write_reg(A_SLOTS, new_value, 0, 0, held[i]);
+      expect_reg(A_SLOTS, new_value, 32'hFFFFFFFF, "SLOTS after a held write response", held[i]);
+      expect_reg(A_PARAMS, PARAMS_VALUE, 32'hFFFFFFFF, "PARAMS with a held read response", held[i]);
+      axi_write(A_PASSES, 32'h5555, 4'h3, resp, effect, 0, 0, held[i]);
+      if (resp !== SLVERR) fail($sformatf("PASSES with strobes 0011, response held: %b", resp));
+      axi_read(unmapped[i], data, resp, accepted, held[i]);
+      if (resp !== SLVERR || data !== 0)
+        fail($sformatf("read of unmapped 0x%03h, response held: 0x%08h, response %b", unmapped[i], data, resp));
+    end
+    // A read held off while a write to the same register takes effect, which
+    // keeps the value sampled at the read's acceptance, and a write held off
+    // while a read goes through
+    old_value = 32'(16'($urandom));
+    write_reg(A_SLOTS, old_value);
+    new_value = old_value ^ 32'h0000_A5A5;
+    fork
+      axi_read(A_SLOTS, data, resp, accepted, 9);
+      begin
+        repeat (2) @(posedge axi_aclk);
+        write_reg(A_SLOTS, new_value);
+        write_reg(A_PASSES, new_value);
+      end
+    join
+    if (resp !== OKAY || data !== old_value)
+      fail($sformatf("SLOTS read held during a write to it: 0x%08h, response %b", data, resp));
+    fork
+      write_reg(A_SLOTS, new_value, 0, 0, 9);
+      begin
+        repeat (2) @(posedge axi_aclk);
+        expect_reg(A_PASSES, new_value, 32'hFFFFFFFF, "PASSES read during a held write response");
+      end
+    join
+    expect_reg(A_SLOTS, new_value, 32'hFFFFFFFF, "SLOTS after a held write response");
+
+    note("responses held off by the manager kept until taken");
 
     // Invalid configurations start nothing
     for (int e = 0; e < 16; e++) write_entry(e, m.random_lanes(), 16'(($urandom & 16'hFFFF) | 16'h8001));
