@@ -46,6 +46,7 @@ expect_failure = status=$$?; if [ $$status -eq 1 ]; then echo "fault found as ex
 	else echo "fault not found (exit $$status)"; exit 1; fi
 
 .PHONY: check-xstate check-xstate-fault check-scan-tile check-scan-tile-fault check-scan-engine check-scan-engine-fault
+.PHONY: check-bench-cols6 check-bench-cols6-fault check-bench-fault
 
 # No control output unknown after reset
 check-xstate:
@@ -54,6 +55,26 @@ check-xstate:
 check-xstate-fault:
 	@$(CHECK_ENV) bash tests/xcheck/run_xcheck.sh $(CHECK_DIR)/xcheck_fault \
 	  tests/cases/xcheck/act_ingress_no_reset.patch; $(expect_failure)
+
+# Bench runs on a variant of the RTL, in the simulator, four-state. The
+# runs that need no case file, at COLS = 6, the smallest value that the
+# specification allows, where a weight row takes one beat of the stream;
+# the case files of the other five runs are made for 20 columns.
+BENCH_SIM = poppy sim --threads $(CHECK_THREADS) --seed 1 --timescale 1ns/1ps --top conv_engine_tb
+BENCH_VARIANT = BENCH_SIM_RUN="$(BENCH_SIM)" bash tests/variants/run_variant.sh
+COLS6_RUNS := workload back_to_back core_reset axi_reset credits registers test_mode
+
+check-bench-cols6:
+	@$(BENCH_VARIANT) $(CHECK_DIR)/bench_cols6 6 - $(COLS6_RUNS)
+
+check-bench-cols6-fault:
+	@$(BENCH_VARIANT) $(CHECK_DIR)/bench_cols6_fault 6 tests/cases/bench/part_last_low.patch workload; \
+	  $(expect_failure)
+
+# The registers run on a read response that does not wait for axi_rready
+check-bench-fault:
+	@$(BENCH_VARIANT) $(CHECK_DIR)/bench_fault - tests/cases/bench/rvalid_dropped.patch registers; \
+	  $(expect_failure)
 
 # Every chain of the tile, and one shift-capture-shift
 check-scan-tile:
