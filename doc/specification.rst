@@ -1361,6 +1361,17 @@ and where it runs.
    * - four-state reset simulation
      - no control output is unknown after reset
      - ``make signoff``
+   * - bench at COLS = 6
+     - the seven bench runs that need no case file (workload, back_to_back,
+       core_reset, axi_reset, credits, registers, test_mode) on the RTL with
+       COLS = 6, where a weight row takes one beat of the stream; the five
+       case runs are not run there, since their case files are made for 20
+       columns, and COLS = 7 to 9 are not simulated
+     - CI, with its bad input
+   * - bench on a test fault
+     - the registers run fails on a read response that falls before
+       ``axi_rready`` rises
+     - CI
    * - SLVT share
      - at most 32% of the cells at each level
      - ``make signoff``

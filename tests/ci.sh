@@ -43,6 +43,11 @@ step xstate make check-xstate
 step xstate_fault make check-xstate-fault
 step view_agreement_fault make view-agreement-fault
 
+# Bench runs at COLS = 6, and the bench on its two test faults
+step bench_cols6 make check-bench-cols6
+step bench_cols6_fault make check-bench-cols6-fault
+step bench_fault make check-bench-fault
+
 # Tile flow through placement and stitching, its checks, its proof
 step tile_flow make ci-flow
 step tile_equiv make equiv-tile
