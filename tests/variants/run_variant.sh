@@ -12,6 +12,7 @@
 
 set -u
 cd "$(dirname "$0")/../.." || exit 2
+source tests/rtl_copy.sh
 work=${1:-}
 cols=${2:-}
 fault=${3:-}
@@ -53,24 +54,13 @@ if [ "$cols" != "-" ]; then
     sed -i -E "s/^  localparam int COLS = [0-9]+;/  localparam int COLS = $cols;/" "$rtl/conv_pkg.sv"
     echo "COLS set to $cols in $rtl/conv_pkg.sv"
 fi
-if [ -n "$fault" ]; then
-    echo "applying $fault to $rtl"
-    if ! patch -s -d "$rtl" -p1 < "$fault"; then
-        echo "the patch does not apply"
-        exit 2
-    fi
+if [ -n "$fault" ] && ! apply_fault "$rtl" "$fault"; then
+    echo "the patch does not apply"
+    exit 2
 fi
 
 # List the sources, the package first
-{
-    echo "$rtl/conv_pkg.sv"
-    for file in "$rtl"/*.sv; do
-        [ "$file" = "$rtl/conv_pkg.sv" ] || echo "$file"
-    done
-    echo tb/cells/ICGx1_ASAP7_75t_R.sv
-    echo tb/bench_pkg.sv
-    echo tb/conv_engine_tb.sv
-} > "$work/files.f"
+write_sources "$rtl" "$work/files.f" tb/cells/ICGx1_ASAP7_75t_R.sv tb/bench_pkg.sv tb/conv_engine_tb.sv
 
 # Run each
 passed=0

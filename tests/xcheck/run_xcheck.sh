@@ -9,6 +9,7 @@
 
 set -u
 cd "$(dirname "$0")/../.." || exit 2
+source tests/rtl_copy.sh
 work=${1:-}
 fault=${2:-}
 timeout_s=${XCHECK_TIMEOUT:-600}
@@ -36,22 +37,14 @@ if [ -n "$fault" ]; then
     rtl=$work/rtl
     rm -rf "$rtl"
     cp -r rtl "$rtl"
-    echo "applying $fault to $rtl"
-    if ! patch -s -d "$rtl" -p1 < "$fault"; then
+    if ! apply_fault "$rtl" "$fault"; then
         echo "XCHECK FAIL: the patch does not apply"
         exit 2
     fi
 fi
 
 # List the sources, the package first
-{
-    echo "$rtl/conv_pkg.sv"
-    for file in "$rtl"/*.sv; do
-        [ "$file" = "$rtl/conv_pkg.sv" ] || echo "$file"
-    done
-    echo tb/cells/ICGx1_ASAP7_75t_R.sv
-    echo tests/xcheck/xcheck_tb.sv
-} > "$work/files.f"
+write_sources "$rtl" "$work/files.f" tb/cells/ICGx1_ASAP7_75t_R.sv tests/xcheck/xcheck_tb.sv
 echo "sources: $(tr '\n' ' ' < "$work/files.f")"
 
 # Simulate
