@@ -146,6 +146,9 @@ Run  Level and stage reached             WNS (ps)  TNS (ps)  Hold (ps)  Overflow
      at search's place (flat timing)
 71   engine, release build at 4f75a79    +43.1     0         +7.6       0         0      6,289.6     release_run_13
      (sign-off)
+72   engine, RTL mutants check with      --        --        --         --        --     --          engine_mutants_02
+     held AXI responses, 30 of 30 and
+     20 of 20 caught
 ===  ==================================  ========  ========  =========  ========  =====  ==========  =================
 
 Run 5 is the placed tile: a die of 92.016 x 43.200 um, 13,959
@@ -325,3 +328,7 @@ the search's place on run 69 and was not kept: the estimate passes at 14.1,
 
 Run 71 is the ``make signoff`` build of run record "Release build 13", with
 the layouts of run 69; every one of the project's own checks passes on it.
+
+Run 72 is the engine's mutants check after the bench began to hold AXI
+responses off; the same record adds the bench at COLS = 6 to CI (run
+record "Held AXI responses and one-beat weight rows").

@@ -156,6 +156,13 @@ Open (the throughput goals are also listed, with their figures, in
   the keep-out cuts end in rail stubs fed through one via stack each, since
   no stack stands over the keep-out (run record "Keep-out against its own
   hole"). The grid was not changed.
+- The bench runs at COLS = 6 (`make check-bench-cols6`) only in its seven
+  runs that need no case file: the case files of the other five are made
+  for 20 columns. COLS = 7 to 9 are not simulated, and the sign-off
+  command's bench, coverage and mutants checks run COLS = 10 alone, so a
+  fault in the weight loader's one-beat row path (COLS = 6 to 8) that only
+  the case runs would show passes (run record "Held AXI responses and
+  one-beat weight rows").
 - The monitor's wires leave the keep-out by a via stack through the free
   tracks of M5 to M7, which the abstract leaves open over each keep-out
   between the wires that cross it, up to M8 between the straps. No track is
@@ -175,7 +182,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
 `coverage` checks for both levels, the model's unit tests, the four-state
-check, the tile's flow through placement and scan stitching with its checks
+check, the bench on a copy of the RTL with COLS = 6 and on two test faults,
+the tile's flow through placement and scan stitching with its checks
 and equivalence proof, the scan shift simulation, the floorplan check (each of
 the project's checks also on its bad input), and `signoff run --early` at both
 levels. It ends with a line `N passed, N failed`.
@@ -212,7 +220,7 @@ four implementation tools lives in `tools/`.
 | `rtl/` | SystemVerilog, one module per file; `conv_pkg.sv` holds COLS and the other build constants |
 | `tb/` | the self-checking testbench and its run script |
 | `model/` | the reference model, the batch-norm fold, the schedule search and the case generator |
-| `tests/` | test inputs (`tests/cases/`), the four-state and scan checks, the model's unit tests, the CI and sign-off steps |
+| `tests/` | test inputs (`tests/cases/`), the four-state and scan checks, the bench on RTL variants, the model's unit tests, the CI and sign-off steps |
 | `constraints/` | SDC by level and mode |
 | `flow/` | one Tcl script per stage for each level, the final timing of each mode, the views, the pin order and the floorplan check |
 | `checks/` | flat timing, the views' agreement with it, per-instance drop, SLVT share and thermal estimate |
