@@ -111,6 +111,10 @@ What was run
   20 of 20 (one set aside by rule).
 * The same at the tile level: PASS; lines 21 of 21, branches 2 of 2;
   mutants 30 of 30 and 20 of 20.
+* ``signoff run --only gatesim -j 6`` at both levels, on the synthesized
+  and final netlists of a flow build made this session from the same RTL
+  (``make gds-tile views-tile gds-engine``): PASS, 24 of 24 items at each
+  level, so the new monitor also holds on the netlists.
 * All twelve runs in the simulator at COLS = 10, four-state with seed 1:
   BENCH PASS.
 * ``make check-bench-cols6``, ``make check-bench-cols6-fault`` and

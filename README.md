@@ -169,10 +169,11 @@ Open (the throughput goals are also listed, with their figures, in
   reserved: the free ones are those that each layout leaves, and the
   abstract's read-back check fails where a keep-out has none.
 
-CI (18 steps) passed at commit `4f75a79` in 15.2 minutes on a fresh clone
-with an empty HOME, beside the first steps of release build 13, and at
-`06e5265`, with run records and documents only changed since, in 14.8
-minutes.
+CI (21 steps) passed at commit `388bf5f` in 10.6 minutes on a fresh clone
+with an empty HOME. Release build 13 ran with the bench as it stood at
+`4f75a79`; the bench now also holds AXI responses off, and the sign-off
+command's gate-level runs passed with it at both levels on a flow build of
+the same RTL (run record "Held AXI responses and one-beat weight rows").
 
 ## Using the repository
 
